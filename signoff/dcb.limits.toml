@@ -83,5 +83,9 @@ figure = "bench_hits_per_kcycle"
 min = 1800
 
 [[goal]]
-figure = "bench_max_trigger_to_hit_cycles"
+figure = "bench_trigger_to_hit_cycles"
 max = 19
+
+[[goal]]
+figure = "die_area_um2"
+max = 5340000
