@@ -57,8 +57,9 @@ combination. Its effect is only guaranteed when it is held low for at least:
      - 300 ns
      - it is synchronised on both edges into ``clk_ring`` (three 100 ns edges)
 
-Inside ``clk_core`` a reset is asserted asynchronously and released through a
-two-flop synchroniser. Inside ``clk_bx`` and ``clk_ring`` every reset (the
+Inside ``clk_core`` the core reset is asserted asynchronously and released at
+the third ``clk_core`` edge after ``rst_core_n`` rises (a two-flop synchroniser
+and one register stage). Inside ``clk_bx`` and ``clk_ring`` every reset (the
 domain's own and the copy of the core reset) is synchronised on both edges, so
 that flops which survive one of them, such as the trigger FIFO's write side,
 the trigger number and the ring's shift chain, only see changes on a clock

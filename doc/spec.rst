@@ -87,6 +87,16 @@ Each domain has its own active-low reset. The core reset also clears logic in
 synchronisers sit in ``dcb``, and ``dcol`` receives the released core reset from
 a flop of the top, timed as a recovery path.
 
+The core reset is released through two synchroniser flops and one more
+register stage. That stage has five flops, one for the top's own logic and one
+for each double column, so the release reaches every ``clk_core`` flop of the
+block at the same edge, the third after ``rst_core_n`` rises. Each column's
+flop is placed at that partition's reset pin. The first routed pass drove the
+partitions straight from the synchroniser, across the strip and through a chain
+of repair buffers, and the flat recovery margin into the farthest cell group was
+0.085 ns. From a flop at the pin, the wire in the top is short and the
+partition's own budget of 1.5 ns at its input holds.
+
 .. list-table::
    :header-rows: 1
 
@@ -96,7 +106,7 @@ a flop of the top, timed as a recovery path.
      - clears
    * - ``rst_core_n``
      - ``clk_core``
-     - asserted asynchronously, released through two flops
+     - asserted asynchronously, released through two flops and a register stage
      - cells, column ends and queues (through the partitions' ``rst_core_n``),
        FIFO read side, trigger control, merge, formatter, output buffer,
        active configuration

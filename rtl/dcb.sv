@@ -41,6 +41,7 @@ module dcb (
   // The released resets also qualify logic in their own domain.
   /* verilator lint_off SYNCASYNCNET */
   logic             core_rst_n;
+  logic [3:0]       column_rst_n;
   logic             ring_rst_n;
   logic             bx_rst_n;
   /* verilator lint_on SYNCASYNCNET */
@@ -117,6 +118,7 @@ module dcb (
     .rst_ring_n      (rst_ring_n),
     .test_mode_i     (test_mode_i),
     .core_rst_n      (core_rst_n),
+    .column_rst_n    (column_rst_n),
     .ring_rst_n      (ring_rst_n),
     .bx_rst_n        (bx_rst_n),
     .bx_core_rst_n   (bx_core_rst_n),
@@ -201,7 +203,7 @@ module dcb (
   // DOUBLE COLUMNS
   dcol u_dcol0 (
     .clk_core      (clk_core),
-    .rst_core_n    (core_rst_n),
+    .rst_core_n    (column_rst_n[0]),
     .disc_i        (disc_i[127:0]),
     .cfg_mask_i    (cfg_mask[0]),
     .cfg_enable_i  (cfg_enable[0]),
@@ -229,7 +231,7 @@ module dcb (
 
   dcol u_dcol1 (
     .clk_core      (clk_core),
-    .rst_core_n    (core_rst_n),
+    .rst_core_n    (column_rst_n[1]),
     .disc_i        (disc_i[255:128]),
     .cfg_mask_i    (cfg_mask[1]),
     .cfg_enable_i  (cfg_enable[1]),
@@ -257,7 +259,7 @@ module dcb (
 
   dcol u_dcol2 (
     .clk_core      (clk_core),
-    .rst_core_n    (core_rst_n),
+    .rst_core_n    (column_rst_n[2]),
     .disc_i        (disc_i[383:256]),
     .cfg_mask_i    (cfg_mask[2]),
     .cfg_enable_i  (cfg_enable[2]),
@@ -285,7 +287,7 @@ module dcb (
 
   dcol u_dcol3 (
     .clk_core      (clk_core),
-    .rst_core_n    (core_rst_n),
+    .rst_core_n    (column_rst_n[3]),
     .disc_i        (disc_i[511:384]),
     .cfg_mask_i    (cfg_mask[3]),
     .cfg_enable_i  (cfg_enable[3]),

@@ -7,7 +7,8 @@ module rst_sync (
   input  logic rst_bx_n,
   input  logic rst_ring_n,
   input  logic test_mode_i,
-  output logic core_rst_n,       // clk_core, released through two flops
+  output logic core_rst_n,       // clk_core, released through three flops
+  output logic [3:0] column_rst_n, // clk_core, one copy for each double column
   output logic ring_rst_n,       // clk_ring, both edges synchronised
   output logic bx_rst_n,         // clk_bx, both edges synchronised
   output logic bx_core_rst_n,    // core reset in clk_bx, both edges synchronised
@@ -16,6 +17,8 @@ module rst_sync (
 );
 
   logic core_release;
+  logic core_copy;
+  logic [3:0] column_copy;
   logic bx_state;
   logic bx_core_state;
   logic ring_state;
@@ -31,6 +34,21 @@ module rst_sync (
     .d     (1'b1),
     .q     (core_release)
   );
+
+  // RELEASE COPIES
+  // The released state is registered once more, in one flop for the top's own
+  // logic and one for each double column, and the layout places each column's
+  // flop beside that partition's reset pin. A long reset net across the strip
+  // then never sits in front of the partitions' own reset trees.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_copy <= 1'b0;
+      column_copy <= '0;
+    end else begin
+      core_copy <= core_release;
+      column_copy <= {4{core_release}};
+    end
+  end
 
   // SYNCHRONISED ON BOTH EDGES
   // These flops take the raw reset as data, so every clk_bx or clk_ring flop
@@ -77,7 +95,8 @@ module rst_sync (
   );
 
   // TEST BYPASS
-  assign core_rst_n = test_mode_i ? rst_core_n : core_release;
+  assign core_rst_n = test_mode_i ? rst_core_n : core_copy;
+  assign column_rst_n = test_mode_i ? {4{rst_core_n}} : column_copy;
   assign ring_rst_n = test_mode_i ? rst_ring_n : ring_state;
   assign bx_rst_n = test_mode_i ? rst_bx_n : bx_state;
   assign bx_core_rst_n = test_mode_i ? rst_core_n : bx_core_state;

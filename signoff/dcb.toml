@@ -45,7 +45,7 @@ reason = "the discriminators enter two-flop synchronisers inside the dcol partit
 scheme = "reset"
 from = ["rst_core_n", "rst_bx_n", "rst_ring_n"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through two flops in clk_core; in clk_bx and clk_ring every reset passes a two-flop synchroniser on both edges"
+reason = "the core reset is asserted asynchronously and released through two synchroniser flops and a register stage in clk_core; in clk_bx and clk_ring every reset passes a two-flop synchroniser on both edges"
 
 [[crossing]]
 scheme = "other"
