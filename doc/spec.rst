@@ -788,16 +788,30 @@ workload run gives 1,896, so the output has no idle cycle inside a window.
 Area and floorplan
 ------------------
 
-The floorplan scripts derive each outline from the synthesized netlist. The
-partition's core area is its synthesized cell area plus the area that the scan
-swap adds, with 15% on top for the clock tree and repair, plus the two macros,
-all over 0.52, at 1 wide by 2.92 tall. The top's core takes its width from the
-four partition outlines and three channels of 9.60 um, and its height from the
-same rule applied to the whole block, with the partitions' cells taken from
-their placed layout. Each die adds ten sites at the west and east edges and
-one row at the south and north edges. Utilization counts the standard cells of
-all five layouts (no fill, decap or antenna cells) plus the ten macros, over
-the core area, and the project's own script measures it.
+The outline was fixed at RTL freeze from the first routed pass of both
+levels. In that pass the clock tree, timing repair, hold buffers and port
+buffers grew the partition's cells by 9.1% and the top's own cells by 20.8%
+over the scan netlist (the north band's 512 port buffers included), and the
+block's cells and macros filled 49.3% of its core. The floorplan scripts now
+size each outline from the synthesized netlist with those measured growths in
+place of an allowance.
+
+* ``dcol``: synthesized cells plus the area that the scan swap adds, times
+  1.091, plus the two macros, over 0.53, at 1 wide by 2.92 tall. The partition
+  is planned a point denser than the block, because the channels, the north
+  band and the keep-out lie inside the block's core and hold no cells.
+* ``dcb``: the width is four partition outlines and three channels of 9.60 um.
+  The height gives the block 52.2% with the routed partitions' own contents
+  and the top's cells times 1.208. The north band and the strip under the
+  partitions are what remains of that height, so both count inside the 52%.
+  The aim lies half a point inside the target's band because the die-area
+  goal of 5.34 mm2 allows no less than about 51.95% at these areas.
+
+Each die adds ten sites at the west and east edges and one row at the south
+and north edges. Utilization counts the standard cells of all five layouts
+(no fill, decap or antenna cells) plus the ten macros, over the core area, and
+the project's own script measures it. After routing it must lie within half a
+point of its target (53% for the partition, 52% for the block).
 
 .. list-table::
    :header-rows: 1
@@ -807,61 +821,62 @@ the core area, and the project's own script measures it.
      - macros
      - outline
    * - ``dcol``
-     - 17,471 (289,825 um2), 3,087 registers
+     - 17,473 (289,825 um2), 3,087 registers
      - 2 x 702.83 x 136.97 um, 0.193 mm2
-     - core 616.80 x 1,803.06 um, die 626.40 x 1,810.62 um (1.134 mm2)
+     - core 600.48 x 1,753.92 um, die 610.08 x 1,761.48 um (1.075 mm2)
    * - ``dcb`` own
-     - 12,264
+     - 12,346 (235,186 um2), 3,119 registers
      - 2 x 784.48 x 118.78 um, 0.186 mm2
-     - strip 374.22 um tall under the partitions
+     - strip 355.32 um tall under the partitions, north band 18.90 um
    * - block
-     - 82,148
+     - 82,238
      - 10, 0.957 mm2
-     - core 2,534.40 x 2,184.84 um, die 2,544.00 x 2,192.40 um (5.577 mm2)
+     - core 2,469.12 x 2,135.70 um, die 2,478.72 x 2,143.26 um (5.313 mm2)
 
-The routed partition fills 50.1% of its core. The block is 1.16 wide by 1
-tall. A band of five rows (18.90 um) between the partitions and the north edge
-takes a buffer for each ``disc_i`` pin, two rows of buffers filled to at most a
-third over each partition and three rows of halo. With it the core is
-2,534.40 x 2,203.74 um and the die 2,544.00 x 2,211.30 um. The table below is
-without the band. After routing, the block's cells and macros fill 49.3% of
-its core, below the 52% target, because the clock tree and repair grew the
-layouts by less than the 15% that the outline allowed for.
+The block is 1.16 wide by 1 tall, and the partitions 1 by 2.92. A band of
+five rows (18.90 um) between the partitions and the north edge takes a buffer
+for each ``disc_i`` pin, two rows of buffers filled to at most a third over
+each partition and three rows of halo. The band is closed to the placer until
+the clock tree stage places the port buffers, so that no register of the
+strip lands there and routes up a channel.
 
-.. list-table:: Regions in die coordinates, without the north buffer band
+.. list-table:: Regions in die coordinates
    :header-rows: 1
 
    * - region
      - x (um)
      - y (um)
    * - ``u_dcol0``
-     - 4.80 to 631.20
-     - 378.00 to 2,188.62
+     - 4.80 to 614.88
+     - 359.10 to 2,120.58
    * - ``u_dcol1``
-     - 640.80 to 1,267.20
-     - 378.00 to 2,188.62
+     - 624.48 to 1,234.56
+     - 359.10 to 2,120.58
    * - ``u_dcol2``
-     - 1,276.80 to 1,903.20
-     - 378.00 to 2,188.62
+     - 1,244.16 to 1,854.24
+     - 359.10 to 2,120.58
    * - ``u_dcol3``
-     - 1,912.80 to 2,539.20
-     - 378.00 to 2,188.62
+     - 1,863.84 to 2,473.92
+     - 359.10 to 2,120.58
+   * - north band
+     - 4.80 to 2,473.92
+     - 2,120.58 to 2,139.48
    * - top strip
-     - 4.80 to 2,539.20
-     - 3.78 to 378.00
+     - 4.80 to 2,473.92
+     - 3.78 to 359.10
    * - west 1P macro
      - 4.80 to 789.28
      - 3.78 to 122.56
    * - east 1P macro
-     - 1,430.88 to 2,215.36
+     - 1,373.76 to 2,158.24
      - 3.78 to 122.56
    * - keep-out
-     - 2,225.76 to 2,544.00
-     - 0 to 219.24
+     - 2,168.64 to 2,478.72
+     - 0 to 215.46
 
 The keep-out in the southeast corner is one eighth of the die's width by one
-tenth of its height, rounded outward onto the site and row grid (about 318 x
-219 um). Nothing of the block lies in it on any layer (cells, wires, vias,
+tenth of its height, rounded outward onto the site and row grid (about 310 x
+215 um). Rows keep a 10 um halo from it. Nothing of the block lies in it on any layer (cells, wires, vias,
 power straps, pins), because the radiation monitor goes there in every fifth
 block and one layout serves all forty.
 
@@ -870,9 +885,9 @@ each side wall, 137 um wide and 703 um tall. Their pins are on Metal2 along the
 long edge that is south in the kit's view, so the west macro is placed R90 and
 the east one R270, both with their pins facing inward. The column end, the
 queue logic, the capture registers and the partition's south pins sit in the
-channel between them (283 um once the 30 um halos are taken off), with
+channel between them (266 um once the 30 um halos are taken off), with
 ``dcol_arb`` at its north end. The eight groups are stacked above the macros,
-group 0 at the north, in bands of about 136 um, so the grant loop spans about
+group 0 at the north, in bands of about 130 um, so the grant loop spans about
 1 mm rather than the full height. The placer does not keep this order by
 itself, so each group is fenced in its band for the first global placement
 and released before the incremental pass, because bands left in place starve
@@ -936,8 +951,10 @@ Layers and power
   strip's own TopMetal1 straps. The strip has Metal5 straps only over the two
   output-buffer macros, whose Metal4 supply pins they reach, so that the clock
   trunks keep Metal5 elsewhere. Supply straps are added where the regular
-  pattern leaves the north buffer band without one. There is no core ring, and
-  no strap enters the keep-out.
+  pattern leaves the north buffer band without one. A TopMetal1 strap added up
+  a channel stops at the partitions' south edge, because in the strip it would
+  stand off the regular pattern and take the trunk tracks beside it. There is
+  no core ring, and no strap enters the keep-out.
 * TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
   for more than 50 um, power straps included.
 * Static IR drop is shared out as 1.5% per level, 3% per rail in all. ``dcol``
@@ -951,7 +968,14 @@ Clock structure
   layer that the trunk touches. The via stacks from a cell pin up to Metal5 are
   pin access and are listed apart in the trunk report.
 * In ``dcol`` the trunk rises from the south clock pin up the partition's centre
-  on TopMetal1 and branches on Metal5 to the groups.
+  on TopMetal1 and branches on Metal5 to the groups. TopMetal1 trunk tracks lie
+  at a third of the straps' spacing, two in each gap between straps, and the
+  spine's buffers are fixed in the middle of the gap nearest the clock pin, so
+  that the spine runs straight up that gap.
+* After detailed routing, a trunk net with a run off Metal5 and TopMetal1, or a
+  narrow run, farther than two rows from a pin is routed again with that run
+  blocked, for at most twelve rounds. The ECO stage repeats the check on the
+  nets that it touches.
 * In ``dcb``, ``clk_core`` runs from its south pin along the strip on Metal5 to
   the four partition clock pins and the strip's logic. The top's tree is
   balanced against the partitions' insertion delay from their timing views.

@@ -93,6 +93,11 @@ foreach row [$block getRows] {
   }
 }
 set north_rows [lsort -integer -decreasing -unique $north_rows]
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMin] > $partition_top} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 if {[llength $north_rows] == 0} {
   error "cts: no row above the partitions for the disc_i buffers"
 }

@@ -34,14 +34,14 @@ write_timing_model -library_name dcol_slow -cell_name dcol $views/dcol_slow.lib
 
 # AREA
 # The block's utilization counts the partition's cells and macros, without
-# fill, decap or taps, which the outline alone does not tell.
+# fill, decap, antenna diodes or taps, which the outline alone does not tell.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[regexp {^sg13g2_(fill|decap)} [$master getName]] || [$master getType] eq "CORE_WELLTAP"} {
+  if {[regexp {^sg13g2_(fill|decap|antennanp)} [$master getName]] || [$master getType] eq "CORE_WELLTAP"} {
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]

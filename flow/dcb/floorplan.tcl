@@ -60,17 +60,24 @@ set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 
 # CORE SIZE
-# The four partitions fix the width, and the strip below them sets the height
-# for 52% over the block once clock trees and repair are in. Both levels are
-# still without their trees, so the same 15% share goes onto both. The
-# channels carry no wire of the top, so they are kept narrow, and the rows'
-# halo clears them.
-set repair_share 0.15
-set utilization 0.52
+# The four partitions fix the width, and the core's height gives the block
+# 52% once the top's own cells have grown as they did in the first full pass
+# (20.8% from the scan netlist to the routed layout, the north band's port
+# buffers included). The partitions count with their routed contents. The
+# channels, the north band and the keep-out lie inside the core, so the strip
+# below the partitions is what remains of the height.
+#
+# The aim is 52.2%, because the die-area goal allows no less than about 51.95%
+# at these areas and the routed figure must lie within half a point of 52%.
+if {$partition_stage ne "final"} {
+  error "floorplan: the block's outline needs the routed partition, not its $partition_stage stage"
+}
+set routed_growth 1.208
+set utilization 0.522
 set channel [expr {floor(10.0 / $site_width) * $site_width}]
 set halo 10.0
-set top_planned [expr {($cell_area + $scan_growth) * (1.0 + $repair_share)}]
-set partition_planned [expr {$partition_cell_area * (1.0 + $repair_share)}]
+set top_planned [expr {($cell_area + $scan_growth) * $routed_growth}]
+set partition_planned $partition_cell_area
 set block_planned [expr {$top_planned + $macro_area + 4 * ($partition_planned + $partition_macro_area)}]
 set core_area [expr {$block_planned / $utilization}]
 set core_width [expr {4 * $partition_width + 3 * $channel}]
@@ -80,8 +87,7 @@ set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 # Every disc_i port gets a buffer in a band of rows between the north edge and
 # the partitions. A partition's buffers fill at most a third of the band's
 # rows over it, which leaves room for the grid's vias and the ways into the
-# pins, and the rows' halo from the partitions lies below them. The band comes
-# on top of the rows for the planned area, so the die grows by its height.
+# pins, and the rows' halo from the partitions lies below them.
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set buffer_width [expr {[$port_buffer getWidth] / double($dbu)}]
 set disc_ports [llength [get_ports disc_i*]]
@@ -89,22 +95,21 @@ set north_rows [expr {int(ceil($disc_ports / [llength $partitions] * $buffer_wid
 set north_halo_rows [expr {int(ceil($halo / $row_height))}]
 set north_height [expr {($north_rows + $north_halo_rows) * $row_height}]
 
-set core_height [expr {($rows + $north_rows + $north_halo_rows) * $row_height}]
+set core_height [expr {$rows * $row_height}]
 set strip_height [expr {$core_height - $north_height - $partition_height}]
 
 puts "floorplan: partition outline        [format %.2f $partition_width] x [format %.2f $partition_height] um"
 puts "floorplan: partition cells          [format %10.0f $partition_cell_area] um2 (from its $partition_stage stage)"
-puts "floorplan: with repair share        [format %10.0f $partition_planned] um2 (+[expr {round($repair_share * 100)}]%)"
 puts "floorplan: partition macros         [format %10.0f $partition_macro_area] um2"
 puts "floorplan: top synthesized cells    [format %10.0f $cell_area] um2"
 puts "floorplan: top scan growth          [format %10.0f $scan_growth] um2 ($flops flops)"
-puts "floorplan: with repair share        [format %10.0f $top_planned] um2 (+[expr {round($repair_share * 100)}]%)"
+puts "floorplan: with routed growth       [format %10.0f $top_planned] um2 (x $routed_growth)"
 puts "floorplan: top macros               [format %10.0f $macro_area] um2"
 puts "floorplan: block planned          [format %10.0f $block_planned] um2"
-puts "floorplan: core at [expr {round($utilization * 100)}]%              [format %10.0f $core_area] um2"
+puts "floorplan: core at [format %.1f [expr {$utilization * 100}]]%            [format %10.0f $core_area] um2"
 puts "floorplan: core width               4 x [format %.2f $partition_width] + 3 x [format %.2f $channel] = [format %.2f $core_width] um"
 puts "floorplan: north band               $north_rows rows for $disc_ports buffers of [format %.2f $buffer_width] um over $north_halo_rows rows of halo = [format %.2f $north_height] um"
-puts "floorplan: core height              $rows + $north_rows + $north_halo_rows rows = [format %.2f $core_height] um, strip [format %.2f $strip_height] um"
+puts "floorplan: core height              $rows rows = [format %.2f $core_height] um, north band $north_rows + $north_halo_rows rows, strip [format %.2f $strip_height] um"
 puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um ([format %.2f [expr {$core_width / $core_height}]] by 1)"
 
 if {$strip_height < 2 * ($macro_height + 2 * $halo)} {
@@ -184,9 +189,14 @@ foreach entry $north_row_list {
 }
 puts "floorplan: north band rows [llength $north_row_list] from y [format %.2f [expr {$north_bottom / double($dbu)}]] um"
 
+# Only the disc_i port buffers belong in the band. They come with the clock
+# tree, and until then the band is closed to the placer, which would otherwise
+# fill it with the strip's registers and route their nets up the channels.
+odb::dbBlockage_create $block 0 $north_bottom [expr {round($die_width * $dbu)}] [expr {round($core_uy * $dbu)}]
+
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $keepout_uy * $dbu || [$box xMax] <= $keepout_lx * $dbu} {
+  if {[$box yMin] >= ($keepout_uy + $halo) * $dbu || [$box xMax] <= $keepout_lx * $dbu} {
     continue
   }
   set name [$row getName]
@@ -242,6 +252,35 @@ foreach inst $skid {
 }
 puts "floorplan: event skid, [llength $skid] flops, x [format %.2f $skid_west] to [format %.2f $skid_east] um"
 
+# RESET COPIES
+# Each column's copy of the released core reset, and the bypass mux behind it,
+# get a box in the band's top rows straight below that partition's reset pin.
+set copy_width 30.0
+set copy_height 12.0
+foreach inst $partitions {
+  set column [lsearch $partitions $inst]
+  set pin [$inst findITerm rst_core_n]
+  set driver [[[$pin getNet] getFirstOutput] getInst]
+  set copy [$block findInst "u_rst_sync.column_copy\[$column\]\$_DFF_PN0_"]
+  if {$copy eq "NULL"} {
+    error "floorplan: no reset copy flop for column $column"
+  }
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set x0 [expr {round(($x - $copy_width / 2) / $site_width) * $site_width}]
+  set y1 [expr {$partition_y - $halo}]
+  set region [odb::dbRegion_create $block "reset_copy$column"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round(($y1 - $copy_height) * $dbu)}] \
+    [expr {round(($x0 + $copy_width) * $dbu)}] [expr {round($y1 * $dbu)}]
+  set cluster [odb::dbGroup_create $region "reset_copy$column"]
+  $cluster addInst $copy
+  if {$driver ne $copy} {
+    $cluster addInst $driver
+  }
+  puts "floorplan: reset copy of column $column ([$driver getName]) below its pin at x [format %.2f $x] um"
+}
+
 # PINS
 # Each disc_i pin stands straight above the partition pin that it feeds.
 foreach inst $partitions {
@@ -260,11 +299,16 @@ if {$middle < $gap_west || $middle > $gap_east} {
 }
 place_pin -pin_name clk_core -layer Metal2 -location [list $middle 0] -force_to_die_boundary
 
-set band_bottom [expr {max([$west_box yMax], [$east_box yMax]) / double($dbu) + $halo}]
-set band_top [expr {$partition_y - $halo}]
-set_io_pin_constraint -pin_names {ring_data_i ring_shift_i ring_load_i} -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names {ring_data_o ring_shift_o ring_load_o} \
-  -region right:[expr {$keepout_uy + $halo}]-$band_top
+# The ring enters on the west edge at the height where it leaves on the east,
+# so that neighbouring blocks in a row join by abutment. The pins sit just
+# above the keep-out, 5 um apart on the Metal3 tracks.
+set ring_y [expr {$keepout_uy + 2 * $halo}]
+foreach signal {data shift load} {
+  set y [expr {round($ring_y / 0.42) * 0.42}]
+  place_pin -pin_name ring_${signal}_i -layer Metal3 -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name ring_${signal}_o -layer Metal3 -location [list $die_width $y] -force_to_die_boundary
+  set ring_y [expr {$ring_y + 5.0}]
+}
 
 set south_pins {}
 set event_pins {}

@@ -86,10 +86,14 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
 # spacing from the partitions' north edge, so that they reach far enough down
 # for a TopMetal2 strap of each supply.
 set north_halo [expr {2 * $strap_spacing}]
-set band [list [list [expr {$partition_top + $north_halo}] $core_uy]]
+
+# The grid takes a strap only where its offset plus its width stays inside the
+# core, so a TopMetal2 strap's centre keeps half a width more from the top.
+set top_band [list [list [expr {$partition_top + $north_halo}] [expr {$core_uy - $top_width / 2}]]]
 
 set taken {}
 set served {}
+set channel_straps {}
 for {set index 0} {$strap_offset + $index * $strap_pitch / 2 < $core_width} {incr index} {
   set x [expr {$core_lx + $strap_offset + $index * $strap_pitch / 2}]
   foreach channel $channels {
@@ -111,10 +115,11 @@ foreach net {VDD VSS} {
   add_pdn_stripe -grid block -layer TopMetal1 -width $strap_width -pitch $core_width -offset [expr {$x - $core_lx}] \
     -number_of_straps 1 -nets $net
   lappend taken $x
+  lappend channel_straps $x
   puts "pdn: $net TopMetal1 strap up the channel at x [format %.2f $x] um"
 }
 
-lassign [lindex $band 0] band_low band_high
+lassign [lindex $top_band 0] band_low band_high
 set taken {}
 set served {}
 for {set index 0} {$top_offset + $index * $top_pitch / 2 < $core_height} {incr index} {
@@ -126,11 +131,16 @@ for {set index 0} {$top_offset + $index * $top_pitch / 2 < $core_height} {incr i
     dict set served [expr {$index % 2 ? "VDD" : "VSS"}] 1
   }
 }
-foreach net {VDD VSS} {
-  if {[dict exists $served $net]} {
-    continue
+
+# Where both supplies need a strap, the first leaves room above it for the
+# second, since one in the middle of the band would shut the other out.
+set missing [lmap net {VDD VSS} {expr {[dict exists $served $net] ? [continue] : $net}}]
+foreach net $missing {
+  set spans $top_band
+  if {[llength $missing] == 2 && $net eq [lindex $missing 0]} {
+    set spans [list [list $band_low [expr {$band_high - $top_width - 2 * $top_spacing}]]]
   }
-  set y [free_place $band $taken $top_width 0.0 $top_spacing]
+  set y [free_place $spans $taken $top_width 0.0 $top_spacing]
   if {$y eq ""} {
     error "pdn: the north band has no room for a $net TopMetal2 strap"
   }
@@ -159,6 +169,37 @@ add_pdn_connect -grid output_buffer -layers {Metal4 Metal5}
 add_pdn_connect -grid output_buffer -layers {Metal5 TopMetal1}
 
 pdngen -failed_via_report $::env(LEVEL_BUILD)/reports/pdn_failed_vias.rpt
+
+# The channel straps serve the north band, and the TopMetal2 straps that cross
+# the channels join them to the rest of the grid. In the strip they would stand
+# off the regular strap pattern and take the trunk tracks beside them, so their
+# pieces and vias below the partitions are taken out again.
+set partition_bottom [expr {round($core_uy * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dcol"} {
+    set partition_bottom [expr {min($partition_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+foreach x $channel_straps {
+  set low [expr {round(($x - $strap_width / 2) * $dbu)}]
+  set high [expr {round(($x + $strap_width / 2) * $dbu)}]
+  set trimmed 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox xMin] < $low || [$sbox xMax] > $high || [$sbox yMin] >= $partition_bottom} {
+          continue
+        }
+        if {![$sbox isVia] && [$sbox yMax] > $partition_bottom} {
+          odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] $partition_bottom [$sbox xMax] [$sbox yMax] STRIPE
+        }
+        odb::dbSBox_destroy $sbox
+        incr trimmed
+      }
+    }
+  }
+  puts "pdn: channel strap at x [format %.2f $x] um starts at the partitions, $trimmed shapes below them taken out"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

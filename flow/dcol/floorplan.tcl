@@ -44,12 +44,15 @@ if {[llength $macros] != 2} {
 }
 
 # CORE SIZE
-# The clock tree, timing repair and hold buffers add about 15% to the cell
-# area after scan, and the core is sized for 52% with all of that in place.
-set repair_share 0.15
-set utilization 0.52
+# The clock tree, timing repair, hold buffers and port buffers grew the cells
+# by 9.1% from the scan netlist to the routed layout in the first full pass,
+# and the core is sized with that growth in place. The partition is planned at
+# 53%, a point denser than the block, because the block's channels, north band
+# and keep-out hold no cells and the four partitions must make up for them.
+set routed_growth 1.091
+set utilization 0.53
 set aspect 2.92
-set planned_area [expr {($cell_area + $scan_growth) * (1.0 + $repair_share)}]
+set planned_area [expr {($cell_area + $scan_growth) * $routed_growth}]
 set core_area [expr {($planned_area + $macro_area) / $utilization}]
 set sites [expr {round(sqrt($core_area / $aspect) / $site_width)}]
 set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
@@ -58,7 +61,7 @@ set core_height [expr {$rows * $row_height}]
 
 puts "floorplan: synthesized cells  [format %10.0f $cell_area] um2"
 puts "floorplan: scan growth        [format %10.0f $scan_growth] um2 ($flops flops)"
-puts "floorplan: with repair share  [format %10.0f $planned_area] um2 (+[expr {round($repair_share * 100)}]%)"
+puts "floorplan: with routed growth [format %10.0f $planned_area] um2 (x $routed_growth)"
 puts "floorplan: macros             [format %10.0f $macro_area] um2"
 puts "floorplan: core at [expr {round($utilization * 100)}]%         [format %10.0f $core_area] um2"
 puts "floorplan: core $sites sites by $rows rows, [format %.2f $core_width] x [format %.2f $core_height] um (1 by [format %.2f [expr {$core_height / $core_width}]])"
