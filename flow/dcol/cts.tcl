@@ -55,11 +55,31 @@ proc band_of {y} {
 # the centre of the partition. The spine feeds two taps in the channel and a
 # branch buffer between each pair of groups. Each branch feeds the two
 # groups' clock gates and a tap for each group's ungated registers.
+#
+# The spine's TopMetal1 tracks lie at a third of the straps' spacing, so two
+# of them run in each gap between straps. The trunk buffers stand on a row in
+# the middle of the gap nearest the clock pin and are held there, so that the
+# spine runs straight up that gap and every buffer reaches it without a long
+# jog on Metal5, where the router would drop the trunk's rule.
 proc trunk_buffer {name output master x y input} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set x [expr {round(($x - [[$inst getMaster] getWidth] / 2.0) / $site_width) * $site_width}]
+  set placed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x + [[$inst getMaster] getWidth] <= [$box xMax]} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    error "cts: no row holds $name at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+  }
+  $inst setPlacementStatus FIRM
   [$inst findITerm A] connect $input
   set net [odb::dbNet_create $block $output]
   $net setSigType CLOCK
@@ -70,7 +90,32 @@ proc trunk_buffer {name output master x y input} {
 set clock_net [$block findNet clk_core]
 set sinks [$clock_net getITerms]
 set pin_box [[$block findBTerm clk_core] getBBox]
-set spine_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "TopMetal1" && [$sbox getDY] > [$sbox getDX]} {
+        lappend straps [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      }
+    }
+  }
+}
+set straps [lsort -integer -unique $straps]
+set spine_x ""
+foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+  set middle [expr {($left + $right) / 2}]
+  if {$spine_x eq "" || abs($middle - $pin_x) < abs($spine_x - $pin_x)} {
+    set spine_x $middle
+  }
+}
+if {$spine_x eq ""} {
+  error "cts: no gap between TopMetal1 straps for the spine"
+}
+puts "cts: spine at x [expr {$spine_x / 1000.0}] um, between the straps nearest the clock pin"
 
 # Nets and cells are named apart, because a parasitics reader takes a net's
 # node for a pin where a cell of the same name exists.

@@ -104,6 +104,12 @@ check_placement -verbose
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+source flow/common/trunk_rounds.tcl
+
+# Rerouted trunks can leave new antenna faults on the nets around them, so
+# the repair runs once more on the detailed routes.
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 0
 
 set markers 0
 set report [open $reports/route_drc.rpt]
