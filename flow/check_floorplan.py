@@ -11,24 +11,32 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-
 SRAM = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram"
 
 # TARGETS
-UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.05      # placement adds no clock tree or hold buffers yet
+# After routing the utilization holds half a point either side of the target.
+# A placed layout still lacks its clock tree, hold buffers, port buffers and
+# later repairs, which added 1.5 points to the partition and 1.8 to the block
+# in the first routed pass, so at placement it may lie up to 3 points below.
+ROUTED_TOLERANCE = 0.005
+PLACED_SHORTFALL = 0.03
 ASPECT_TOLERANCE = 0.10
 CHAIN_BALANCE = 0.10
 CLOCK_PIN_SPREAD = 0.05           # share of the die width either side of the middle
 EDGE = 0.01                       # um
+RAIL_OVERHANG = 0.22              # the kit's cells' supply rails reach this far past their outline
+VIA_REACH = 1.0                   # the widest via's reach from its centre, TopVia2 included
 SYNC_FIRST_STAGE = re.compile(r"(^|[./])meta(\\?\[|\$)")
 NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap|antennanp)")
 BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 
 LEVELS = {
     "dcol": {
+        "utilization": 0.53,      # a point above the block, for its empty channels, band and keep-out
         "aspect": 2.92,           # core height over width
         "chains": 2,
         "macro": "RM_IHPSG13_2P_256x32_c2_bm_bist",
         "macro_count": 2,
     },
     "dcb": {
+        "utilization": 0.52,
         "aspect": 1 / 1.2,
         "chains": 11,
         "macro": "RM_IHPSG13_1P_256x64_c2_bm_bist",
@@ -68,6 +76,8 @@ def statements(path):
 class Lef:
     def __init__(self, paths):
         self.layers = []
+        self.width = {}
+        self.cells = set()
         self.size = {}
         self.pins = {}
         self.signal_rects = {}
@@ -87,10 +97,14 @@ class Lef:
                     layer = words[1]
                 elif words[:2] == ["TYPE", "ROUTING"] and macro is None and layer:
                     self.layers.append(layer)
+                elif words[0] == "WIDTH" and macro is None and layer in self.layers and layer not in self.width:
+                    self.width[layer] = float(words[1])
                 elif words[0] == "MACRO":
                     macro = words[1]
                     self.pins[macro] = {}
                     self.signal_rects[macro] = []
+                elif macro and words[:2] == ["CLASS", "CORE"]:
+                    self.cells.add(macro)
                 elif macro and words[0] == "SIZE":
                     self.size[macro] = (float(words[1]), float(words[3]))
                 elif macro and words[0] == "PIN":
@@ -222,17 +236,22 @@ class Def:
         return layers
 
     def wire_segments(self, words):
-        """Each wire path as segments in um, with a lone point as a segment of no length."""
+        """Each wire path as segments in um (a lone point as a segment of no length), each with
+        its layer and its width where the DEF gives one."""
         segments = []
         points = []
         routing = False
+        layer = width = None
         for index, word in enumerate(words + ["NEW"]):
             if word in ("ROUTED", "FIXED", "COVER", "NEW", "SHIELD"):
                 if len(points) == 1:
-                    segments.append((points[0], points[0]))
-                segments += list(zip(points, points[1:]))
+                    segments.append((points[0], points[0], layer, None))
+                segments += [(a, b, layer, width) for a, b in zip(points, points[1:])]
                 points = []
                 routing = True
+                layer = words[index + 1] if index + 1 < len(words) else None
+                following = words[index + 2] if index + 2 < len(words) else ""
+                width = float(following) / self.dbu if re.fullmatch(r"\d+", following) else None
             elif routing and word == "(" and index + 3 < len(words) and words[index + 3] == ")":
                 x, y = words[index + 1], words[index + 2]
                 if not re.fullmatch(r"-?\d+|\*", x) or not re.fullmatch(r"-?\d+|\*", y):
@@ -296,13 +315,18 @@ def counted_area(design, lef, partition_area=None):
     return area
 
 
-def check_utilization(check, design, lef, core, partition_area):
+def check_utilization(check, design, lef, core, partition_area, level, routed):
     cell_area = counted_area(design, lef, partition_area)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = cell_area / core_area
-    check.note("utilization", f"{utilization:.1%} of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core")
-    check.expect("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.1%} lies outside {UTILIZATION:.0%} +- {UTILIZATION_TOLERANCE:.0%}")
+    target = LEVELS[level]["utilization"]
+    low = target - (ROUTED_TOLERANCE if routed else PLACED_SHORTFALL)
+    high = target + ROUTED_TOLERANCE
+    stage = "routed" if routed else "placed"
+    check.note("utilization", f"{utilization:.2%} of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core "
+               f"({cell_area:.0f} um2), {stage}, band {low:.1%} to {high:.1%}")
+    check.expect("utilization", low <= utilization <= high,
+                 f"{utilization:.2%} lies outside {low:.1%} to {high:.1%} for a {stage} layout")
 
 
 def check_aspect(check, core, level):
@@ -430,11 +454,21 @@ def check_keepout(check, design, lef):
         width, height = lef.size.get(component["master"], (0.0, 0.0))
         if component["orient"] in ("W", "E", "FW", "FE"):
             width, height = height, width
-        if component["x"] + width > x0 + EDGE and component["y"] < y1 - EDGE:
+        overhang = RAIL_OVERHANG if component["master"] in lef.cells else 0.0
+        if component["x"] + width > x0 + EDGE and component["y"] - overhang < y1 - EDGE:
             inside.append(name)
     check.expect("keepout", not inside, f"{len(inside)} instances lie in the keep-out, such as {inside[:3]}")
-    crossing = [segment for segment in design.segments
-                if max(segment[0][0], segment[1][0]) > x0 + EDGE and min(segment[0][1], segment[1][1]) < y1 - EDGE]
+
+    # A wire reaches half its width past its centre line, and a via at least VIA_REACH.
+    def reach(segment):
+        start, end, layer, width = segment
+        if start == end:
+            return max(VIA_REACH, (width or 0.0) / 2)
+        return (width if width is not None else lef.width.get(layer, 2 * VIA_REACH)) / 2
+
+    crossing = [segment[:2] for segment in design.segments
+                if max(segment[0][0], segment[1][0]) + reach(segment) > x0 + EDGE
+                and min(segment[0][1], segment[1][1]) - reach(segment) < y1 - EDGE]
     check.expect("keepout", not crossing, f"{len(crossing)} wires or vias reach into the keep-out, such as {crossing[:2]}")
 
 
@@ -578,7 +612,8 @@ def main():
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
     parser.add_argument("--def", dest="def_file", type=Path, required=True, help="placed DEF")
     parser.add_argument("--lef", type=Path, action="append", default=[], help="further LEF, such as a partition's abstract")
-    parser.add_argument("--partition-def", type=Path, help="placed DEF of the partition, for the top's utilization")
+    parser.add_argument("--partition-def", type=Path, help="DEF of the partition at the same stage, for the top's utilization")
+    parser.add_argument("--routed", action="store_true", help="hold the utilization to the routed band")
     args = parser.parse_args()
 
     spec = LEVELS[args.level]
@@ -601,7 +636,7 @@ def main():
             parser.error("dcb counts its partitions by their contents: give --partition-def")
         partition = Def(args.partition_def)
         partition_area[spec["partition"]] = counted_area(partition, lef)
-    check_utilization(check, design, lef, core, partition_area)
+    check_utilization(check, design, lef, core, partition_area, args.level, args.routed)
     check_aspect(check, core, args.level)
     if args.level == "dcol":
         check_dcol_macros(check, macros, lef, core, spec["macro"])
