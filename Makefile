@@ -41,10 +41,12 @@ level_env = export TOP=$(1) LEVEL_BUILD=$(BUILD)/$(1) NETLIST=$(BUILD)/synth/$(1
 include tools/tools.mk
 include flow/dcb/dcb.mk
 include tests/checks.mk
+include flow/summary.mk
+include flow/handoff.mk
 
 .PHONY: ci ci-function model-test dcol-guards guards-fail all grade synth-dcol synth-dcb equiv-dcol equiv-dcb equiv-dcol-place sim ci-layout \
-  dcol-floorplan dcol-pdn dcol-place dcol-groute dcol-route-trial dcol-picture dcol-check-floorplan dcol-early \
-  dcol-cts dcol-route dcol-finish dcol-views-final dcol-clock-slew dcol-trunk-report dcol-checks-fail dcol-signoff \
+  dcol-floorplan dcol-pdn dcol-place dcol-groute dcol-route-trial dcol-picture dcol-check-floorplan dcol-check-floorplan-routed dcol-early \
+  dcol-cts dcol-route dcol-eco dcol-finish dcol-views-final dcol-clock-slew dcol-trunk-report dcol-checks-fail dcol-signoff \
   dcb-floorplan dcb-pdn dcb-place dcb-groute dcb-check-floorplan dcb-early \
   check-floorplan-fails clean
 
@@ -134,7 +136,14 @@ $(BUILD)/dcol/route.odb: flow/dcol/route.tcl $(BUILD)/dcol/cts.odb $(GRADE) $(CO
 	$(dcol_env) && $(call layout,$<,$(@D)/route.log)
 	$(call level_env,dcol) && $(call check_wiring,$@,$(@D)/route_wiring.log)
 
-$(BUILD)/dcol/final.odb $(BUILD)/dcol/final.def $(BUILD)/dcol/final.v &: flow/dcol/finish.tcl $(BUILD)/dcol/route.odb $(COMMON)
+# ECO
+# Whatever routing left of setup, hold, slew, load and antennas is repaired on
+# the routed database, with incremental legalization and routing.
+$(BUILD)/dcol/eco.odb $(BUILD)/dcol/eco.def &: flow/dcol/eco.tcl $(BUILD)/dcol/route.odb $(GRADE) $(COMMON)
+	$(dcol_env) && $(call layout,$<,$(@D)/eco.log)
+	$(call level_env,dcol) && $(call check_wiring,$(BUILD)/dcol/eco.odb,$(@D)/eco_wiring.log)
+
+$(BUILD)/dcol/final.odb $(BUILD)/dcol/final.def $(BUILD)/dcol/final.v &: flow/dcol/finish.tcl $(BUILD)/dcol/eco.odb $(COMMON)
 	$(dcol_env) && $(call layout,$<,$(@D)/finish.log)
 
 # The kit's technology file is copied at run time with the LEF paths of this level.
@@ -147,6 +156,7 @@ $(BUILD)/dcol/final.gds: flow/common/stream_gds.py $(BUILD)/dcol/final.def
 
 dcol-cts: $(BUILD)/dcol/cts.odb
 dcol-route: $(BUILD)/dcol/route.odb
+dcol-eco: $(BUILD)/dcol/eco.odb
 dcol-finish: $(BUILD)/dcol/final.odb $(BUILD)/dcol/final.gds
 
 # VIEWS
@@ -219,9 +229,13 @@ $(BUILD)/dcol/dcol_place.png: $(BUILD)/dcol/place.odb flow/picture.tcl
 dcol-check-floorplan: $(BUILD)/dcol/place.odb
 	python3 flow/check_floorplan.py --level dcol --def $(BUILD)/dcol/place.def
 
-dcb-check-floorplan: $(BUILD)/dcb/place.odb $(BUILD)/dcol/place.odb
-	python3 flow/check_floorplan.py --level dcb --def $(BUILD)/dcb/place.def \
-	  --partition-def $(BUILD)/dcol/place.def --lef $(BUILD)/dcol/views/dcol.lef
+# The routed layouts are held to the tight utilization band.
+dcol-check-floorplan-routed: $(BUILD)/dcol/final.def
+	python3 flow/check_floorplan.py --level dcol --routed --def $(BUILD)/dcol/final.def
+
+dcb-check-floorplan: $(BUILD)/dcb/final.def $(BUILD)/dcol/final.def
+	python3 flow/check_floorplan.py --level dcb --routed --def $(BUILD)/dcb/final.def \
+	  --partition-def $(BUILD)/dcol/final.def --lef $(BUILD)/dcol/views/dcol.lef
 
 # The broken floorplan must fail every rule of the check, each for its own reason.
 check-floorplan-fails:
@@ -283,7 +297,7 @@ model-test:
 # project's own checks. The partition's run comes first, because the top's
 # levels check reads it. -k lets every check run and report.
 OWN_CHECKS := dcol-clock-slew dcol-trunk-report dcol-checks-fail scan-flush-dcol \
-  dcb-check-floorplan dcb-tm2-spacing dcb-flat-timing dcb-clock-slew dcb-trunk-report dcb-checks-fail \
+  dcol-check-floorplan-routed dcb-check-floorplan dcb-tm2-spacing dcb-flat-timing dcb-clock-slew dcb-trunk-report dcb-checks-fail \
   scan-flush-dcb scan-flush-fails xcheck xcheck-fails check-floorplan-fails guards-fail
 
 .PHONY: signoff own-checks layout-picture

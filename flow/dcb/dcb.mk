@@ -1,11 +1,11 @@
 # PARTITION VIEWS
 # The top places dcol as a block, from the abstract and slow-corner model of
-# the partition's latest stage.
-DCOL_VIEW_STAGE ?= place
+# the routed partition, whose contents also size the block.
+DCOL_VIEW_STAGE ?= final
 DCOL_VIEWS := $(BUILD)/dcol/views
 DCOL_VIEW_FILES := $(DCOL_VIEWS)/dcol.lef $(DCOL_VIEWS)/dcol_slow.lib $(DCOL_VIEWS)/dcol_area.tcl
 
-.PHONY: dcol-views dcb-picture dcb-cts dcb-route dcb-finish dcb-views dcb-tm2-spacing dcb-flat-timing \
+.PHONY: dcol-views dcb-picture dcb-cts dcb-route dcb-eco dcb-finish dcb-views dcb-tm2-spacing dcb-flat-timing \
   dcb-clock-slew dcb-trunk-report dcb-checks-fail dcb-signoff
 
 dcol-views: $(DCOL_VIEW_FILES)
@@ -69,7 +69,14 @@ $(BUILD)/dcb/route.odb: flow/dcb/route.tcl $(BUILD)/dcb/cts.odb $(GRADE) $(COMMO
 
 dcb-route: $(BUILD)/dcb/route.odb
 
-$(BUILD)/dcb/final.odb $(BUILD)/dcb/final.def $(BUILD)/dcb/final.v &: flow/dcb/finish.tcl $(BUILD)/dcb/route.odb $(COMMON)
+# ECO
+$(BUILD)/dcb/eco.odb $(BUILD)/dcb/eco.def &: flow/dcb/eco.tcl $(BUILD)/dcb/route.odb $(DCOL_TIMING_FILES) $(GRADE) $(COMMON)
+	$(dcb_back_env) && $(call layout,$<,$(@D)/eco.log)
+	$(dcb_env) && $(call check_wiring,$(BUILD)/dcb/eco.odb,$(@D)/eco_wiring.log)
+
+dcb-eco: $(BUILD)/dcb/eco.odb
+
+$(BUILD)/dcb/final.odb $(BUILD)/dcb/final.def $(BUILD)/dcb/final.v &: flow/dcb/finish.tcl $(BUILD)/dcb/eco.odb $(COMMON)
 	$(dcb_env) && $(call layout,$<,$(@D)/finish.log)
 
 # GDS

@@ -1,5 +1,5 @@
 source flow/common/libraries.tcl
-read_db $::env(LEVEL_BUILD)/route.odb
+read_db $::env(LEVEL_BUILD)/eco.odb
 set reports $::env(LEVEL_BUILD)/reports
 
 # FILL

@@ -1,0 +1,66 @@
+source flow/common/libraries.tcl
+read_db $::env(LEVEL_BUILD)/route.odb
+source flow/common/timing.tcl
+set ::clock_tree_built 1
+source flow/common/scenes.tcl
+source flow/common/eco.tcl
+set reports $::env(LEVEL_BUILD)/reports
+file mkdir $reports
+
+# LAYERS
+# As in the route stage, with the trunk nets held to Metal5 and TopMetal1
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+set trunk_net_names [eco_trunk_nets]
+set trunk_layer_range Metal5-TopMetal1
+if {[info exists ::env(FLOW_TRUNK_HOOK)]} {
+  source $::env(FLOW_TRUNK_HOOK)
+}
+
+# MARGINS
+# Timing margins as in the route stage. Sign-off's extraction reads about a
+# fifth more slew than this stage's on routed nets, so slew and load are
+# repaired wherever they come within a quarter of their limits.
+set setup_margin 0.05
+set hold_margin 0.03
+set eco_limit_margin 25
+
+# BEFORE
+set before [eco_before $reports clk_core $trunk_net_names]
+
+# REPAIR
+# A round repairs what the last measure found, routes the touched nets again
+# and measures anew, three rounds at most.
+set now $before
+for {set round 1} {$round <= 3} {incr round} {
+  set need_design [expr {[eco_limit_count [dict get $now limits] free $eco_limit_margin] > 0}]
+  set need_setup [expr {[eco_worst $now setup] < $setup_margin}]
+  set need_hold [expr {[eco_worst $now hold] < $hold_margin}]
+  if {!($need_design || $need_setup || $need_hold) && [dict get $now antennas] + [dict get $now drc] + [dict get $now trunks] == 0} {
+    break
+  }
+  eco_begin_round
+  if {$need_design} {
+    repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+    eco_step design
+  }
+  if {$need_setup} {
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_remap -skip_gate_cloning
+    eco_step setup
+  }
+  if {$need_hold} {
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+    eco_step hold
+  }
+  set last $now
+  set now [eco_end_round $reports]
+  if {![eco_progress $last $now]} {
+    break
+  }
+}
+
+# AFTER
+eco_after $reports dcol $before $now
