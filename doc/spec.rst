@@ -974,8 +974,9 @@ Clock structure
   that the spine runs straight up that gap.
 * After detailed routing, a trunk net with a run off Metal5 and TopMetal1, or a
   narrow run, farther than two rows from a pin is routed again with that run
-  blocked, for at most twelve rounds. The ECO stage repeats the check on the
-  nets that it touches.
+  blocked, the blockage growing each time the net comes back, for at most
+  twenty rounds. The ECO stage checks every trunk net again after its own
+  routing.
 * In ``dcb``, ``clk_core`` runs from its south pin along the strip on Metal5 to
   the four partition clock pins and the strip's logic. The top's tree is
   balanced against the partitions' insertion delay from their timing views.

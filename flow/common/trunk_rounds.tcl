@@ -6,9 +6,13 @@
 # pin of its net (a port's reach includes the die's margin) is routed again.
 # For that pass its runs off the trunk's layers are blocked on those layers,
 # and its narrow runs on their own layer, so that the router takes another
-# track. A plain pass then mends what the blockages left. The rounds go on
-# until no such run is left, twelve at most, after which the trunk report
-# names what remains. The caller gives trunk_net_names.
+# track. A net that comes back gets its blockages half a micron wider each
+# time, because the router otherwise puts the same short jog one track aside.
+# Wide blockages from the first round on made things worse: they cut into pin
+# access and pushed whole trunks down to Metal3 and Metal4. A plain pass then
+# mends what the blockages left. The rounds go on until no such run is left,
+# twenty at most, after which the trunk report names what remains. The caller
+# gives trunk_net_names.
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
 set pin_reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -37,6 +41,7 @@ proc near_pin {net box} {
   return 0
 }
 
+set attempts {}
 for {set round 1} {1} {incr round} {
   set runs {}
   set narrow {}
@@ -61,7 +66,9 @@ for {set round 1} {1} {incr round} {
         set grown [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
           [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
         if {[$shape getTechLayer] ni $trunk_layers} {
-          lappend runs $grown
+          set margin [expr {[dict exists $attempts $name] ? [dict get $attempts $name] * $dbu / 2 : 1}]
+          lappend runs [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
           set found 1
         } elseif {min([$box dx], [$box dy]) < 2 * [[$shape getTechLayer] getWidth] && max([$box dx], [$box dy]) >= $dbu} {
           lappend narrow [list [$shape getTechLayer] $grown]
@@ -71,10 +78,11 @@ for {set round 1} {1} {incr round} {
     }
     if {$found} {
       lappend nets $net
+      dict incr attempts $name
     }
   }
   puts "route: trunk round $round, [llength $runs] runs off the trunk's layers and [llength $narrow] narrow ones on [llength $nets] nets"
-  if {[llength $nets] == 0 || $round > 12} {
+  if {[llength $nets] == 0 || $round > 20} {
     break
   }
   set blockages {}
