@@ -320,9 +320,21 @@ header beat, zero or more hit beats with two hits each, and a trailer beat.
 
 Hit order. Within an event, the hits of one double column come in drain order:
 group 0 (rows 0 to 7) first, and within a group by slot index, which rises
-with row, then side, then slot. The order in which double columns follow each
-other within an event is free. Hit pairs may combine hits of two double
+with row, then side, then slot. Hit pairs may combine hits of two double
 columns.
+
+Column order. The double columns take turns round-robin, in the order 0, 1, 2,
+3, 0. After taking hits from column ``d``, the block takes the next ones from
+the first column after ``d`` that has hits of the event waiting at its queue
+output. It takes two hits at a time, or one when only one of the event's hits
+is left in that column. A column follows itself only when no other column has
+hits waiting. The turn carries on from one event to the next, and an event
+without hits leaves it where it was. After the core reset the block starts as
+if column 0 had been served last, so column 1 comes first. While a column is
+still draining an event, its hits may not be waiting yet, and the block then
+passes it over or takes fewer. The order is therefore fixed only when every
+hit of the event is queued before the block reaches the event, as it is behind
+a full output buffer.
 
 Cell overflow rule. Each double column keeps the timestamp of the newest hit it
 dropped as a cell overflow. Every event that the column ends from the drop

@@ -164,7 +164,8 @@ class _Entry:
 class DcbModel:
     """Cycle-stepped model of what the ports show. Buffers have their stated
     sizes. What the ports leave free (pipeline depths, the status queue
-    depth, the merge order of the columns) takes the nominal values above."""
+    depth) takes the nominal values above. An event is merged only once every
+    column has ended it, so its columns come in the exact round-robin order."""
 
     def __init__(self, scenario, core_ns=CORE_NS):
         self.scenario = scenario
@@ -343,6 +344,8 @@ class DcbModel:
         self.headers = []
         self.out_buffer = []
         self.merge = None
+        self.merge_last = 0      # column that gave the last hit word
+        self.held = []           # a word waiting for the second half of its beat
         self.flush = False
         self.overrun = False
         self.expiry = None
@@ -560,16 +563,32 @@ class DcbModel:
             self.merge = event
             return
         event = self.merge
-        words = []
-        for column in range(COLUMNS):
+        column = self._next_column(event)
+        if column is not None:
             queue = self.queues[column]
-            while queue and queue[0][0] is event and len(words) < 2:
-                words.append(queue.pop(0)[1])
-        if words:
-            self.out_buffer.append(("hits", event, words))
+            for _ in range(2 if len(queue) > 1 and queue[1][0] is event else 1):
+                self.held.append(queue.pop(0)[1])
+            self.merge_last = column
+            if len(self.held) >= 2:
+                self.out_buffer.append(("hits", event, self.held[:2]))
+                self.held = self.held[2:]
+            return
+        if self.held:
+            self.out_buffer.append(("hits", event, self.held))
+            self.held = []
             return
         self.out_buffer.append(("trailer", event, []))
         self.merge = None
+
+    # Round-robin from the column after the one served last, two words at a
+    # time, one when only one is left.
+    def _next_column(self, event):
+        for step in range(1, COLUMNS + 1):
+            column = (self.merge_last + step) % COLUMNS
+            queue = self.queues[column]
+            if queue and queue[0][0] is event:
+                return column
+        return None
 
     def _deliver(self, beat, now):
         kind, event, pulses = beat

@@ -1,11 +1,15 @@
 Surviving mutants
 =================
 
-After the twelve testbench runs entered the design configuration, the
-sign-off command's mutant check passed its bars at both levels, with ten
-survivors between them. Each one was read against the RTL and the interface.
-Five are now caught by new checks in the testbench (commit ``af6e5cd``). The
-other five change nothing that the interface rules on.
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+more in control logic. We read each survivor against the RTL and the
+interface, and either catch it with a new testbench check or show that it
+changes nothing at the ports. The first round (commit ``af6e5cd``) caught five
+survivors between the two levels. The second round was run at the top after
+the core reset was given a registered copy for each partition (commit
+``37f7324``). It adds three scenarios to the bench: the column order of the
+merge, trigger numbers across 65,535 to 0, and ring shifts while a load is
+pending.
 
 Caught by new checks
 --------------------
@@ -23,35 +27,84 @@ Caught by new checks
      - the allowance for cell-overflow bits around a flush now ends with the flush
    * - ``out_buf.sv:101``, the output bypass condition inverted
      - the ``latency`` run holds an uncontended event to the specified 14 cycles (the mutant takes 18)
+   * - ``evt_merge.sv:201``, the merge pointer moved in cycles without a pop
+     - the ``ready`` run checks the column order of the Ptarmigan-DCB interface, section "Event output", on six events queued whole behind a full output buffer
+
+The column order is fixed only when the merge finds every word of an event
+already queued. The ``ready`` run therefore fills the output buffer with five
+events of 256 hits (650 beats) while ``evt_ready_i`` is low, so that the merge
+stops inside the fifth. Three events with 0 to 9 hits per column are served
+behind them, and ``evt_ready_i`` then follows a pattern, high every other cycle
+in the first round and always high in the second. The bench checks that at
+least 526 beats stood in front of the checked events (the buffer's 520, the
+formatter's register, four items and a held word), so the merge cannot have
+reached them before the release. With only three filler events the check
+fails on the unchanged RTL:
+
+.. code-block:: text
+
+   BENCH FAIL 107779.2 ns [ready] event 125: hit word 1 from column 3, round-robin order gives column 2
+   BENCH FAIL 110929.1 ns [ready] bench: 390 beats in front of the merge order events, 526 needed
+
+The mutant as drawn, and a variant that moves the pointer in every cycle, both
+fail the ``ready`` run:
+
+.. code-block:: text
+
+   BENCH FAIL 109669.9 ns [ready] event 127: hit word 4 from column 2, round-robin order gives column 0
+   BENCH FAIL 126860.9 ns [ready] event 137: hit word 8 from column 0, round-robin order gives column 3
+
+The two other scenarios catch hand-made faults that no drawn mutant has hit so
+far. A trigger number that stops at 65,535 fails the ``wrap`` run. A chain
+that shifts while a load is pending, or at the edge that requests the load,
+fails the ``reset_ring`` run (``ring_data_o`` differs from the held chain, and
+the loaded latency becomes 75 or 104 instead of 37).
 
 Judged unobservable
 -------------------
 
-* ``match_copy`` of groups 0 and 1 never reset (``dcol_group.sv:38``). A
-  strobe held through a core reset acts only in the first cycle after
-  release, when the reset has cleared every slot and the restart holds
-  ``flush_i`` high.
+We read each remaining survivor again with the new reset release, where the
+top, the four partitions and ``bx_track`` all leave reset at the third
+``clk_core`` edge.
+
 * The status queue's third entry (``dcol_end.sv:173``). The write needs three
-  entries valid at a push with no pop. The top's four-entry header queue and
-  the merge's two event records keep at most two entries in the queue at a
-  push, and at most three at any time.
+  entries valid at a push with no pop. The formatter's four-entry header
+  queue bounds the triggers served ahead of the event it is sending, and the
+  merge takes an event's end-of-event entries into its second record as soon
+  as all four columns show them. That leaves at most two entries in the
+  queue at a push.
 * ``full`` stuck at 0 in the queue bypass (``dcol_queue.sv:72``). The bypass
   already requires nothing stored and nothing in flight, so ``full`` is low
   whenever the term matters.
-* ``bx_count`` never reset (``bx_track.sv:44``). The stale count and one extra
-  tick fall within the eight-cycle restart after the reset, while the cells
-  are flushed.
+* ``bx_count`` never reset (``bx_track.sv:44``). The stale count lasts one
+  cycle after the release and adds one tick. In that cycle the cells'
+  discriminator synchronisers still hold their reset value, and the restart
+  keeps ``flush_i`` high for eight cycles. The expiry timestamp, the lag and
+  the restart record all take the count at the end of the restart.
 * An open slot counted as closed (``dcol_cell.sv:117``). A slot is open for
   at most 15 crossings, while a trigger names a crossing at least 17 back and
-  expiry stays at least 19 back.
-* The merge pointer updated without a pop (``evt_merge.sv:201``). It changes
-  only which column the merge serves first, and the interface leaves the
-  column order within an event free.
+  expiry stays at least 19 back. During a crossing reset the count stops, but
+  the core is then in its flush, where expiry does not step and every trigger
+  popped is skipped.
 
-One survivor decides the top's bar in some runs. ``block_copy`` never reset
-(``dcol_group.sv:38``) is equivalent, and the command replaces it when its
-proof finishes within about a minute. On a loaded machine the proof did not
-finish once, and the top then caught 25 of 30 against a bar of 26.
+Equivalent, but not proved in time
+----------------------------------
+
+``block_copy`` never reset (``dcol_group.sv:38``) keeps its value only into
+the first cycle after the release. In that cycle no cell can see a rising
+edge, because its discriminator synchroniser is reset by the same partition
+reset. The mutant changes no output.
+
+In the run kept from before the reset copies, the command closed this proof
+in its first, combinational step and replaced the mutant. In all three runs
+here that step did not close it, and the sequential step that follows ended
+without an answer inside its CPU limit (``prlimit --cpu=20`` in the proof's
+command line, and an empty log). The mutant then counts as a survivor, and the
+top catches 25 of 30 against a bar of 26. We tried ``patience = 3`` at the top
+of the sign-off configuration, but the proof's command line kept the 20 s
+limit, so the setting was taken out again. No test can catch an equivalent
+mutant, so the miss stays open until the proof finishes or the reason is
+recorded as a pending row.
 
 Figures
 -------
@@ -59,14 +112,39 @@ Figures
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - all (before, after)
-     - control (before, after)
-   * - ``dcol``
-     - 29 of 30, 30 of 30
-     - 15 of 20, 18 of 20
-   * - ``dcb``
-     - 26 of 30, 26 of 30
-     - 18 of 20, 19 of 20
+   * - run
+     - all
+     - control
+     - verdict
+   * - F1 (commit ``6b637a3``, before the reset copies)
+     - 26 of 30, ``block_copy`` proved equivalent
+     - 19 of 20
+     - pass
+   * - 1, new bench
+     - 25 of 30, 1 equivalent, ``block_copy`` undecided
+     - 20 of 20
+     - fail (all)
+   * - 2, new bench, ``patience = 3``
+     - 25 of 30, 1 equivalent, ``block_copy`` undecided
+     - 20 of 20
+     - fail (all)
+   * - 3, new bench
+     - 25 of 30, 1 equivalent, ``block_copy`` undecided
+     - 20 of 20
+     - fail (all)
 
-The bench takes 5.9 s for its twelve runs in Verilator.
+Each mutant run took about ten minutes with ``-j 4``. ``evt_merge.sv:201``
+was caught by the ``ready`` run in all three.
+
+Bench time
+----------
+
+The twelve runs take 16.3 to 18.1 s in Verilator as the sign-off command
+measures them (``rtl_simulation_s``), against 5.2 s before and a limit of
+40 s. The ``wrap`` run takes 13 to 16 s of it, for 65,544 events over
+3.9 ms. Triggers with nothing to match are served in eight core cycles each,
+so the run sends three in every seven crossings, which is within 0.3% of
+that rate and refuses none. Coverage stays at 100% of lines and 98.3% of
+branches. The four-state simulator passes all twelve runs with seed 1 (33 s
+for ``wrap``), and ``ready``, ``reset_ring`` and ``latency`` also with seeds 2
+and 3. The gate-level runs were not repeated here.

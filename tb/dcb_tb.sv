@@ -228,7 +228,7 @@ module dcb_tb;
     expect_defined = chain_known[CHAIN_BITS - 1];
     if (rst_ring_n && ring_in_reset && $realtime > ring_release)
       ring_in_reset = 1'b0;
-    if (settled && shift_in && !load_busy) begin
+    if (settled && shift_in && !load_in && !load_busy) begin
       chain = {chain[CHAIN_BITS-2:0], data_in};
       chain_known = {chain_known[CHAIN_BITS-2:0], 1'b1};
     end
@@ -278,14 +278,20 @@ module dcb_tb;
     ring_data = 1'b0;
   endtask
 
-  // One load request, then the controller's wait.
-  task automatic ring_load_now(int wait_cycles = 10, bit at_once = 1'b0);
+  // One load request, then the controller's wait. With shift_edges, the
+  // shift enable is also high at the request edge and the edges after it,
+  // with ones and zeros in turn on the data.
+  task automatic ring_load_now(int wait_cycles = 10, bit at_once = 1'b0, int shift_edges = 0);
     real t;
     bit  certain;
     bit  ignored;
     if (!at_once)
       ring_idle_edge();
     ring_load = 1'b1;
+    if (shift_edges > 0) begin
+      ring_shift = 1'b1;
+      ring_data = 1'b1;
+    end
     @(posedge clk_ring);
     t = $realtime;
     #5.0;
@@ -296,10 +302,17 @@ module dcb_tb;
       chk.note_load(t, chain, certain);
     if (chk.verbose && !ignored && certain)
       $display("STIM load %0.3f %0d %0d %0h", t, chain[519:512], chain[523:520], chain[511:0]);
-    repeat (wait_cycles)
+    for (int k = 1; k <= wait_cycles; k++) begin
+      if (k >= shift_edges) begin
+        ring_shift = 1'b0;
+        ring_data = 1'b0;
+      end else begin
+        ring_data = !ring_data;
+      end
       @(posedge clk_ring);
+      #5.0;
+    end
     load_busy = 1'b0;
-    #5.0;
   endtask
 
   // A load is ignored while the ring or core reset holds it, and uncertain
@@ -364,6 +377,7 @@ module dcb_tb;
     if (core_low && core_low_before) begin
       if (evt_valid !== 1'b0)
         chk.fail("evt_valid_o not low in core reset");
+      chk.core_reset();
       held_valid = 1'b0;
       if (in_event)
         abort_event();
@@ -391,6 +405,7 @@ module dcb_tb;
   endtask
 
   task automatic take_beat(bit [63:0] beat, real t);
+    chk.beats++;
     case (beat[63:62])
       2'b11: begin
         if (in_event)
@@ -781,10 +796,11 @@ module dcb_tb;
     drain(1000.0);
   endtask
 
-  // Count wrap, expiry, and adjacent triggers on full slots.
+  // Count wrap, expiry, adjacent triggers on full slots, and trigger numbers
+  // past 65,535.
   task automatic test_wrap();
     int h;
-    watchdog_ns = 140000.0;
+    watchdog_ns = 4.5e6;
     power_up();
     h = bx_edges + 220;
     wait_edge(h - 30);
@@ -832,7 +848,37 @@ module dcb_tb;
     trigger_at(h + 90 + 3 * 23 + 300 + LATENCY_RESET + 1);
     wait_edge(h + 90 + 3 * 23 + 340);
     tot_sweep(bx_edges + 10);
+    number_wrap(8);
+    if (chk.number_wraps != 1)
+      chk.fail($sformatf("wrap: trigger numbers passed 65,535 %0d times, once expected", chk.number_wraps));
+  endtask
+
+  // Triggers with nothing to match take eight core cycles each, so three
+  // triggers in seven crossings are the closest that the service keeps up
+  // with. None is refused, and every trigger takes the next number. The
+  // last triggers before the wrap and the first after it match hits.
+  task automatic number_wrap(int near);
+    int next_number;
+    int plain;
+    int e;
     drain(1000.0);
+    next_number = chk.events.size() == 0 ? 0 : (chk.events[chk.events.size() - 1].number + 1) % NUMBERS;
+    plain = NUMBERS - near - next_number;
+    e = bx_edges + 5;
+    for (int j = 0; j < plain; j++) begin
+      trigger_at(e);
+      e += (j % 3 == 2) ? 3 : 2;
+    end
+    wait_edge(e - LATENCY_RESET - 10);
+    for (int j = 0; j < 2 * near; j++) begin
+      hit_spread(e + 3 * j - LATENCY_RESET - 1, 2, j);
+      trigger_at(e + 3 * j);
+    end
+    wait_edge(e + 6 * near + 10);
+    drain(1000.0);
+    if (chk.events[chk.events.size() - 1].number != near - 1)
+      chk.fail($sformatf("wrap: last event numbered %0d, %0d expected",
+                         chk.events[chk.events.size() - 1].number, near - 1));
   endtask
 
   // Every pair with both sides stored in both slot orders, each slot of each
@@ -861,7 +907,8 @@ module dcb_tb;
   endtask
 
   // evt_ready_i toggling in every pattern of period two to four, first
-  // from a filled output buffer, then with events arriving.
+  // from a filled output buffer, then with events arriving. Then the order
+  // in which the merge serves the columns, behind a full output buffer.
   task automatic test_ready();
     int h;
     watchdog_ns = 250000.0;
@@ -888,6 +935,53 @@ module dcb_tb;
         wait_quiet(300.0);
       end
     drain();
+
+    // merge order with evt_ready_i high every other cycle, then always high
+    merge_order('{5, 0, 7, 2,  0, 3, 0, 9,  1, 1, 1, 1}, '{1'b1, 1'b0});
+    merge_order('{0, 0, 6, 0,  0, 0, 0, 0,  4, 8, 2, 3}, '{1'b1});
+    if (chk.order_checked != 6)
+      chk.fail($sformatf("ready: merge order checked on %0d events, 6 planned", chk.order_checked));
+  endtask
+
+  // counts[first + d] hits in column d, each on its own pixel
+  task automatic hit_counts(int index, int counts[$], int first, int seed);
+    for (int column = 0; column < COLUMNS; column++)
+      for (int n = 0; n < counts[first + column]; n++)
+        hit(pixel_of(column, (seed + 7 * n) % 64, (n + seed) % 2), index, 1);
+  endtask
+
+  // Five events of 256 hits (650 beats) fill the output buffer while
+  // evt_ready_i is low, and the merge stops inside the fifth. The three
+  // events behind them, with the given hits per column, are served and
+  // queued whole in the columns before evt_ready_i follows the pattern.
+  task automatic merge_order(int counts[$], bit pattern[$]);
+    int h;
+    int start;
+    drain();
+    start = chk.beats;
+    chk.queued_beat = -1;
+    ready_hold(1'b0);
+    h = bx_edges + 5;
+    for (int f = 0; f < 5; f++) begin
+      hit_all(h + 25 * f, f % 2 == 0 ? 1 : 2);
+      trigger_at(h + 25 * f + LATENCY_RESET + 1);
+    end
+    for (int k = 0; k < 3; k++) begin
+      hit_counts(h + 150 + 3 * k, counts, 4 * k, 11 * k + 3);
+      trigger_at(h + 150 + 3 * k + LATENCY_RESET + 1);
+      chk.queued_edges[h + 150 + 3 * k + LATENCY_RESET + 1] = 1'b1;
+    end
+    wait_edge(h + 240);
+    ready_pattern = pattern;
+    ready_position = 0;
+    wait_edge(h + 300);
+    drain();
+
+    // The merge runs at most six beats ahead of the output buffer (the
+    // formatter's register, four items and a held word).
+    if (chk.queued_beat < 0 || chk.queued_beat - start < OUT_BEATS + 6)
+      chk.fail($sformatf("bench: %0d beats in front of the merge order events, %0d needed",
+                         chk.queued_beat - start, OUT_BEATS + 6));
   endtask
 
   task automatic wait_quiet(real quiet_ns);
@@ -1019,7 +1113,8 @@ module dcb_tb;
     wait_edge(bx_edges + 4 * spacing - hold_low + 2);
   endtask
 
-  // rst_ring_n alone: the chain and the active configuration stay.
+  // rst_ring_n alone: the chain and the active configuration stay. Shifts
+  // during a pending load.
   task automatic test_reset_ring();
     bit [511:0] mask = '0;
     int h;
@@ -1055,6 +1150,23 @@ module dcb_tb;
     ring_load_now();
     traffic(bx_edges + 5, 6, 4, 2, 24);
     wait_edge(bx_edges + 40);
+
+    // Shifts at the request edge and the six edges after it are ignored.
+    // The mask's top bits sit next to the latency field, so a chain that
+    // moved would load another latency the second time, and shifting it out
+    // shows every bit at ring_data_o.
+    mask = '0;
+    mask[511] = 1'b1;
+    mask[509] = 1'b1;
+    mask[pixel_of(0, 4, 1)] = 1'b1;
+    ring_shift_all(make_chain(mask, 37, 4'b1101));
+    ring_load_now(10, 1'b0, 7);
+    traffic(bx_edges + 5, 6, 4, 2, 37);
+    wait_edge(bx_edges + 50);
+    ring_load_now();
+    traffic(bx_edges + 5, 6, 4, 2, 37);
+    wait_edge(bx_edges + 50);
+    ring_shift_all(make_chain('0, LATENCY_RESET, 4'b1111));
     drain(1000.0);
   endtask
 

@@ -8,6 +8,8 @@ package dcb_tb_pkg;
   localparam int  HIT_SLOTS = 2;
   localparam int  FIFO_DEPTH = 16;
   localparam int  QUEUE_WORDS = 512;
+  localparam int  OUT_BEATS = 520;
+  localparam int  NUMBERS = 65536;         // trigger numbers wrap here
   localparam int  CHAIN_BITS = 524;
   localparam int  LATENCY_RESET = 20;
   localparam int  LATENCY_MIN = 17;
@@ -113,6 +115,8 @@ package dcb_tb_pkg;
     real time_hits[$];
     int  column_hits[COLUMNS];
     int  potential[COLUMNS];
+    int  word_columns[$];   // column of each hit word, in delivery order
+    bit  queued;            // every word queued before the merge reached it
   endclass
 
   // CHECKER
@@ -134,6 +138,7 @@ package dcb_tb_pkg;
     int  cov_pulses[COLUMNS][$];
     trig_rec trigs[$];
     event_rec events[$];
+    int  overrun_at[$];      // events flagged OV
     real ready_changes[$];   // times where evt_ready_i toggles, starting high
     bit  ready_level;
 
@@ -148,6 +153,12 @@ package dcb_tb_pkg;
     int  queue_overflow_events;
     int  cell_overflow_events;
     int  refused_peak;
+    int  number_wraps;
+    int  merge_last;         // column that gave the last hit word
+    bit  queued_edges[int];  // trigger edges of events queued whole before the merge
+    int  order_checked;
+    int  beats;              // beats taken so far
+    int  queued_beat;        // beats in front of the first event queued ahead
     int  next_eval;          // pulses before this index are evaluated
     event_rec current;
     int  beats_in_event;
@@ -164,6 +175,11 @@ package dcb_tb_pkg;
       queue_overflow_events = 0;
       cell_overflow_events = 0;
       refused_peak = 0;
+      number_wraps = 0;
+      merge_last = 0;
+      order_checked = 0;
+      beats = 0;
+      queued_beat = -1;
       last_trig = -1;
       next_eval = 0;
       ready_level = 1;
@@ -432,6 +448,33 @@ package dcb_tb_pkg;
       return tot >= low && tot <= high;
     endfunction
 
+    // HISTORY SEARCH
+    // Events are kept in trigger order, so their capture, header and trailer
+    // times never fall along the queue. Long runs search them by halves.
+    function real event_time(int index, int kind);
+      case (kind)
+        0: return events[index].t_capture;
+        1: return events[index].t_header;
+        default: return events[index].t_trailer;
+      endcase
+    endfunction
+
+    // number of events whose capture (0), header (1) or trailer (2) time is
+    // below t, or at most t when inclusive
+    function int events_before(int kind, real t, bit inclusive = 0);
+      int low = 0;
+      int high = events.size();
+      while (low < high) begin
+        int middle = (low + high) / 2;
+        real value = event_time(middle, kind);
+        if (value < t || (inclusive && value == t))
+          low = middle + 1;
+        else
+          high = middle;
+      end
+      return low;
+    endfunction
+
     // EXPIRY AND OVERRUN BOUNDS
     // Lowest expiry timestamp possible at time t, given the triggers that
     // may still be in service then.
@@ -441,10 +484,10 @@ package dcb_tb_pkg;
       longint low;
       latency_span(t - 300.0 * CROSSING_NS, t, lat_low, lat_high);
       low = count_at(epoch, t) - lat_high - 2 - EXPIRY_SLACK;
-      foreach (events[i]) begin
+      for (int i = events_before(0, t, 1) - 1; i >= 0 && events[i].t_trailer > t_from; i--) begin
         if (events[i].epoch != epoch)
           continue;
-        if (events[i].t_capture <= t && events[i].t_trailer > t_from && events[i].ts_abs - 1 < low)
+        if (events[i].ts_abs - 1 < low)
           low = events[i].ts_abs - 1;
       end
       return low;
@@ -457,8 +500,9 @@ package dcb_tb_pkg;
     // Hits are blocked for sure between two captures flagged OV while
     // evt_ready_i stayed low.
     function bit overrun_must(int epoch, real t);
-      for (int i = 1; i < events.size(); i++) begin
-        if (!events[i].overrun || !events[i - 1].overrun)
+      foreach (overrun_at[k]) begin
+        int i = overrun_at[k];
+        if (i == 0 || !events[i - 1].overrun)
           continue;
         if (events[i].epoch != epoch || events[i - 1].epoch != epoch)
           continue;
@@ -477,21 +521,25 @@ package dcb_tb_pkg;
 
     // first capture not flagged OV after an overrun that may cover time t
     function real overrun_restart_by(int epoch, real t);
-      for (int i = 1; i < events.size(); i++)
-        if (events[i - 1].overrun && !events[i].overrun && events[i].epoch == epoch
+      foreach (overrun_at[k]) begin
+        int i = overrun_at[k] + 1;
+        if (i < events.size() && !events[i].overrun && events[i].epoch == epoch
             && events[i - 1].t_capture >= t)
           return events[i].t_capture;
+      end
       return NEVER;
     endfunction
 
     function real flush_end_max(int reset_index);
       real limit;
+      int last;
       if (bx_resets[reset_index].rise >= NEVER)
         return NEVER;
       limit = bx_resets[reset_index].rise + BX_SYNC_NS;
-      foreach (events[i])
-        if (events[i].t_capture < bx_resets[reset_index].rise && events[i].t_trailer + BX_SYNC_NS > limit)
-          limit = events[i].t_trailer + BX_SYNC_NS;
+      // the last event captured before the release ends latest
+      last = events_before(0, bx_resets[reset_index].rise) - 1;
+      if (last >= 0 && events[last].t_trailer + BX_SYNC_NS > limit)
+        limit = events[last].t_trailer + BX_SYNC_NS;
       if (events.size() == 0 || events[events.size() - 1].t_capture < bx_resets[reset_index].rise)
         return NEVER;
       return limit;
@@ -533,9 +581,16 @@ package dcb_tb_pkg;
       exp_min = edge_time(p.stamp_lo + lat_low + 2 + epoch_offset[p.epoch]);
       exp_max = edge_time(p.stamp_hi + lat_high + 2 + EXPIRY_SLACK + epoch_offset[p.epoch])
                 + SYNC_CYCLES * core_ns;
-      foreach (events[i]) begin
+      // An event that ended a crossing before the rise can neither name the
+      // hit's crossing nor end after its expiry, and one whose raw count is
+      // more than 255 crossings past the hit names a later crossing.
+      for (int i = events_before(2, p.rise - CROSSING_NS, 1); i < events.size(); i++) begin
+        if (events[i].epoch > p.epoch)
+          break;
         if (events[i].epoch != p.epoch)
           continue;
+        if (events[i].raw_abs - 255 > p.stamp_hi)
+          break;
         if (events[i].ts_abs <= p.stamp_hi && events[i].t_capture < exp_max
             && events[i].t_trailer + SYNC_CYCLES * core_ns > exp_max)
           exp_max = events[i].t_trailer + SYNC_CYCLES * core_ns;
@@ -676,14 +731,15 @@ package dcb_tb_pkg;
       int since = 0;
       int last_popped = -1;
       real emptied = -NEVER;
+      int popped;
       if (window_hits(core_resets, tr.time_ns, tr.time_ns, 0.0, BX_SYNC_NS))
         return 1;
       if (flush_may(tr.time_ns, tr.time_ns))
         return 1;
       // the FIFO may be full unless fewer than 16 triggers can be queued
-      foreach (events[i])
-        if (events[i].t_header < tr.time_ns - BX_SYNC_NS)
-          last_popped = events[i].trig;
+      popped = events_before(1, tr.time_ns - BX_SYNC_NS);
+      if (popped > 0)
+        last_popped = events[popped - 1].trig;
       foreach (core_resets[i])
         if (core_resets[i].fall < tr.time_ns && core_resets[i].rise + BX_SYNC_NS < tr.time_ns)
           emptied = core_resets[i].rise;
@@ -829,7 +885,12 @@ package dcb_tb_pkg;
         current = null;
         return;
       end
+      if (events.size() > 0 && events[events.size() - 1].number == NUMBERS - 1 && e.number == 0)
+        number_wraps++;
       e.trig = c;
+      e.queued = queued_edges.exists(trigs[c].edge_index);
+      if (e.queued && queued_beat < 0)
+        queued_beat = beats - 1;
       e.epoch = trigs[c].epoch;
       e.t_capture = trigs[c].time_ns;
       e.raw_abs = raw_of(c);
@@ -918,6 +979,7 @@ package dcb_tb_pkg;
       current.tot_hits.push_back(tot);
       current.time_hits.push_back(t);
       current.column_hits[column]++;
+      current.word_columns.push_back(column);
       hits_in_event++;
     endfunction
 
@@ -950,6 +1012,8 @@ package dcb_tb_pkg;
       if (pending_odd && hits_in_event % 2 == 0)
         fail($sformatf("event %0d: half-empty hit beat with an even count", e.number));
       events.push_back(e);
+      if (e.overrun)
+        overrun_at.push_back(events.size() - 1);
       overrun_events += e.overrun;
       timing_reset_events += e.timing_reset;
       queue_overflow_events += (qov != 0);
@@ -958,6 +1022,10 @@ package dcb_tb_pkg;
         refused_peak = e.refused;
       evaluate_until(e.t_capture);
       check_hits(e, qov, cov);
+      if (e.queued)
+        check_merge_order(e);
+      if (e.word_columns.size() > 0)
+        merge_last = e.word_columns[e.word_columns.size() - 1];
       if (verbose) begin
         $display("EVENT number %0d ts %0d latency %0d refused %0d tr %0d ov %0d count %0d qov %h cov %h edge %0d",
                  e.number, e.ts8, e.latency, e.refused, e.timing_reset, e.overrun, count, qov, cov,
@@ -968,12 +1036,48 @@ package dcb_tb_pkg;
       current = null;
     endfunction
 
+    // The merge starts again as if column 0 had been served last.
+    function void core_reset();
+      merge_last = 0;
+    endfunction
+
     // A core reset cuts the event being sent. Its trigger counts as lost.
     function void abort_event();
       if (current == null)
         return;
       last_trig = events.size() > 0 ? events[events.size() - 1].trig : -1;
       current = null;
+    endfunction
+
+    // MERGE ORDER
+    // Once all of an event's words are queued, the merge serves the columns
+    // that still hold some in turn, starting after the column it served
+    // last, two words at a time or one when one is left.
+    function void check_merge_order(event_rec e);
+      int remain[COLUMNS];
+      int column = merge_last;
+      int position = 0;
+      foreach (remain[d])
+        remain[d] = e.column_hits[d];
+      order_checked++;
+      while (position < e.word_columns.size()) begin
+        int next = column;
+        int take;
+        for (int step = COLUMNS; step >= 1; step--)
+          if (remain[(column + step) % COLUMNS] > 0)
+            next = (column + step) % COLUMNS;
+        take = remain[next] >= 2 ? 2 : 1;
+        for (int w = 0; w < take; w++) begin
+          if (e.word_columns[position] != next) begin
+            fail($sformatf("event %0d: hit word %0d from column %0d, round-robin order gives column %0d",
+                           e.number, position, e.word_columns[position], next));
+            return;
+          end
+          position++;
+        end
+        remain[next] -= take;
+        column = next;
+      end
     endfunction
 
     // EVENT CONTENTS
@@ -1071,9 +1175,8 @@ package dcb_tb_pkg;
 
     function int queue_load(event_rec e, int column);
       int load = 0;
-      foreach (events[i])
-        if (events[i].t_trailer > e.t_capture - 2 * core_ns)
-          load += events[i].potential[column];
+      for (int i = events.size() - 1; i >= 0 && events[i].t_trailer > e.t_capture - 2 * core_ns; i--)
+        load += events[i].potential[column];
       return load;
     endfunction
 
@@ -1100,18 +1203,14 @@ package dcb_tb_pkg;
         restart_bounds(e, bx_resets[i].rise, t_max, e.epoch, 0,
                        t_max < NEVER ? count_at(e.epoch, t_max) + 1 : 1 << 30, lat_high, must_all, may_all);
       end
-      for (int i = 1; i < events.size(); i++) begin
-        if (!events[i - 1].overrun || events[i].overrun || events[i].epoch != e.epoch)
+      foreach (overrun_at[k]) begin
+        int i = overrun_at[k] + 1;
+        real t_min;
+        if (i >= events.size() || events[i].overrun || events[i].epoch != e.epoch)
           continue;
-        begin
-          int first = i - 1;
-          real t_min;
-          while (first > 0 && events[first - 1].overrun)
-            first--;
-          t_min = events[i - 1].t_capture - OVERRUN_TAIL * CROSSING_NS;
-          restart_bounds(e, t_min, events[i].t_capture, e.epoch, count_at(e.epoch, t_min) - 1,
-                         count_at(e.epoch, events[i].t_capture) + 1, lat_high, must_all, may_all);
-        end
+        t_min = events[i - 1].t_capture - OVERRUN_TAIL * CROSSING_NS;
+        restart_bounds(e, t_min, events[i].t_capture, e.epoch, count_at(e.epoch, t_min) - 1,
+                       count_at(e.epoch, events[i].t_capture) + 1, lat_high, must_all, may_all);
       end
       if (overrun_may(e.epoch, e.t_capture - 300.0 * CROSSING_NS, e.t_capture))
         may_all = 1;
@@ -1145,9 +1244,12 @@ package dcb_tb_pkg;
         for (int i = next_eval; i < pulses.size() && pulses[i].rise <= e.t_trailer; i++)
           if (pulses[i].pixel / 128 == d)
             may = 1;
-        for (int k = 0; k < cov_pulses[d].size(); k++) begin
+        // judged in order of their rise
+        for (int k = cov_pulses[d].size() - 1; k >= 0; k--) begin
           pulse_rec p = pulses[cov_pulses[d][k]];
-          if (p.rise > e.t_trailer || p.rise < e.t_capture - COV_HOLD * CROSSING_NS)
+          if (p.rise < e.t_capture - COV_HOLD * CROSSING_NS)
+            break;
+          if (p.rise > e.t_trailer)
             continue;
           if (window_hits(core_resets, p.rise, e.t_trailer, 0.0, 0.0))
             continue;

@@ -141,6 +141,18 @@ def test_queue_overflow():
     assert all(event.count == 128 for event in events[2:] if not event.queue_overflow)
 
 
+def test_merge_order_round_robin():
+    events, _ = run_case("merge_order")
+    order = [[(hit.column, hit.row, hit.side) for hit in event.hits] for event in events]
+    # two words a turn from column 1 on, then on from the last column served
+    assert order[0] == [(1, 0, 1), (1, 1, 1), (3, 5, 0), (0, 1, 0), (0, 2, 0),
+                        (1, 2, 1), (1, 3, 1), (0, 3, 0)]
+    assert order[1] == [(2, 7, 0), (2, 8, 1), (3, 9, 0)]
+    assert order[2] == [(0, 12, 1), (3, 13, 0)]
+    # the core reset starts the turn again after column 0
+    assert order[3] == [(3, 21, 1), (0, 20, 0)]
+
+
 @pytest.mark.parametrize("name", sorted(path.stem for path in CASES.glob("*.json")))
 def test_events_in_trigger_order(name):
     events, state = run_case(name)
