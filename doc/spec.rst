@@ -628,7 +628,11 @@ the farthest group is about 1 mm above ``dcol_arb``.
      - 5.1 to 5.3 ns (5.3 with every repeater derated)
 
 This leaves at least 1.75 ns for skew and for the loop's placement, about a
-quarter of the period.
+quarter of the period. On the routed partition the loop from group 0's any
+flag through the priority and the grant back to group 6's any flag takes
+5.44 ns, with 1.42 ns of slack at the slow corner (``make dcol-timing-summary``
+on the signed-off build), so the placement took about 0.35 ns more than the
+estimate allowed.
 
 SRAM read. The 2P macro's clock to output is 5.25 ns at the slow corner, and
 5.25 x 1.05 x 1.07 = 5.90 ns after the derate. Of the 7.05 ns, 1.15 ns remain,
@@ -950,11 +954,15 @@ Layers and power
   are the block's supply pins. They join the partitions' TopMetal1 pins and the
   strip's own TopMetal1 straps. The strip has Metal5 straps only over the two
   output-buffer macros, whose Metal4 supply pins they reach, so that the clock
-  trunks keep Metal5 elsewhere. Supply straps are added where the regular
-  pattern leaves the north buffer band without one. A TopMetal1 strap added up
-  a channel stops at the partitions' south edge, because in the strip it would
-  stand off the regular pattern and take the trunk tracks beside it. There is
-  no core ring, and no strap enters the keep-out.
+  trunks keep Metal5 elsewhere. The strip's TopMetal1 straps stop 10 um from
+  the partitions. Each channel carries one TopMetal1 strap of its own (VSS,
+  VDD and VSS from west to east), which joins the north band and the TopMetal2
+  straps over the partitions to the strip's grid. It starts at the first
+  TopMetal2 strap of its supply below the partitions, because further down in
+  the strip it would stand off the regular pattern and take the trunk tracks
+  beside it. TopMetal2 straps are added where the regular pattern leaves the
+  north band without one. There is no core ring, and no strap enters the
+  keep-out.
 * TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
   for more than 50 um, power straps included.
 * Static IR drop is shared out as 1.5% per level, 3% per rail in all. ``dcol``

@@ -232,11 +232,14 @@ proc eco_trunk_runs {} {
         if {$near} {
           continue
         }
+        set margin [expr {[dict exists $::eco_trunk_attempts $name] ? [dict get $::eco_trunk_attempts $name] * $dbu / 2 : 1}]
+        set grown [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
         if {[$shape getTechLayer] ni $trunk_layers} {
-          lappend runs [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
-            [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+          lappend runs [list {} $grown]
           set found 1
         } elseif {min([$box dx], [$box dy]) < 2 * [[$shape getTechLayer] getWidth] && max([$box dx], [$box dy]) >= $dbu} {
+          lappend runs [list [$shape getTechLayer] $grown]
           set found 1
         }
       }
@@ -248,9 +251,12 @@ proc eco_trunk_runs {} {
   return [list $runs $nets]
 }
 
-# Trunk nets with such runs are routed again, with their runs off the trunk's
-# layers blocked on those layers for the pass, and a plain pass then mends
-# what the blockages left, as in the route stage, twelve rounds at most.
+# Trunk nets with such runs are routed again, as in the route stage: runs off
+# the trunk's layers are blocked on those layers for the pass and narrow runs
+# on their own layer, a net that comes back gets its blockages half a micron
+# wider each time, and a plain pass then mends what the blockages left, twenty
+# rounds at most.
+set ::eco_trunk_attempts {}
 proc eco_mend_trunks {reports} {
   set tech [ord::get_db_tech]
   set off_layers {}
@@ -258,20 +264,22 @@ proc eco_mend_trunks {reports} {
     lappend off_layers [$tech findLayer $layer]
   }
   set mended {}
-  for {set round 1} {$round <= 12} {incr round} {
+  for {set round 1} {$round <= 20} {incr round} {
     lassign [eco_trunk_runs] runs nets
     if {[llength $nets] == 0} {
       break
     }
     set blockages {}
     foreach run $runs {
-      foreach layer $off_layers {
-        lappend blockages [odb::dbObstruction_create $::eco_block $layer {*}$run]
+      lassign $run layer box
+      foreach blocked [expr {$layer eq "" ? $off_layers : [list $layer]}] {
+        lappend blockages [odb::dbObstruction_create $::eco_block $blocked {*}$box]
       }
     }
     foreach net $nets {
       odb::dbWire_destroy [$net getWire]
       dict set mended [$net getName] 1
+      dict incr ::eco_trunk_attempts [$net getName]
     }
     detailed_route -output_drc $reports/eco_trunk_drc.rpt -droute_end_iter 64 -verbose 0
     foreach blockage $blockages {

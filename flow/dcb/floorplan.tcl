@@ -210,13 +210,21 @@ foreach row [$block getRows] {
   }
 }
 
-# Nothing of the block may enter the keep-out, on any layer.
+# Nothing of the block may enter the keep-out, on any layer. On Metal5 and
+# TopMetal1 the blockage also takes a margin as wide as the clock trunk's
+# spacing, because a trunk wire laid along its edge narrowed to fit.
 set keepout [list [expr {round($keepout_lx * $dbu)}] 0 [expr {round($die_width * $dbu)}] [expr {round($keepout_uy * $dbu)}]]
 odb::dbBlockage_create $block {*}$keepout
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] in {ROUTING CUT}} {
-    odb::dbObstruction_create $block $layer {*}$keepout
+  if {[$layer getType] ni {ROUTING CUT}} {
+    continue
   }
+  set box $keepout
+  if {[$layer getName] in {Metal5 TopMetal1}} {
+    set margin [expr {4 * [$layer getWidth]}]
+    set box [list [expr {[lindex $keepout 0] - $margin}] 0 [lindex $keepout 2] [expr {[lindex $keepout 3] + $margin}]]
+  }
+  odb::dbObstruction_create $block $layer {*}$box
 }
 
 # EVENT SKID

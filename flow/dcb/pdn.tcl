@@ -91,31 +91,29 @@ set north_halo [expr {2 * $strap_spacing}]
 # core, so a TopMetal2 strap's centre keeps half a width more from the top.
 set top_band [list [list [expr {$partition_top + $north_halo}] [expr {$core_uy - $top_width / 2}]]]
 
-set taken {}
-set served {}
-set channel_straps {}
+# Every channel gets one strap in its middle, the supplies in turn, so that
+# both reach the north band and the TopMetal2 straps over the partitions from
+# the strip. The regular pattern's straps over the channels are cut back below.
+# A regular strap that reaches into a channel keeps the grid from adding
+# another beside it, so the channel's strap keeps clear of those.
+set regular {}
 for {set index 0} {$strap_offset + $index * $strap_pitch / 2 < $core_width} {incr index} {
-  set x [expr {$core_lx + $strap_offset + $index * $strap_pitch / 2}]
-  foreach channel $channels {
-    lassign $channel low high
-    if {$x + $strap_width / 2 > $low && $x - $strap_width / 2 < $high} {
-      lappend taken $x
-      dict set served [expr {$index % 2 ? "VDD" : "VSS"}] 1
-    }
-  }
+  lappend regular [expr {$core_lx + $strap_offset + $index * $strap_pitch / 2}]
 }
-foreach net {VDD VSS} {
-  if {[dict exists $served $net]} {
-    continue
+set channel_straps {}
+set channel_nets {}
+foreach channel $channels net {VSS VDD VSS VDD VSS} {
+  if {$channel eq ""} {
+    break
   }
-  set x [free_place $channels $taken $strap_width $strap_spacing $strap_spacing]
+  set x [free_place [list $channel] $regular $strap_width $strap_spacing $strap_spacing]
   if {$x eq ""} {
-    error "pdn: no channel has room for a $net strap to the north band"
+    error "pdn: the channel at x [format %.2f [lindex $channel 0]] um has no room for a strap"
   }
   add_pdn_stripe -grid block -layer TopMetal1 -width $strap_width -pitch $core_width -offset [expr {$x - $core_lx}] \
     -number_of_straps 1 -nets $net
-  lappend taken $x
   lappend channel_straps $x
+  lappend channel_nets $net
   puts "pdn: $net TopMetal1 strap up the channel at x [format %.2f $x] um"
 }
 
@@ -170,36 +168,98 @@ add_pdn_connect -grid output_buffer -layers {Metal5 TopMetal1}
 
 pdngen -failed_via_report $::env(LEVEL_BUILD)/reports/pdn_failed_vias.rpt
 
-# The channel straps serve the north band, and the TopMetal2 straps that cross
-# the channels join them to the rest of the grid. In the strip they would stand
-# off the regular strap pattern and take the trunk tracks beside them, so their
-# pieces and vias below the partitions are taken out again.
+# The channel straps serve the north band and the TopMetal2 straps over the
+# partitions. In the strip they would stand off the regular strap pattern and
+# take the trunk tracks beside them, so each stops at the first TopMetal2 strap
+# of its supply below the partitions, which joins it to the strip's grid, and
+# its pieces and vias below that are taken out again.
 set partition_bottom [expr {round($core_uy * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "dcol"} {
     set partition_bottom [expr {min($partition_bottom, [[$inst getBBox] yMin])}]
   }
 }
-foreach x $channel_straps {
+set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+foreach x $channel_straps net $channel_nets {
   set low [expr {round(($x - $strap_width / 2) * $dbu)}]
   set high [expr {round(($x + $strap_width / 2) * $dbu)}]
-  set trimmed 0
-  foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox xMin] < $low || [$sbox xMax] > $high || [$sbox yMin] >= $partition_bottom} {
-          continue
-        }
-        if {![$sbox isVia] && [$sbox yMax] > $partition_bottom} {
-          odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] $partition_bottom [$sbox xMax] [$sbox yMax] STRIPE
-        }
-        odb::dbSBox_destroy $sbox
-        incr trimmed
+  set stop 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $top_layer && [$sbox yMax] < $partition_bottom} {
+        set stop [expr {max($stop, [$sbox yMin])}]
       }
     }
   }
-  puts "pdn: channel strap at x [format %.2f $x] um starts at the partitions, $trimmed shapes below them taken out"
+  set trimmed 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox xMin] < $low || [$sbox xMax] > $high || [$sbox yMin] >= $stop} {
+        continue
+      }
+      if {![$sbox isVia] && [$sbox yMax] > $stop} {
+        odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] $stop [$sbox xMax] [$sbox yMax] STRIPE
+      }
+      odb::dbSBox_destroy $sbox
+      incr trimmed
+    }
+  }
+  puts "pdn: channel strap at x [format %.2f $x] um starts at y [format %.2f [expr {$stop / double($dbu)}]] um, $trimmed shapes below taken out"
 }
+
+# The strip's TopMetal1 straps must stop at the partitions' halo, where the
+# partitions' own straps are the supply pins and their clock spines run on
+# TopMetal1 beneath. The grid does not clip them there, so whatever of them
+# reaches into a partition's halo, the channels included, is cut back by
+# script, with the vias on the cut pieces. The channel straps stay, and so do
+# the vias onto the partitions' own straps, which lie elsewhere.
+set strap_layer [[ord::get_db_tech] findLayer TopMetal1]
+set halo_dbu [expr {round(10.0 * $dbu)}]
+set north_halo_dbu [expr {round($north_halo * $dbu)}]
+set cut 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dcol"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set lx [expr {[$box xMin] - $halo_dbu}]
+  set ly [expr {[$box yMin] - $halo_dbu}]
+  set ux [expr {[$box xMax] + $halo_dbu}]
+  set uy [expr {[$box yMax] + $north_halo_dbu}]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      set straps {}
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $strap_layer && [$sbox xMax] > $lx && [$sbox xMin] < $ux
+            && [$sbox yMax] > $ly && [$sbox yMin] < $uy
+            && [lsearch -exact $channel_straps [expr {round(([$sbox xMin] + [$sbox xMax]) / 2.0 / $dbu * 100) / 100.0}]] < 0} {
+          lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          if {[$sbox yMin] < $ly} {
+            odb::dbSBox_create $swire $strap_layer [$sbox xMin] [$sbox yMin] [$sbox xMax] $ly STRIPE
+          }
+          if {[$sbox yMax] > $uy} {
+            odb::dbSBox_create $swire $strap_layer [$sbox xMin] $uy [$sbox xMax] [$sbox yMax] STRIPE
+          }
+          odb::dbSBox_destroy $sbox
+          incr cut
+        }
+      }
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [$sbox yMax] <= $ly || [$sbox yMin] >= $uy} {
+          continue
+        }
+        foreach strap $straps {
+          lassign $strap sx0 sy0 sx1 sy1
+          if {[$sbox xMin] >= $sx0 && [$sbox xMax] <= $sx1 && [$sbox yMin] >= $ly && [$sbox yMax] <= $uy} {
+            odb::dbSBox_destroy $sbox
+            break
+          }
+        }
+      }
+    }
+  }
+}
+puts "pdn: $cut TopMetal1 straps of the strip cut back at the partitions' halo"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
