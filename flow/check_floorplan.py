@@ -436,6 +436,15 @@ def check_pins(check, design, macros, level):
                 check.expect("pins", inside, f"{name} is not between the two macros")
             if keepout:
                 check.expect("pins", box[2] <= keepout[0], f"{name} lies in the keep-out")
+    # The ring joins the neighbours by abutment, so each input faces its output.
+    if level == "dcb":
+        for name in signal:
+            if not LEVELS["dcb"]["west_pins"].match(name):
+                continue
+            partner = name[:-2] + "_o"
+            if "y" in signal[name] and "y" in signal.get(partner, {}):
+                check.expect("pins", abs(signal[name]["y"] - signal[partner]["y"]) < EDGE,
+                             f"{name} at y {signal[name]['y']:.2f} um does not face {partner} at y {signal[partner]['y']:.2f} um")
     if "clk_core" in signal and "x" in signal["clk_core"]:
         middle = (die[0] + die[2]) / 2
         check.expect("pins", abs(signal["clk_core"]["x"] - middle) <= CLOCK_PIN_SPREAD * width,
