@@ -216,7 +216,7 @@ dcol-checks-fail: $(BUILD)/dcol/final.def dcol-views-final
 
 # SIGN-OFF
 dcol-signoff: $(BUILD)/dcol/final.gds $(BUILD)/synth/dcol/netlist.v
-	signoff run signoff/dcol.toml -j $(THREADS)
+	signoff run signoff/dcol.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # PICTURE
 dcol-picture: $(BUILD)/dcol/dcol_place.png

@@ -181,4 +181,4 @@ dcb-checks-fail: $(BUILD)/dcb/final.gds $(DCB_SPEFS) $(BUILD)/dcb/final.v $(BUIL
 
 # SIGN-OFF
 dcb-signoff: $(BUILD)/dcb/final.gds $(BUILD)/synth/dcb/netlist.v
-	signoff run signoff/dcb.toml --out $(BUILD)/signoff/dcb -j $(THREADS)
+	signoff run signoff/dcb.toml --out $(BUILD)/signoff/dcb -j $(THREADS) $(SIGNOFF_FLAGS)
