@@ -4,10 +4,11 @@ Ptarmigan-DCB design review
 Before design work started, reviewers who had only the requirements and the
 plan worked concrete cases through it, and the plan was fixed for every fault
 they could show. Cases R1 to R12 come from that review, and C1 to C5 from a
-second review of the revised plan. The specification carries every fix. The
-test names are runs of the top-level testbench, which checks every event
-against the reference model. All twelve runs pass in the sign-off bench check,
-in Verilator, and in the four-state simulator.
+second review of the revised plan. Cases D1 to D8 are weaknesses found while
+closing the layout on the outline fixed at RTL freeze. The specification
+carries every fix. The test names are runs of the top-level testbench, which
+checks every event against the reference model. All twelve runs pass in the
+sign-off bench check, in Verilator, and in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -190,4 +191,93 @@ in Verilator, and in the four-state simulator.
        every event until expiry passes it.
      - ``overflow``, full slots with each pair alone in its column, the flag
        checked against the model
+     - passes
+   * - D1
+     - On the frozen outline the grid stage ran the strip's regular TopMetal1
+       straps through the partitions, where they touched the partitions' clock
+       spines (567 faults at the partitions' edges in the top's LVS). The grid
+       check passed, because those straps were also what joined the TopMetal2
+       straps over the partitions to the strip.
+     - high
+     - The grid stage cuts the strip's straps back at the partitions' halo and
+       gives each channel a strap of its own, VSS, VDD and VSS from west to
+       east, which joins the straps over the partitions to the strip.
+     - the top's whole sign-off run (LVS and grid), the grid check of the
+       placed top
+     - passes
+   * - D2
+     - The core reset reached the partitions from the synchroniser through a
+       chain of repair buffers across the strip, 2.6 ns after the clock at the
+       partition's pin, where the partition's constraints allow 1.5 ns. The
+       flat recovery margin into group 7 of a partition was 0.085 ns.
+     - medium
+     - One release register for each partition, boxed under its reset pin, and
+       one for the top's own logic, so that the whole block leaves reset at
+       the third ``clk_core`` edge after ``rst_core_n`` rises.
+     - flat timing of the routed block (recovery into the partitions
+       +1.385 ns at slow), ``reset_core``, ``reset_min`` and ``reset_xfer``
+     - passes
+   * - D3
+     - With the strip 19 um lower, the placer put 274 of the strip's
+       registers into the north buffer band and routed their nets up the
+       channels (global route 6,135 tracks over capacity on 2,455 edges).
+     - medium
+     - The band is blocked until the clock tree stage places the port buffers
+       in it.
+     - global route of the placed top (4 tracks on 4 edges, all with free
+       tracks)
+     - passes
+   * - D4
+     - The detailed router left trunk runs off Metal5 and TopMetal1, or at
+       the plain width, where the trunk's spacing was tight: beside a
+       TopMetal1 strap up a channel that stood off the regular pattern, along
+       the keep-out's edge, and where a spine wandered over four tracks. The
+       rerouting rounds did not settle.
+     - medium
+     - The partition's spine buffers are fixed in a strap gap, the channel
+       straps stop just below the partitions, the keep-out's blockage on
+       Metal5 and TopMetal1 has a margin of the trunk's spacing, and a net that
+       returns to the rounds gets wider blockages each time.
+     - trunk report of each clock at both levels
+     - passes
+   * - D5
+     - The ring's west input pins and east output pins stood at different
+       heights, so neighbouring blocks in the row could not join by abutment.
+     - medium
+     - Each ``ring_*_i`` pin faces its ``ring_*_o`` pin at the same height,
+       just above the keep-out.
+     - floorplan check of the routed top, seen to fail on the first pass's
+       layout (``ring_data_i`` at 344.82 um against ``ring_data_o`` at
+       242.34 um)
+     - passes
+   * - D6
+     - The row whose lower edge lay on the rounded keep-out's upper edge put
+       its cells' supply rails 0.22 um into the rounded keep-out. They stayed
+       outside the specification's one tenth of the height.
+     - low
+     - Rows keep the 10 um halo above the keep-out as well, and the floorplan
+       check counts the rails' overhang and each wire's width.
+     - floorplan check of the routed top
+     - passes
+   * - D7
+     - After the release register of D2, the sign-off command no longer
+       decides in its time limit that mutant ``dcol_group.sv:38``
+       (``block_copy`` never reset) is equivalent, and the top catches 25 of
+       30 against a bar of 26. The merge pointer mutant is now caught.
+     - medium
+     - None in the design. The equivalence is argued in the survivors'
+       record and proved at the group's outputs by ``make mutant-proof``.
+     - ``make mutant-proof``
+     - open, listed in ``signoff/pending``
+   * - D8
+     - On one intermediate layout the thinnest flat path was the merge's pop
+       register into a partition's queue count (+0.076 ns at slow): 1 to
+       1.2 mm across the strip, then 4 ns inside the partition. The
+       partition's timing model read it about 0.27 ns more optimistically than
+       flat timing did, so the top's own repair did not see it.
+     - low
+     - None in the design. Flat timing of every layout is an own check, and
+       on the signed-off layout the pop paths are not among the twenty
+       thinnest of ``clk_core`` (+0.472 to +0.521 ns, SRAM reads first).
+     - flat timing of the routed block
      - passes

@@ -16,16 +16,16 @@ dcb,timed_endpoints,17662
 dcb,wire_length_um,1.33681e+06
 dcol,bench_hits_per_kcycle,1896
 dcol,bench_trigger_to_hit_cycles,14
-dcol,cell_area_um2,365075
-dcol,core_area_um2,1.11213e+06
-dcol,die_area_um2,1.13417e+06
+dcol,cell_area_um2,363426
+dcol,core_area_um2,1.05319e+06
+dcol,die_area_um2,1.07464e+06
 dcol,excepted_endpoints,512
 dcol,exceptions,8
-dcol,hold_slack_ns,0.095147
+dcol,hold_slack_ns,0.10774
 dcol,max_delays_ns,5.5
 dcol,period_ns,7.272
-dcol,power_mw,13.3748
-dcol,setup_slack_ns,0.529282
+dcol,power_mw,12.6968
+dcol,setup_slack_ns,0.550274
 dcol,synth_cells,17471
 dcol,timed_endpoints,18802
-dcol,wire_length_um,1.12227e+06
+dcol,wire_length_um,1.11735e+06
