@@ -103,8 +103,25 @@ command line, and an empty log). The mutant then counts as a survivor, and the
 top catches 25 of 30 against a bar of 26. We tried ``patience = 3`` at the top
 of the sign-off configuration, but the proof's command line kept the 20 s
 limit, so the setting was taken out again. No test can catch an equivalent
-mutant, so the miss stays open until the proof finishes or the reason is
-recorded as a pending row.
+mutant, so the miss stays open in ``signoff/pending`` as a fault of the
+command, whose help says that patience multiplies every tool's time-out.
+
+``make mutant-proof`` stands in for the undecided proof. It builds a miter of
+``dcol_group`` and a copy in which ``block_copy`` follows ``block`` at every
+edge, also in reset, made at run time from the RTL, and proves with
+k-induction (depth 8, in about 8 s) that ``any``, ``hit_valid``,
+``hit_data`` and ``overflow`` are equal in every step: once from any state of
+both copies with ``rst_n`` low up to the first clock edge, and once from all
+registers at zero with no assumption on ``rst_n``, as the command starts. Two
+lemmas make the induction close and are proved with it: every other register
+pair is equal, and wherever the two ``block_copy`` differ, no cell's
+synchronised discriminator is high. ``make mutant-proof-fails`` runs the same
+proof on ``block_copy`` stuck at 1, which fails with a counterexample in which
+``overflow`` differs at step 7. The clock gate is modelled by a latch and an
+AND, as the kit's cell behaves.
+
+The top's recorded run R2 gives the same 25 of 30 and 20 of 20, with the
+pending row taking the miss (``SIGNOFF OPEN``).
 
 Figures
 -------

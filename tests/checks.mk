@@ -2,7 +2,7 @@ CHECKS := $(BUILD)/checks
 CHECK_THREADS := 4
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: scan-flush-dcol scan-flush-dcb scan-flush-fails xcheck xcheck-fails
+.PHONY: scan-flush-dcol scan-flush-dcb scan-flush-fails xcheck xcheck-fails mutant-proof mutant-proof-fails
 
 # SCAN FLUSH
 # Each level is flushed on its final netlist, and the top holds the partition's.
@@ -70,3 +70,35 @@ xcheck-fails: $(RTL_dcb)
 	grep -qx "$(BROKEN)/out_buf.sv" $(BROKEN)/files.f || { echo "the file list no longer names rtl/out_buf.sv"; exit 1; }
 	$(call check_simulate,$(BROKEN)/files.f,xcheck_tb,$(SEED),$(CHECK_THREADS),$(BROKEN)/sim.log); test $$? -eq 1
 	grep -q "xcheck: evt_valid_o is " $(BROKEN)/sim.log || { echo "the broken output buffer passed"; exit 1; }
+
+# MUTANT PROOF
+# The group with block_copy never reset is proved equal at its outputs to the unchanged
+# group, once after a reset edge and once from a start of zeros. Each run makes the mutated
+# copy from the RTL.
+FORMAL := $(BUILD)/formal
+FORMAL_SOURCES := $(wildcard tests/formal/*) rtl/dcol_group.sv rtl/dcol_cell.sv rtl/cg_cell.sv rtl/sync_2ff.sv
+
+# The run's own limit is 300 s. With -j 1 it was seen to hang after reaching that limit, so
+# it gets two jobs and an outer limit as well.
+# $(1) task
+formal_run = mkdir -p $(FORMAL) && timeout -k 10 600 sby -f -j 2 -d $(FORMAL)/$(1) tests/formal/mutant_proof.sby $(1) \
+  > $(FORMAL)/$(1).log 2>&1
+
+mutant-proof: $(FORMAL_SOURCES)
+	$(call formal_run,proof) || { tail -n 20 $(FORMAL)/proof.log; exit 1; }
+	$(call formal_run,proof_zero) || { tail -n 20 $(FORMAL)/proof_zero.log; exit 1; }
+	grep -q "successful proof by k-induction" $(FORMAL)/proof/logfile.txt
+	grep -q "successful proof by k-induction" $(FORMAL)/proof_zero/logfile.txt
+	grep -h "DONE" $(FORMAL)/proof/logfile.txt $(FORMAL)/proof_zero/logfile.txt
+
+# block_copy stuck at 1 must fail the same proof with a trace from the start, and the
+# outputs alone must then differ within 16 steps.
+mutant-proof-fails: $(FORMAL_SOURCES)
+	$(call formal_run,broken); test $$? -eq 2
+	grep -q "returned FAIL for basecase" $(FORMAL)/broken/logfile.txt \
+	  || { echo "the stuck-high copy did not fail the proof with a counterexample"; exit 1; }
+	$(call formal_run,broken_outputs); test $$? -eq 2
+	grep -Eq "failed assertion group_miter\.(any|hit_valid|hit_data|overflow)_equal" $(FORMAL)/broken_outputs/logfile.txt \
+	  || { echo "the stuck-high copy changed no output"; exit 1; }
+	test -s $(FORMAL)/broken_outputs/engine_0/trace.vcd
+	grep -h "failed assertion\|DONE" $(FORMAL)/broken/logfile.txt $(FORMAL)/broken_outputs/logfile.txt
