@@ -180,5 +180,7 @@ dcb-checks-fail: $(BUILD)/dcb/final.gds $(DCB_SPEFS) $(BUILD)/dcb/final.v $(BUIL
 	grep -q '^clk_core_spine .*FAIL narrow' $(BUILD)/dcb/broken/trunk.rpt
 
 # SIGN-OFF
-dcb-signoff: $(BUILD)/dcb/final.gds $(BUILD)/synth/dcb/netlist.v
+# The sign-off configuration times the partition with its routed models at
+# every corner, the typical one included.
+dcb-signoff: $(BUILD)/dcb/final.gds $(BUILD)/synth/dcb/netlist.v $(foreach corner,slow typ fast,$(DCOL_TIMING)/dcol_$(corner).lib)
 	signoff run signoff/dcb.toml --out $(BUILD)/signoff/dcb -j $(THREADS) $(SIGNOFF_FLAGS)
