@@ -282,12 +282,14 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/dcol $(BUILD)/dcb $(BUILD)/grade
 
 # CONTINUOUS INTEGRATION
-# Function (lock, design, bench, coverage, mutants, goals), the model's own tests, and the
+# Function (lock, design, bench, coverage, mutants), the model's own tests, and the
 # layout set above.
 ci: ci-function model-test ci-layout
 
+# The goals are left to the whole runs, because the die-area goal needs the
+# routed layout.
 ci-function: grade
-	signoff run signoff/dcb.toml --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/ci_function -j $(THREADS)
+	signoff run signoff/dcb.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function -j $(THREADS)
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
