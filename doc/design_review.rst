@@ -277,7 +277,7 @@ sign-off bench check, in Verilator, and in the four-state simulator.
        flat timing did, so the top's own repair did not see it.
      - low
      - None in the design. Flat timing of every layout is an own check, and
-       on the signed-off layout the pop paths are not among the twenty
+       on the final layout the pop paths are not among the twenty
        thinnest of ``clk_core`` (+0.472 to +0.521 ns, SRAM reads first).
      - flat timing of the routed block
      - passes

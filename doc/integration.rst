@@ -4,21 +4,216 @@ Ptarmigan-DCB integration notes
 The chip places 40 copies of one Ptarmigan-DCB layout in a row under its
 320-column, 64-row pixel matrix, west to east, all in the same orientation.
 Block ``k`` serves pixel columns ``8k`` to ``8k + 7`` as its double columns 0
-to 3. The block is never mirrored, because the ring enters on the west, leaves
-on the east, and the keep-out must stay in the southeast corner. The frozen
-outline and pin positions are in the LEF, and the README's table gives the
-measured area, power and timing.
+to 3. This note gives what the chip needs to place, connect, supply and time
+the block. Every measured figure comes from the hand-off summary that
+``make handoff`` writes beside the views, and the table or view that holds it
+is named with it.
+
+Placement in the row
+--------------------
+
+* The block is placed in R0 only. It is never mirrored, because the ring
+  enters on the west, leaves on the east, and the keep-out must stay in the
+  southeast corner.
+* The die is 2,478.72 x 2,143.26 um (5.313 mm2, summary table "Outline and
+  keep-out"), so the blocks stand at a pitch of at least 2,478.72 um.
+* Each block connects to its neighbours through the three ring nets and the
+  TopMetal2 supply straps.
+* The ring pins on the west and east edges stand at the same heights (see
+  "Configuration ring"), so abutted blocks join them directly.
+
+Pins
+----
+
+Every signal pin sits on the die's edge. The summary table "Signal pins" lists
+them by edge, and "Pin positions" gives the pin centres quoted here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - names
+   * - north
+     - Metal2
+     - 512
+     - ``disc_i[511:0]``, in bit order from west to east
+   * - south, west of the keep-out
+     - Metal2
+     - 97
+     - ``clk_core``, ``clk_bx``, ``clk_ring``, ``rst_core_n``, ``rst_bx_n``,
+       ``rst_ring_n``, ``trig_i``, ``evt_data_o[63:0]``, ``evt_valid_o``,
+       ``evt_ready_i``, ``scan_en_i``, ``test_mode_i``, ``scan_in_i[10:0]``,
+       ``scan_out_o[10:0]``
+   * - west
+     - Metal3
+     - 3
+     - ``ring_data_i``, ``ring_shift_i``, ``ring_load_i``
+   * - east, above the keep-out
+     - Metal3
+     - 3
+     - ``ring_data_o``, ``ring_shift_o``, ``ring_load_o``
+
+The clock pins stand near the middle of the south edge, ``clk_core`` at x =
+1,239.36 um, ``clk_ring`` at 1,196.64 um and ``clk_bx`` at 1,360.80 um.
 
 Pixel inputs
 ------------
 
-* ``disc_i[511:0]`` sit on the north edge on Metal2, in bit order from west to
-  east. Bit ``128d + 2r + s`` is double column ``d``, row ``r``, side ``s``
-  (the front-end order), and each double column's 128 pins lie above its
-  partition.
-* The inputs are asynchronous and go straight into synchronisers, so they
-  carry no timing budget. The pulse widths they need are given in the
-  Ptarmigan-DCB interface, section "Pixel inputs".
+* Bit ``128d + 2r + s`` of ``disc_i`` is double column ``d``, row ``r``, side
+  ``s`` (the front-end order), and each double column's 128 pins lie above its
+  partition. ``disc_i[0]`` stands at x = 12.00 um and ``disc_i[511]`` at
+  2,466.72 um. The pitch is 4.80 um or 4.32 um inside a partition (392 and
+  116 steps), and 24.00 um between partitions.
+* The inputs are asynchronous and go straight into synchronisers. Inside the
+  block each has at most 7.0 ns to its first synchroniser stage and no hold
+  check (summary table "Port exceptions"). The pulse widths they need are
+  given in the Ptarmigan-DCB interface, section "Pixel inputs".
+
+Clocks and insertion delay
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - source
+     - ``func``
+     - ``shift``
+   * - ``clk_core``
+     - chip clock
+     - 137.5 MHz (7.272 ns)
+     - 25 MHz
+   * - ``clk_bx``
+     - timing block
+     - 40 MHz (25 ns)
+     - 25 MHz
+   * - ``clk_ring``
+     - ring controller
+     - 10 MHz (100 ns)
+     - 25 MHz
+
+The three clocks are asynchronous to each other. The block balances
+``clk_core`` across its four partitions itself, so the chip's tree sees each
+clock pin as one sink with the insertion delay below. The delays run from the
+pin to every register and macro clock pin of the block, the partitions' own
+trees included, without derates, at the rising edge (summary table "Insertion
+delay", level ``dcb``). The Liberty view carries the same delays as
+``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, as a
+function of the transition at the pin.
+
+.. list-table:: Insertion delay (ns)
+   :header-rows: 1
+
+   * - pin
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``
+     - 2.311 to 2.622
+     - 1.417 to 1.616
+     - 0.902 to 1.065
+   * - ``clk_bx``
+     - 1.477 to 1.556
+     - 0.917 to 0.964
+     - 0.616 to 0.644
+   * - ``clk_ring``
+     - 1.783 to 1.859
+     - 1.103 to 1.151
+     - 0.738 to 0.770
+
+Port budgets
+------------
+
+The event stream goes to the periphery aggregator, ``trig_i`` comes from the
+timing block with ``clk_bx``, and the scan ports and ``test_mode_i`` from the
+tester. The block was closed against these external delays, counted from the
+block's mean clock arrival at its registers (summary table "Port budgets").
+Every minimum delay is 0. Inputs are driven by ``sg13g2_buf_4`` and every
+output sees 20 fF. The chip's paths to and from these ports must fit the
+budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input
+     - output
+   * - ``evt_data_o``, ``evt_valid_o``
+     - ``func``
+     - ``clk_core``
+     -
+     - 3.3 ns
+   * - ``evt_ready_i``
+     - ``func``
+     - ``clk_core``
+     - 3.6 ns
+     -
+   * - ``trig_i``
+     - ``func``
+     - ``clk_bx``
+     - 10.0 ns
+     -
+   * - ``ring_data_i``, ``ring_shift_i``, ``ring_load_i``
+     - ``func``
+     - ``clk_ring``
+     - 50.0 ns
+     -
+   * - ``ring_data_o``, ``ring_shift_o``, ``ring_load_o``
+     - ``func``
+     - ``clk_ring``
+     -
+     - 35.0 ns
+   * - ``scan_in_i[8:0]``, ``scan_out_o[8:0]``
+     - ``func``
+     - ``clk_core``
+     - 1.818 ns
+     - 1.818 ns
+   * - ``scan_in_i[9]``, ``scan_out_o[9]``
+     - ``func``
+     - ``clk_bx``
+     - 6.25 ns
+     - 6.25 ns
+   * - ``scan_in_i[10]``, ``scan_out_o[10]``
+     - ``func``
+     - ``clk_ring``
+     - 25.0 ns
+     - 25.0 ns
+   * - every timed port
+     - ``shift``
+     - its clock at 40 ns
+     - 10.0 ns
+     - 10.0 ns
+
+The resets and ``disc_i`` carry no budget. They are bounded inside the block to
+7.0 ns from the pin to the first synchroniser stage, with the clock latency
+ignored and no hold check.
+
+Resets
+------
+
+Each domain has its own active-low reset, and each reset is synchronised on
+the edges of its domain's clock. At power-up we expect the chip to:
+
+1. start ``clk_core``, ``clk_bx`` and ``clk_ring``, because every reset reaches
+   ``clk_bx`` and ``clk_ring`` only through synchronisers on their edges,
+2. hold ``rst_core_n`` low for at least 400 ns, ``rst_bx_n`` for 100 ns and
+   ``rst_ring_n`` for 300 ns,
+3. release the three in any order. The block leaves the core reset at the
+   third ``clk_core`` edge after ``rst_core_n`` rises, in the top and all four
+   partitions at once,
+4. load the configuration through the ring once ``rst_core_n`` and
+   ``rst_ring_n`` are high, because a load during the core reset is ignored,
+5. send triggers once the load handshake has completed. After ``rst_bx_n``
+   rises, the block refuses and counts triggers until its flush has ended.
+
+Any reset may be asserted again at any time and in any combination, and takes
+effect when held for its minimum length. What each reset does alone is given in
+the Ptarmigan-DCB interface, section "Clocks and resets". ``test_mode_i`` high
+bypasses the synchronisers and is low in operation.
 
 Configuration ring
 ------------------
@@ -40,64 +235,115 @@ Configuration ring
   only while triggers are stopped, and triggers resume no earlier than the new
   latency in crossings after the load.
 
-Keep-out
---------
+Each west pin faces its east pin at the same height, so neighbouring blocks
+join by abutment, Metal3 to Metal3.
 
-The southeast corner of every block, one eighth of its width by one tenth of
-its height, holds nothing of the block on any layer. The radiation monitor
-goes there in every fifth block, beside the analog bias block, and the other
-blocks leave it empty, so one layout serves all forty. The LEF leaves the
-keep-out free on every layer. The monitor's supply and signals reach it from
-the south and must not cross the rest of the block.
+.. list-table:: Ring pins, centre height above the south edge (um)
+   :header-rows: 1
+
+   * - net
+     - west pin (``_i``)
+     - east pin (``_o``)
+   * - ``ring_data``
+     - 235.62
+     - 235.62
+   * - ``ring_shift``
+     - 240.66
+     - 240.66
+   * - ``ring_load``
+     - 245.28
+     - 245.28
 
 Supplies
 --------
 
-* ``VDD`` and ``VSS`` are horizontal TopMetal2 straps over the whole block,
-  apart from the keep-out. They are the block's supply pins. The block has no
-  core ring.
-* The block's static IR drop (1.5% per level, 3% per rail in all) is measured
-  from these straps with an ideal supply. The drop in the chip's grid up to
-  the straps comes on top and is the chip's budget.
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps over the whole block, and
+they are the block's only supply pins. The block has no core ring. The straps
+join the partitions' TopMetal1 straps and the strip's own grid below them
+(Ptarmigan-DCB specification, section "Layers and power").
+
+.. list-table:: Straps (summary table "Supply straps")
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width
+     - pitch
+     - centres, above the south edge
+   * - ``VSS``
+     - 37
+     - 4.00 um
+     - 60.00 um, with one more strap 21.29 um above the last regular one, in
+       the north band
+     - 13.78 to 2,135.07 um
+   * - ``VDD``
+     - 36
+     - 4.00 um
+     - 60.00 um, midway between the ``VSS`` straps, with one more strap in the
+       north band
+     - 43.78 to 2,126.67 um
+
+* Every strap runs from x = 4.80 um to 2,473.92 um, 4.80 um inside each die
+  edge, except those that pass the keep-out (four of ``VSS`` and three of
+  ``VDD``), which end at x = 2,166.64 um.
+* The chip's grid connects to the straps at their west and east ends on
+  TopMetal2, at the same height and width. The straps of neighbouring blocks
+  line up, so a short TopMetal2 bridge joins each pair across the boundary.
+  The chip can then feed the joined straps at the row's ends and in any
+  channel between blocks.
 * TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
   for more than 50 um. Chip straps beside the block's straps keep the same
   rule.
 
-Clocks, resets and events
--------------------------
+Static IR drop
+~~~~~~~~~~~~~~
 
-All of these pins sit on the south edge west of the keep-out, on Metal2.
+The specification shares 3% per rail between the two levels, 1.5% each.
+``dcol`` is measured from its TopMetal1 straps and ``dcb`` from its TopMetal2
+straps, each strap held at the ideal supply along its whole length (summary
+table "Static IR drop", from each level's sign-off report).
 
 .. list-table::
    :header-rows: 1
 
-   * - pins
-     - source
-     - note
-   * - ``clk_core``
-     - chip clock, 137.5 MHz
-     - balanced inside the block across the four partitions
-   * - ``clk_bx``, ``trig_i``
-     - timing block, 40 MHz
-     - ``trig_i`` has an input budget of 10 ns against ``clk_bx``
-   * - ``clk_ring``
-     - ring controller, 10 MHz
-     - the three clocks are asynchronous to each other
-   * - ``rst_core_n``, ``rst_bx_n``, ``rst_ring_n``
-     - chip reset control
-     - may be asserted at any time, held at least their minimum lengths
-   * - ``evt_data_o``, ``evt_valid_o``, ``evt_ready_i``
-     - periphery aggregator
-     - output budget 3.3 ns, ready input budget 3.6 ns against ``clk_core``
-   * - ``scan_en_i``, ``test_mode_i``, ``scan_in_i``, ``scan_out_o``
-     - tester
-     - ``scan_en_i`` and ``test_mode_i`` are low in operation
+   * - rail
+     - ``dcol``
+     - ``dcb``
+     - block
+     - left of 3%
+   * - ``VDD``
+     - 0.0456%
+     - 0.0570%
+     - 0.1026%
+     - 2.8974%
+   * - ``VSS``
+     - 0.0411%
+     - 0.0571%
+     - 0.0982%
+     - 2.9018%
 
-The minimum reset lengths and what each reset does alone are given in the
-Ptarmigan-DCB interface, section "Clocks and resets". The chip's paths to and
-from these ports must fit the budgets that the block was closed against, which
-the Ptarmigan-DCB specification gives in section "Timing budgets" and the SDC
-of each mode holds.
+What is left of the 3% is the chip's share. It must cover the drop in the
+chip's grid up to the straps' ends and along the straps themselves, because the
+block's figure assumes them at the supply from end to end.
+
+Keep-out
+--------
+
+The southeast corner of every block, one eighth of its width by one tenth of
+its height rounded outward onto the site and row grid, holds nothing of the
+block on any layer. It runs from x = 2,168.64 um to the east edge and from the
+south edge to y = 215.46 um, 310.08 x 215.46 um (summary table "Outline and
+keep-out"). Rows keep 10 um from it, and the Metal5 and TopMetal1 blockages
+a few microns more.
+
+* The radiation monitor goes there in every fifth block, beside the analog
+  bias block, and the other blocks leave it empty, so one layout serves all
+  forty.
+* The monitor's supply and signals reach it from the south and must not cross
+  the rest of the block.
+* The LEF has no pin and no obstruction in the keep-out, and ``make handoff``
+  fails if it has. The LEF's outline still covers the corner, so the chip's
+  placement check must allow the monitor there.
 
 Scan
 ----
@@ -108,31 +354,79 @@ Scan
   the ``clk_ring`` flops.
 * ``test_mode_i`` high bypasses the reset synchronisers and opens the clock
   gates. ``scan_en_i`` high shifts.
-* In scan shift every clock is driven at 25 MHz and every port has 10 ns.
-  Each chain stays in one clock domain, so all eleven can shift at once without
-  lockup latches.
+* In scan shift every clock is driven at 25 MHz. Each chain stays in one clock
+  domain, so all eleven can shift at once without lockup latches.
 * The chain order and lengths are those of the stitched netlist.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the final databases of both levels.
+``make handoff`` builds the views of both levels from their final databases
+into ``build/handoff/``. It stops when a level has no sign-off report, when
+that report judged other files than the ones handed off, when a view is
+missing or empty, when the plain constraints fail their check, or when the
+LEF holds anything in the keep-out.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - contents
    * - GDS
-     - the block with its four partitions merged
+     - ``dcb/dcb.gds``, ``dcol/dcol.gds``
+     - the block with its four partitions merged, and the partition alone
    * - LEF
-     - outline, pins, supply straps and obstructions, with the keep-out free
+     - ``dcb/dcb.lef``, ``dcol/dcol.lef``
+     - outline, pins, supply straps and obstructions that follow the layout's
+       shapes. The block's keep-out is left free
    * - Liberty
-     - a timing model of the block per corner, slow (1.08 V, 125 C, with the
-       grade's derate) and fast
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - one cell per corner, written in a timing session of its own
    * - netlist
-     - the stitched gate-level Verilog of ``dcb`` and ``dcol``
+     - ``dcb/dcb.v``, ``dcol/dcol.v``
+     - the stitched gate-level Verilog without fill cells. ``dcb`` holds the
+       four partitions as cells, which ``dcol.v`` defines
    * - SPEF
-     - parasitics of ``dcb`` and ``dcol`` per corner
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - each level's own wires
    * - SDC
-     - one per mode, ``func`` and ``shift``
+     - ``LEVEL_MODE_CORNER.sdc``
+     - the constraints of ``func`` and ``shift`` at each corner, in plain SDC
+   * - reports
+     - ``reports/``, ``grade/``
+     - both sign-off reports, the trunk reports, the clock-tree slew at each
+       corner and mode, and the grade's settings
+   * - summary
+     - ``summary.rst``
+     - the figures quoted in this note
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The kit's fast SRAM models are characterised at -55 C, and
+the fast views use them.
+
+Liberty. The block's model times ``dcb`` with each partition's routed model at
+the same corner and the top's wires from its SPEF. It is written from the
+functional constraints (``scan_en_i`` and ``test_mode_i`` low) without the
+driving cells, which would be counted into every arc. The model holds plain
+delays, so the chip applies the grade's derates to it as to any cell (a late
+derate of 1.05 x 1.07 on cells at the slow corner, on top of 5% OCV). Timing of
+the ``shift`` mode needs the netlists, the SPEF and the ``shift`` constraints.
+
+SPEF. The kit's extraction rules are nominal only, so the slow and fast files
+scale the nominal capacitance by 1.12 and 0.88 through their ``C_UNIT``. The
+partition's names hold slashes, so ``dcol`` uses ``|`` as the divider.
+
+SDC. The signed-off constraints count each port budget from the block's mean
+clock arrival, which they find in the layout and name as a reference pin, a
+register clock pin inside the block. We make the plain copy in each corner's
+timing session. The reference pin's arrival at that corner is added to each
+budget, late for a launch and early for a capture, and the constraints are
+written out as plain SDC with the corner's derates, so they count from the
+clock pin and read without other scripts. A second session reads the copy
+alone, and every port and register endpoint must keep its signed-off slack
+or less, never more. The copy cannot carry the common path credit of the
+reference pin, so it is up to 0.423 ns more pessimistic at the slow corner
+(summary table "Plain constraints read alone"). The arrivals that were added
+are listed in the summary table "Reference arrival folded into the plain
+constraints".

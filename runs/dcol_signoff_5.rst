@@ -81,7 +81,7 @@ From the sign-off report and ``make dcol-timing-summary`` on the same build.
      - ``g_group[6].u_group/g_cell[0].u_cell.u_sync.meta[1]``
      - +4.493 ns
      - port buffer 0.47 ns under the 5.5 ns bound to a synchroniser
-   * - func, fast, hold
+   * - func and shift, fast, hold
      - ``trig_ts_i[2]``
      - ``u_end.match_ts[2]``
      - +0.108 ns

@@ -1,8 +1,8 @@
 Closure on the frozen outline
 =============================
 
-Runs O1 to O10 took both levels from the first pass's outline to the one fixed
-at RTL freeze, up to the recorded sign-off runs R1 (``dcol``) and R2
+Runs O1 to O11 took both levels from the first pass's outline to the one fixed
+at RTL freeze, up to the recorded sign-off runs R1 and R3 (``dcol``) and R4
 (``dcb``). The layout stages ran with eight threads from the committed
 scripts, except the route trials of O6 and O7, which ran four or six threads
 from scratch copies of the route stage on a saved clock-tree database. Each fix
@@ -166,9 +166,21 @@ clear of the regular straps that reach into it and ending at the first
 TopMetal2 strap of its supply below the partitions, which joins the upper
 straps to the strip's grid. That run was stopped once LVS had failed.
 
-O10, ``dcb``, rebuilt from the grid stage with that fix, then its own checks
-and the recorded whole run R2. The records of R1 and R2 are
-``dcol_signoff_5.rst`` and ``dcb_signoff_5.rst``.
+O10, ``dcb``, rebuilt from the grid stage with that fix. The grid check
+passed with the channel straps alone joining the upper straps to the strip.
+The trunk rounds left two nets after 21 rounds, and the route stage left hold
+at +0.037 ns at fast against its 0.05 ns margin. The ECO stage closed hold
+(257 cells added, hold class) and rerouted four trunk nets (trunk class), but
+one narrow TopMetal1 run of ``clk_bx`` was left along the keep-out's upper
+edge, 1.7 um from the blockage, where the trunk's spacing did not fit.
+
+O11, ``dcb``: the keep-out's blockage on Metal5 and TopMetal1 got a margin of
+the trunk's spacing, and the ECO stage's trunk rounds took the route stage's
+growing blockages. The rounds ended at round 12 with no run left, the ECO
+stage found nothing to repair, route stage figures +0.471 ns of setup and
++0.082 ns of hold, and the block routed to 52.16%. The own checks passed on
+this build, and the whole runs R2 to R4 judged it. The records of the whole
+runs are ``dcol_signoff_5.rst`` and ``dcb_signoff_5.rst``.
 
 Core reset into the partitions
 ------------------------------
@@ -188,7 +200,7 @@ reset pin. The whole block still leaves reset at one edge, now the third after
    * - mode, corner
      - first pass (F1 build): setup, hold
      - O8 build: setup, hold
-     - O10 build, signed off: setup, hold
+     - O11 build, judged by R4: setup, hold
    * - func, slow
      - +0.085 (reset recovery into ``u_dcol1``), +0.150
      - +0.226 (``u_evt_merge.q_pop[4]`` to ``u_dcol2/u_queue.stored[9]``), +0.102
@@ -206,7 +218,7 @@ reset pin. The whole block still leaves reset at one edge, now the third after
      - +4.678, +0.072
      - +4.980, +0.081
 
-On the signed-off layout the reset's recovery into the partitions has
+On the final layout the reset's recovery into the partitions has
 +1.385 ns at slow, from ``u_rst_sync.column_copy[2]`` to
 ``u_dcol2/g_group[2].u_group/block_copy``. Inside the partition the reset
 still reaches the groups through the buffers that repair inserts, about
@@ -214,6 +226,6 @@ still reaches the groups through the buffers that repair inserts, about
 1.5 ns input budget, which the top now keeps. On the O8 layout the thinnest
 flat path was a queue pop: the merge's pop register drives ``q_pop_i`` of a
 partition 1 to 1.2 mm away through three buffers, and the queue's fill count
-inside takes 4 ns more. On the signed-off layout the pop paths are not among
+inside takes 4 ns more. On the final layout the pop paths are not among
 the twenty thinnest of ``clk_core`` (+0.472 to +0.521 ns), which start with
 the SRAM reads.

@@ -132,3 +132,168 @@ record says so.
      - 342,385
      - ``6b637a3``
      - ``dcb_signoff_4.rst``
+   * - O1
+     - dcol
+     - GDS on the frozen outline (trunk report FAIL)
+     - +0.458 (slack)
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 363,290
+     - ``e5d6bdd`` + edits (committed as ``9a96755``)
+     - ``outline_closure.rst``
+   * - O2
+     - dcol
+     - GDS, spine in a strap gap, trunk rounds
+     - +0.486 (slack)
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 363,426
+     - ``b92aa30``
+     - ``outline_closure.rst``
+   * - O3
+     - dcb
+     - global route (overflow, then north band blocked)
+     - +0.674 (slack)
+     - 0
+     - not repaired
+     - 6,135, then 4
+     - not routed
+     - not read
+     - ``9a96755``
+     - ``outline_closure.rst``
+   * - O4
+     - dcb
+     - GDS (trunk report FAIL)
+     - +0.471 (slack)
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - not read
+     - ``9a96755``
+     - ``outline_closure.rst``
+   * - O5
+     - dcb
+     - GDS, ring pins, keep-out rows (trunk rounds unsettled)
+     - +0.308 (slack)
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - not read
+     - ``d1af429`` + edits
+     - ``outline_closure.rst``
+   * - O6
+     - dcb
+     - route trials A to C, then channel strap cut short
+     - +0.345 to +0.360 (slack)
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - not read
+     - scratch copies
+     - ``outline_closure.rst``
+   * - O7
+     - dcb
+     - route trials D and E
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+     - scratch copies
+     - ``outline_closure.rst``
+   * - O8
+     - dcb
+     - GDS, growing trunk blockages, trunk report PASS
+     - +0.506 (slack)
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - not read
+     - ``4dbdd27``
+     - ``outline_closure.rst``
+   * - R1
+     - dcol
+     - GDS, whole sign-off, recorded: SIGNOFF PASS
+     - +0.550
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 363,426
+     - ``3b834df``
+     - ``dcol_signoff_5.rst``
+   * - O9
+     - dcb
+     - GDS, whole sign-off (FAIL: LVS, strip straps over the partitions; stopped)
+     - not read
+     - 0
+     - not read
+     - 0
+     - not read
+     - not read
+     - ``3b834df``
+     - ``outline_closure.rst``
+   * - O10
+     - dcb
+     - GDS, grid cut back at the partitions (one trunk run left)
+     - +0.265 (slack)
+     - 0
+     - +0.037, +0.101 after ECO
+     - 0
+     - 0
+     - not read
+     - ``4dbdd27`` + edits (committed as ``3ebbed8``)
+     - ``outline_closure.rst``
+   * - O11
+     - dcb
+     - GDS, keep-out margin on the trunk layers
+     - +0.471 (slack)
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 345,282
+     - ``3ebbed8``
+     - ``outline_closure.rst``
+   * - R2
+     - dcb
+     - whole sign-off, recorded (FAIL: levels, LVS of the partition's GDS; mutants open)
+     - +0.507
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 345,282
+     - ``3ebbed8``
+     - ``dcb_signoff_5.rst``
+   * - R3
+     - dcol
+     - whole sign-off, recorded: SIGNOFF PASS
+     - +0.550
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 363,426
+     - ``65980b9``
+     - ``dcol_signoff_5.rst``
+   * - R4
+     - dcb
+     - whole sign-off, recorded: SIGNOFF OPEN (mutants, pending as a fault of the command)
+     - +0.507
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 345,282
+     - ``6363746``
+     - ``dcb_signoff_5.rst``

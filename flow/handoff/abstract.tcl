@@ -10,31 +10,38 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 # KEEP-OUT
-# The layout closes the southeast keep-out to its own tools with a blockage
-# and an obstruction on every layer. The chip places the monitor there, so
-# these are taken out of the abstract, which then holds nothing in it.
+# The layout closes the southeast keep-out to its own tools with a placement
+# blockage and an obstruction on every layer, on Metal5 and TopMetal1 with a
+# margin. The chip places the monitor there, so these are taken out of the
+# abstract, which then holds nothing in it. The keep-out itself is the
+# blockage's rectangle.
 set keepout {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+    if {$keepout ne ""} {
+      error "abstract: two keep-out blockages"
+    }
+    set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+if {$keepout eq ""} {
+  error "abstract: $::env(TOP) has no keep-out blockage at the southeast corner"
+}
 set removed 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
-    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {$keepout ne "" && $corners ne $keepout} {
-      error "abstract: two keep-out rectangles, $keepout and $corners"
+    if {[$box xMin] > [lindex $keepout 0] || [$box yMax] < [lindex $keepout 3]} {
+      error "abstract: an obstruction at the southeast corner is smaller than the keep-out"
     }
-    set keepout $corners
     odb::dbObstruction_destroy $obstruction
     incr removed
   }
 }
-if {$keepout eq ""} {
+if {$removed == 0} {
   error "abstract: $::env(TOP) has no keep-out obstruction at the southeast corner"
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $keepout} {
-    odb::dbBlockage_destroy $blockage
-  }
 }
 
 # ABSTRACT

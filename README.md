@@ -13,78 +13,101 @@ hardened once and placed four times.
 
 ![dcb layout](runs/dcb_layout.png)
 
-Both levels are signed off at the specification's grade: the whole sign-off
-runs end in **SIGNOFF PASS** for `dcol` (run S6, commit `af6e5cd`) and for
-`dcb` (run F1, built from commit `6b637a3`). The figures below come from those runs (records in
-`runs/`). The RTL is frozen; a later change needs a reason from a report, a
-review or a failing test.
+The partition `dcol` is signed off at the specification's grade on the
+outline fixed at RTL freeze: its whole sign-off run ends in **SIGNOFF PASS**
+(run R3, recorded). The top `dcb` meets every check and goal of its run but
+one: the mutant check catches 25 of 30 against a bar of 26, because the
+command no longer decides within its fixed time limit that one surviving
+mutant is equivalent. That row stands in `signoff/pending` as a fault of the
+command, `make mutant-proof` proves the mutant equivalent in its place, and
+the top's run therefore ends in **SIGNOFF OPEN** (run R4, recorded), so the
+block as a whole is not signed off. Figures come from runs R3 and R4 (commits
+`65980b9` and `6363746`) on the layout built by the scripts of commit `3ebbed8`
+(records in `runs/`), and the RTL is frozen.
 
-**Closed:** both levels routed to GDS at 137.5 MHz with the grade derate, both
-modes, slow and fast corners; DRC and LVS clean at both levels with the
-partitions merged; the testbench, coverage, mutants and gate-level runs; the
-project's own checks (scan flush through all 13 chains, four-state reset
-check, flat timing across the hierarchy, clock-tree slew, trunk report,
-TopMetal2 spacing, floorplan and pin checks, placement guards), each seen to
-fail once on a bad input.
+**Closed:** both levels routed to GDS on the frozen outline at 137.5 MHz with
+the grade derate, both modes, slow and fast corners, with an ECO stage after
+routing; the block's routed utilization is 52.16% (target 52%, within half a
+point) and both die areas meet their goals; DRC and LVS clean at both levels
+with the partitions merged; the core reset reaches each partition from a
+release register at its pin (flat recovery margin +1.385 ns, from +0.085);
+the testbench covers trigger numbers across 65,535 and ring shifts during a
+pending load, and checks the merge's round-robin column order; the project's
+own checks (scan flush through all 13 chains, four-state reset check, flat
+timing in both modes at slow and fast, clock-tree slew at every corner and
+mode, trunk reports of both levels, TopMetal2 spacing, floorplan, pin,
+keep-out and macro checks, the mutant proof), each seen to fail once on a bad
+input.
 
-**Open:** block utilization is 49.3% against the 52% target (listed in
-`signoff/pending`); the flat setup margin across the hierarchy is thin (0.085 ns,
-the core reset's recovery into a partition); the IR figures feed each rail at
-every supply pin of the level, not from real bumps, so they show little.
-No testbench run covers trigger numbers wrapping at 65,536 or a shift during a
-pending load.
+**Open:**
+
+- The top's mutant bar (`signoff/pending`, row `dcb:mutants:all`, a fault of
+  the command): 25 of 30 caught, the fifth survivor proved equivalent by
+  `make mutant-proof`.
+- The IR figures feed each rail at every supply pin of the level, not from
+  real bumps, so they show little (0.057% at the top, 0.046% in a partition).
+- A partition GDS streamed again carries a new time stamp, so the partition's
+  sign-off must be run again before the top's (the levels check compares the
+  GDS by its hash).
+- The partition's timing model reads the top's pop paths about 0.27 ns more
+  optimistically than flat timing does; flat timing covers them.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.529 ns, dcb +0.448 ns | S6, F1 |
-| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.095 ns, dcb +0.073 ns | S6, F1 |
-| scan shift at 25 MHz, setup at slow | >= 0 | dcol +4.521 ns, dcb +1.843 ns | S6, F1 |
-| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.085 ns (func slow), hold +0.071 ns | `make dcb-flat-timing` on the F1 build |
-| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (F1) |
-| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (F1) |
-| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.198 ns (dcol), 0.262 ns (dcb) at slow | S6, F1, `make dcol-clock-slew dcb-clock-slew` |
-| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.044%, dcb 0.064% | S6, F1 |
-| DRC, LVS | clean, no waiver | clean at both levels | S6, F1 |
-| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels | `make dcol-trunk-report dcb-trunk-report` on the F1 build |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass (no TopMetal2 line wider than 5 um) | `make dcb-tm2-spacing` on the F1 build |
-| utilization | 52% | partition 50.1%, block 49.3% (open) | S6, `flow/check_floorplan.py` on the F1 build |
-| block outline | about 1.2 by 1 | core 2,534.40 x 2,203.74 um (1.15 by 1), die 2,544.00 x 2,211.30 um (5.626 mm2) | F1 build |
-| partition outline, channels | about 1 by 3, channels <= 30 um | core 616.80 x 1,803.06 um (1 by 2.92), channels 9.6 um | S6, F1 build |
-| keep-out (southeast, 1/8 x 1/10) | empty on every layer | empty, 318.24 x 223.02 um | `make dcb-check-floorplan` |
-| cells | about 84,000 placed, 18,000 per partition | dcol 17,471 synthesized, 20,812 placed; dcb own 12,346 synthesized; 77,789 logic cells over all levels | S6, F1 |
-| testbench mutants caught (all, control) | 85%, 70% | dcol 30/30, 18/20; dcb 26/30, 19/20 | S6, F1 |
-| coverage, lines and branches | 90% | dcol 100%, 100%; dcb 100%, 98.6% | S6, F1 |
-| power on the workload | (recorded) | dcol 13.37 mW; dcb 70.82 mW (all five layouts) | S6, F1 |
+| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.550 ns, dcb +0.507 ns | R3, R4 |
+| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.108 ns, dcb +0.111 ns | R3, R4 |
+| scan shift at 25 MHz, setup at slow | >= 0 | dcol +4.493 ns, dcb +2.532 ns | R3, R4 |
+| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.472 ns (func slow), +1.462 ns (shift slow); hold +0.081 ns (fast) | `make dcb-flat-timing` on the R4 build |
+| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (R4) |
+| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R4) |
+| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.335 ns (dcol), 0.188 ns (dcb) at slow | R3, R4, `make dcol-clock-slew dcb-clock-slew` |
+| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.046%, dcb 0.057% | R3, R4 |
+| DRC, LVS | clean, no waiver | clean at both levels | R3, R4 |
+| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R4 build |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass (no TopMetal2 line wider than 5 um) | `make dcb-tm2-spacing` on the R4 build |
+| utilization after routing | 52% | block 52.16%, partition 52.79% (planned 53%) | `make dcb-check-floorplan dcol-check-floorplan-routed` on the R4 build |
+| block outline | about 1.2 by 1, die <= 5,340,000 um2 | core 2,469.12 x 2,135.70 um (1.16 by 1), die 2,478.72 x 2,143.26 um (5,312,541 um2) | R4 |
+| partition outline, channels | about 1 by 3, die <= 1,095,000 um2, channels <= 30 um | core 600.48 x 1,753.92 um (1 by 2.92), die 610.08 x 1,761.48 um (1,074,644 um2), channels 9.6 um | R3, R4 |
+| keep-out (southeast, 1/8 x 1/10) | empty on every layer | empty, 310.08 x 215.46 um | `make dcb-check-floorplan` |
+| cells | about 84,000 placed, 18,000 per partition | dcol 17,471 synthesized, 16,546 logic cells placed; dcb own 12,340 synthesized, 11,657 logic cells; 77,841 logic cells over all levels | R3, R4 |
+| testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 30/30, 18/20; dcb 25/30 (open, tool), 20/20 | R3, R4 |
+| coverage, lines and branches | 90% | dcol 100%, 100%; dcb 100%, 98.3% | R3, R4 |
+| power on the workload, typical | (recorded) | dcol 12.70 mW; dcb 68.28 mW (all five layouts, each partition at its own run's 12.7 mW) | R3, R4 |
 
-Run S6 is `runs/dcol_signoff_4.rst`; F1 is `runs/dcb_signoff_4.rst`.
-
-Both levels sign off: `SIGNOFF PASS dcol: 28 passed` (S6) and
-`SIGNOFF PASS dcb: 30 passed` (F1), each with `--record`, so
-`runs/signoff.csv` holds their figures. The one open row in `signoff/pending`
-is the project's own utilization figure.
+Run R3 is recorded in `runs/dcol_signoff_5.rst` with the first recorded pass
+R1 of the same layout; R4 in `runs/dcb_signoff_5.rst`. The closure from the
+first pass's outline is in `runs/outline_closure.rst`.
 
 ## Building
 
-The flow needs the installed tools named in `tools/README.rst` (synthesis,
-place and route, simulation, equivalence), OpenROAD, KLayout, Verilator,
-Python 3 with pytest, the IHP SG13G2 kit in `$PDK_ROOT` with its flow
-platform in `$FLOW_HOME`, and the machine's sign-off command `signoff`, which
-judges every level. `build/` holds every generated file.
+The flow needs the installed tools named in `tools/README.rst`, which gives
+their versions and the step that each one runs (synthesis, place and route,
+simulation, equivalence). It also needs OpenROAD, KLayout, Verilator, Python
+3 with pytest, the IHP SG13G2 kit in `$PDK_ROOT` with its flow platform in
+`$FLOW_HOME`, and the machine's sign-off command `signoff`, which judges
+every level. `build/` holds every generated file.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command of continuous integration: lock, design, bench, coverage, mutants and goals; the model's tests; dcol through placement with its floorplan check, guards, equivalence and early sign-off; early sign-off of dcb |
-| `make dcol-signoff` | dcol from RTL to GDS and its views, then a whole sign-off run |
+| `make ci` | the test command of continuous integration: lock, design, bench, coverage and mutants; the model's tests; dcol through placement with its floorplan check, guards, equivalence and early sign-off; early sign-off of dcb |
+| `make dcol-signoff` | dcol from RTL to GDS (floorplan, grid, placement, clock tree, routing, ECO, fill) and its views, then a whole sign-off run |
 | `make dcb-signoff` | dcb from RTL to GDS with the partitions merged, then a whole sign-off run |
 | `make signoff` | both levels from a clean checkout, the sign-off runs and the project's own checks |
+| `make own-checks` | the project's own checks on the current build |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, after both sign-off runs |
+| `make dcol-timing-summary dcb-timing-summary` | worst paths by mode and corner, clock trees, the grant-and-clear loop and flat margins |
+| `make mutant-proof` | the proof that stands in for the sign-off command's undecided equivalent mutant |
 | `make sim SEED=N` | the testbench in the four-state simulator |
+
+`SIGNOFF_FLAGS=--record` passes to both levels' sign-off runs.
 
 ## Documents
 
 - `doc/spec.rst`: the specification, with floorplan, clocking and budgets
 - `doc/interface.rst`: ports, event format, configuration and the outcome where requests meet
-- `doc/integration.rst`: notes for chip integration
+- `doc/integration.rst`: notes for chip integration, with the hand-off views
 - `doc/design_review.rst`: the review table and what covers each finding
 - `runs/`: the run table and a record of each run that decided something
+- `tools/README.rst`: the tools, their versions and where their options live
