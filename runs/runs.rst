@@ -297,3 +297,58 @@ record says so.
      - 345,282
      - ``6363746``
      - ``dcb_signoff_5.rst``
+   * - R5
+     - both
+     - make signoff from a clean clone: dcol SIGNOFF PASS, dcb FAIL (partition's typical model not built), own checks pass
+     - +0.550, +0.507
+     - 0
+     - +0.108, +0.111
+     - 0
+     - 0
+     - 363,426, 345,282
+     - ``6777769``
+     - ``release_1_0.rst``
+   * - R6
+     - dcb
+     - whole sign-off on the release build after the fix (FAIL: record of the first pass; mutants open)
+     - +0.507
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 345,282
+     - ``14d14f9``
+     - ``release_1_0.rst``
+   * - R7
+     - dcol
+     - whole sign-off --release: SIGNOFF PASS
+     - +0.550
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 363,426
+     - ``14d14f9``
+     - ``release_1_0.rst``
+   * - R8
+     - dcb
+     - whole sign-off --release: SIGNOFF FAIL (mutants)
+     - +0.507
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 345,282
+     - ``4e514e9``
+     - ``release_1_0.rst``
+   * - R9
+     - dcb
+     - whole sign-off on the release build: SIGNOFF OPEN (mutants), then make handoff
+     - +0.507
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 345,282
+     - ``4e514e9``
+     - ``release_1_0.rst``

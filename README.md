@@ -51,6 +51,9 @@ input.
   GDS by its hash).
 - The partition's timing model reads the top's pop paths about 0.27 ns more
   optimistically than flat timing does; flat timing covers them.
+- The locked cell figures (24,000 for `dcb`, 36,000 for `dcol`) are twice the
+  specification's estimates of each level's own cells; sign-off reads them as
+  ceilings, so nothing is pending for them.
 
 ## Targets and results
 
@@ -79,6 +82,41 @@ input.
 Run R3 is recorded in `runs/dcol_signoff_5.rst` with the first recorded pass
 R1 of the same layout; R4 in `runs/dcb_signoff_5.rst`. The closure from the
 first pass's outline is in `runs/outline_closure.rst`.
+
+## Release 1.0
+
+Release 1.0 is built from commit `4e514e9`; the commits after it add only its
+records and this section. Its build was made once from a clean clone with
+`make signoff` (record `runs/release_1_0.rst`). Both levels routed to the
+same layouts as the working build, every figure above was reproduced, and the
+project's own checks all passed. That run found one fault of the make rules:
+the top's sign-off needs the partition's typical-corner model, which only a
+separate target built, so the top's run stopped 17 checks on the missing file.
+Commit `6363746` fixed the rule, and the top's run was repeated on the same
+build. The partition is signed off (`SIGNOFF
+PASS`, also with `--release`). The top is not: its runs end in `SIGNOFF OPEN`,
+and with `--release`, which allows no open item, in `SIGNOFF FAIL`, on the one
+row of `signoff/pending`:
+
+| key | reason, in short |
+| --- | --- |
+| `dcb:mutants:all` | tool: 25 of 30 mutants caught against a bar of 26; the fifth survivor is equivalent, the command's proof of it stops at a fixed CPU limit that `patience` does not raise, and `make mutant-proof` proves it instead |
+
+The release runs' last lines (runs R7 and R8):
+
+```
+SIGNOFF PASS dcol: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF FAIL dcb (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+```
+
+`make handoff` builds the views that chip integration takes, from committed
+files, into `build/handoff/` (described in `doc/integration.rst`):
+
+| level | views |
+| --- | --- |
+| `dcol` | GDS, LEF abstract, Liberty at slow, typical and fast (one timing session each), final netlist, SPEF at each corner, plain SDC for each mode and corner |
+| `dcb` | the same for the whole block, timed with the partitions' routed models; the GDS holds the four partitions |
+| both | the grade script's output, the trunk and clock-slew reports, each level's sign-off report, and `summary.rst` with the figures that the integration notes quote |
 
 ## Building
 
