@@ -825,15 +825,15 @@ point of its target (53% for the partition, 52% for the block).
      - macros
      - outline
    * - ``dcol``
-     - 17,473 (289,825 um2), 3,087 registers
+     - 17,471 (289,825 um2), 3,087 registers
      - 2 x 702.83 x 136.97 um, 0.193 mm2
      - core 600.48 x 1,753.92 um, die 610.08 x 1,761.48 um (1.075 mm2)
    * - ``dcb`` own
-     - 12,346 (235,186 um2), 3,119 registers
+     - 12,340 (235,186 um2), 3,119 registers
      - 2 x 784.48 x 118.78 um, 0.186 mm2
      - strip 355.32 um tall under the partitions, north band 18.90 um
    * - block
-     - 82,238
+     - 82,224
      - 10, 0.957 mm2
      - core 2,469.12 x 2,135.70 um, die 2,478.72 x 2,143.26 um (5.313 mm2)
 

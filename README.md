@@ -85,8 +85,8 @@ first pass's outline is in `runs/outline_closure.rst`.
 
 ## Release 1.0
 
-Release 1.0 is built from commit `4e514e9`; the commits after it add only its
-records and this section. Its build was made once from a clean clone with
+Release 1.0 is built from commit `4e514e9`; the commits after it change only
+records and documents. Its build was made once from a clean clone with
 `make signoff` (record `runs/release_1_0.rst`). Both levels routed to the
 same layouts as the working build, every figure above was reproduced, and the
 project's own checks all passed. That run found one fault of the make rules:
