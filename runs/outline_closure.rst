@@ -94,11 +94,13 @@ stage places the port buffers there, and the overflow fell to 4 tracks on 4
 edges, all with free tracks, at +0.674 ns of setup.
 
 O4, ``dcb``, routed: +0.471 ns, +0.089 ns, 52.11%, but one narrow trunk run
-was left after thirteen rounds. O5 added the keep-out rows' halo and the
-ring pins at equal heights on both edges (floorplan) and left 46 runs off
-the trunk's layers on two nets after 21 rounds. A trial with signals held to
-Metal2 to Metal5 was worse (151 runs on 19 nets after the first detailed
-route) and was dropped.
+was left after thirteen rounds. Blocking each run with a margin of one row
+instead, up to twenty rounds, settled that database in nine rounds. O5 added
+the keep-out rows' halo and the ring pins at equal heights on both edges
+(floorplan), and with the same one-row blockages left 46 runs off the trunk's
+layers on two nets after 21 rounds. A trial with signals held to Metal2 to
+Metal5 was worse (151 runs on 19 nets after the first detailed route) and was
+dropped.
 
 O6, ``dcb``. Three route trials on O5's clock-tree database changed the
 signals' layers, the Metal5 adjustment and the blockage round a returning run:
