@@ -50,7 +50,10 @@ def main():
     if len(tops) != 1:
         sys.exit(f"share cells: the layout has {len(tops)} top cells: {', '.join(tops[:5])}")
 
-    layout.write(str(args.gds))
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(str(args.gds), save)
     cells = sum(1 for cell in layout.each_cell())
     print(f"share cells: {joined} copies joined with their first, {cells} cells under {tops[0]}")
 

@@ -61,8 +61,12 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
+    # Without time stamps a stream of the same DEF gives the same file.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
     args.out.parent.mkdir(parents=True, exist_ok=True)
-    layout.write(str(args.out))
+    layout.write(str(args.out), save)
     print(f"stream: {args.out} holds {args.top} with {len(used)} kinds of cell placed in it")
 
 
