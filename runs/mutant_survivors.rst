@@ -149,6 +149,16 @@ Figures
      - 25 of 30, 1 equivalent, ``block_copy`` undecided
      - 20 of 20
      - fail (all)
+   * - 4, ``patience = 3``, sign-off command 1.6d, commit ``18e26ac``
+     - 25 of 30, 1 equivalent, ``block_copy`` undecided
+     - 20 of 20
+     - fail (all)
+
+Run 4 repeated run 2 with the installed command, to see whether the proof's
+limit now follows ``patience``. The proof's command lines still read
+``prlimit --cpu=20`` (51 of them) and ``prlimit --cpu=44`` (6), both logs of
+mutant 30 stayed empty, and the check took 361 s. The setting was taken out
+again and the pending row stands.
 
 Each mutant run took about ten minutes with ``-j 4``. ``evt_merge.sv:201``
 was caught by the ``ready`` run in all three.
