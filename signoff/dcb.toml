@@ -1,4 +1,4 @@
-include = "signoff/dcb.limits.toml"
+include = ["signoff/dcb.limits.toml", "signoff/dcb.sources.toml"]
 design = "design.json"
 
 # The top is laid out with the partition's abstract in dcol_abstract and timed with the routed

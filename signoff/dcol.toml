@@ -1,4 +1,4 @@
-include = "signoff/dcol.limits.toml"
+include = ["signoff/dcol.limits.toml", "signoff/dcol.sources.toml"]
 design = "designs/dcol.json"
 
 [files]

@@ -6,7 +6,7 @@ DCOL_VIEWS := $(BUILD)/dcol/views
 DCOL_VIEW_FILES := $(DCOL_VIEWS)/dcol.lef $(DCOL_VIEWS)/dcol_slow.lib $(DCOL_VIEWS)/dcol_area.tcl
 
 .PHONY: dcol-views dcb-picture dcb-cts dcb-route dcb-eco dcb-finish dcb-views dcb-tm2-spacing dcb-flat-timing \
-  dcb-clock-slew dcb-trunk-report dcb-checks-fail dcb-signoff
+  dcb-clock-slew dcb-trunk-report dcb-checks-fail dcb-signoff power-sources dcb-power-sources
 
 dcol-views: $(DCOL_VIEW_FILES)
 
@@ -157,7 +157,8 @@ dcb-trunk-report: $(BUILD)/dcb/final.def
 # Each check must fail on a broken input: a wide TopMetal2 line 4 um beside
 # a narrow one over 60 um, put into a copy of the final layout where the
 # keep-out leaves room, the top's wires at twenty times their capacitance
-# for the flat timing, and the clk_core spine without its rule for the trunk.
+# for the flat timing, the clk_core spine without its rule for the trunk, and
+# a top without TopVia2 for the power sources.
 dcb-checks-fail: $(BUILD)/dcb/final.gds $(DCB_SPEFS) $(BUILD)/dcb/final.v $(BUILD)/dcb/final.def
 	mkdir -p $(BUILD)/dcb/broken
 	$(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
@@ -178,6 +179,26 @@ dcb-checks-fail: $(BUILD)/dcb/final.gds $(DCB_SPEFS) $(BUILD)/dcb/final.v $(BUIL
 	  > $(BUILD)/dcb/broken/trunk.log; test $$? -eq 1
 	grep '^FAIL trunk' $(BUILD)/dcb/broken/trunk.log
 	grep -q '^clk_core_spine .*FAIL narrow' $(BUILD)/dcb/broken/trunk.rpt
+	sed '/ via6_7_/d' $(BUILD)/dcb/final.def > $(BUILD)/dcb/broken/no_top_vias.def
+	$(call power_sources,$(BUILD)/dcb/broken/no_top_vias.def,$(BUILD)/dcb/broken) > $(BUILD)/dcb/broken/power_sources.log 2>&1; \
+	  test $$? -eq 1
+	grep '^power sources: no TopVia2 of VDD lands on dcol' $(BUILD)/dcb/broken/power_sources.log
+
+# POWER SOURCES
+# The supply feed points of both sign-off configurations come from the routed
+# top. power-sources writes them into signoff/, and dcb-power-sources fails
+# where the committed ones differ from the current layouts.
+power_sources = $(PYTHON_EXE) flow/power_sources.py --def $(1) --partition dcol --partition-def $(BUILD)/dcol/final.def \
+  --top-out $(2)/dcb.sources.toml --partition-out $(2)/dcol.sources.toml
+
+power-sources: $(BUILD)/dcb/final.def $(BUILD)/dcol/final.def
+	$(call power_sources,$(BUILD)/dcb/final.def,signoff)
+
+dcb-power-sources: $(BUILD)/dcb/final.def $(BUILD)/dcol/final.def
+	mkdir -p $(BUILD)/dcb/power
+	$(call power_sources,$(BUILD)/dcb/final.def,$(BUILD)/dcb/power)
+	diff -u signoff/dcb.sources.toml $(BUILD)/dcb/power/dcb.sources.toml
+	diff -u signoff/dcol.sources.toml $(BUILD)/dcb/power/dcol.sources.toml
 
 # SIGN-OFF
 # The sign-off configuration times the partition with its routed models at
