@@ -297,7 +297,7 @@ def main():
         key = (level, mode, clock, direction, sides.get("max"), sides.get("min"))
         merged.setdefault(key, []).append(name)
     rows = [[level, mode, bus_ranges(names), clock, direction, f"{high:.3f}", f"{low:.3f}"]
-            for (level, mode, clock, direction, high, low), names in sorted(merged.items(), key=lambda item: item[0][:4])]
+            for (level, mode, clock, direction, high, low), names in sorted(merged.items(), key=lambda item: (item[0][:4], sorted(item[1])))]
     sections.append(table("Port budgets against the mean clock arrival (ns)",
                           ["level", "mode", "ports", "clock", "delay", "max", "min"], rows))
     rows = []
