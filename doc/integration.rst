@@ -299,9 +299,14 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The specification shares 3% per rail between the two levels, 1.5% each.
-``dcol`` is measured from its TopMetal1 straps and ``dcb`` from its TopMetal2
-straps, each strap held at the ideal supply along its whole length (summary
-table "Static IR drop", from each level's sign-off report).
+``dcb`` is fed only at the west and east ends of its TopMetal2 straps, 2 um
+inside each end, where the chip's grid meets them. The straps that stop at the
+keep-out are fed from the west alone. ``dcol`` is fed where the top's
+TopVia2 arrays land on its TopMetal1 straps. Both sets of points are
+generated from the routed top (``make power-sources``) into the sign-off
+configurations, and ``make dcb-power-sources`` fails when they no longer
+match the layout (summary table "Static IR drop", from each level's sign-off
+report).
 
 .. list-table::
    :header-rows: 1
@@ -312,19 +317,19 @@ table "Static IR drop", from each level's sign-off report).
      - block
      - left of 3%
    * - ``VDD``
-     - 0.0456%
-     - 0.0570%
-     - 0.1026%
-     - 2.8974%
+     - 0.0467%
+     - 0.2743%
+     - 0.3211%
+     - 2.6789%
    * - ``VSS``
-     - 0.0411%
-     - 0.0571%
-     - 0.0982%
-     - 2.9018%
+     - 0.0415%
+     - 0.2856%
+     - 0.3271%
+     - 2.6729%
 
 What is left of the 3% is the chip's share. It must cover the drop in the
-chip's grid up to the straps' ends and along the straps themselves, because the
-block's figure assumes them at the supply from end to end.
+chip's grid up to the straps' ends, because the block's figure holds the
+straps' ends at the supply and includes the drop along the straps.
 
 Keep-out
 --------

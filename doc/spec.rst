@@ -965,8 +965,10 @@ Layers and power
   keep-out.
 * TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
   for more than 50 um, power straps included.
-* Static IR drop is shared out as 1.5% per level, 3% per rail in all. ``dcol``
-  is measured from its TopMetal1 pins and ``dcb`` from its TopMetal2 pins.
+* Static IR drop is shared out as 1.5% per level, 3% per rail in all. ``dcb``
+  is measured with its TopMetal2 straps fed at their west and east ends, where
+  the chip's grid meets them in the row of blocks, and ``dcol`` with its
+  TopMetal1 pins fed where the top's TopVia2 arrays land on them.
 
 Clock structure
 ---------------

@@ -352,3 +352,25 @@ record says so.
      - 345,282
      - ``4e514e9``
      - ``release_1_0.rst``
+   * - R10
+     - dcol
+     - whole sign-off --record, feed points for IR: SIGNOFF PASS
+     - +0.550
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 363,426
+     - ``4754ea8``
+     - ``supply_feed.rst``
+   * - R11
+     - dcb
+     - whole sign-off --record, feed points for IR: SIGNOFF OPEN (mutants)
+     - +0.507
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 345,282
+     - ``4754ea8``
+     - ``supply_feed.rst``

@@ -23,7 +23,10 @@ command, `make mutant-proof` proves the mutant equivalent in its place, and
 the top's run therefore ends in **SIGNOFF OPEN** (run R4, recorded), so the
 block as a whole is not signed off. Figures come from runs R3 and R4 (commits
 `65980b9` and `6363746`) on the layout built by the scripts of commit `3ebbed8`
-(records in `runs/`), and the RTL is frozen.
+(records in `runs/`), and the RTL is frozen. Runs R10 and R11 (commit
+`4754ea8`, same layouts) repeated both with the IR drop fed at the block's
+real supply points, with the same verdicts; the IR figures below come from
+them.
 
 **Closed:** both levels routed to GDS on the frozen outline at 137.5 MHz with
 the grade derate, both modes, slow and fast corners, with an ECO stage after
@@ -36,19 +39,18 @@ pending load, and checks the merge's round-robin column order; the project's
 own checks (scan flush through all 13 chains, four-state reset check, flat
 timing in both modes at slow and fast, clock-tree slew at every corner and
 mode, trunk reports of both levels, TopMetal2 spacing, floorplan, pin,
-keep-out and macro checks, the mutant proof), each seen to fail once on a bad
-input.
+keep-out and macro checks, the mutant proof, the supply feed points), each
+seen to fail once on a bad input.
 
 **Open:**
 
 - The top's mutant bar (`signoff/pending`, row `dcb:mutants:all`, a fault of
   the command): 25 of 30 caught, the fifth survivor proved equivalent by
-  `make mutant-proof`.
-- The IR figures feed each rail at every supply pin of the level, not from
-  real bumps, so they show little (0.057% at the top, 0.046% in a partition).
-- A partition GDS streamed again carries a new time stamp, so the partition's
-  sign-off must be run again before the top's (the levels check compares the
-  GDS by its hash).
+  `make mutant-proof`. Tried again with the installed command (1.6d) and
+  `patience = 3`: the proof's CPU limits stayed at 20 s and 44 s.
+- The IR figures assume the chip's grid at the supply where it meets the
+  block's TopMetal2 straps, at the block's west and east edges. The chip's own
+  drop up to those points must fit in what is left of the 3% (2.67%).
 - The partition's timing model reads the top's pop paths about 0.27 ns more
   optimistically than flat timing does; flat timing covers them.
 - The locked cell figures (24,000 for `dcb`, 36,000 for `dcol`) are twice the
@@ -66,7 +68,7 @@ input.
 | trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (R4) |
 | sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R4) |
 | max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.335 ns (dcol), 0.188 ns (dcb) at slow | R3, R4, `make dcol-clock-slew dcb-clock-slew` |
-| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.046%, dcb 0.057% | R3, R4 |
+| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.047%, dcb 0.286% (fed at the straps' ends and the partitions' TopVia2 landings) | R10, R11 |
 | DRC, LVS | clean, no waiver | clean at both levels | R3, R4 |
 | clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R4 build |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass (no TopMetal2 line wider than 5 um) | `make dcb-tm2-spacing` on the R4 build |
@@ -80,8 +82,9 @@ input.
 | power on the workload, typical | (recorded) | dcol 12.70 mW; dcb 68.28 mW (all five layouts, each partition at its own run's 12.7 mW) | R3, R4 |
 
 Run R3 is recorded in `runs/dcol_signoff_5.rst` with the first recorded pass
-R1 of the same layout; R4 in `runs/dcb_signoff_5.rst`. The closure from the
-first pass's outline is in `runs/outline_closure.rst`.
+R1 of the same layout; R4 in `runs/dcb_signoff_5.rst`; R10 and R11 in
+`runs/supply_feed.rst`. The closure from the first pass's outline is in
+`runs/outline_closure.rst`.
 
 ## Release 1.0
 
