@@ -80,6 +80,9 @@ equiv-dcb: $(BUILD)/synth/dcb/netlist.v
 # Each stage reads the database of the one before and writes its own .odb and .def.
 COMMON := $(wildcard flow/common/*.tcl) $(wildcard tools/*.tcl) $(wildcard constraints/*)
 
+# A timing model with the setup and hold arcs of its derated twin: $(1) folder, $(2) corner, $(3) model
+merge_model = python3 flow/common/merge_model.py --plain $(1)/model_plain_$(2).lib --derated $(1)/model_derated_$(2).lib --out $(3)
+
 $(BUILD)/%/floorplan.odb: flow/%/floorplan.tcl $(BUILD)/synth/%/netlist.v $(COMMON)
 	mkdir -p $(@D)/reports
 	$(call level_env,$*) && $(call layout,$<,$(@D)/floorplan.log)
@@ -164,10 +167,11 @@ dcol-finish: $(BUILD)/dcol/final.odb $(BUILD)/dcol/final.gds
 # stand apart from the earlier abstract that the top's flow keeps in views/.
 DCOL_VIEWS_FINAL := $(BUILD)/dcol/views/final
 
-$(DCOL_VIEWS_FINAL)/dcol_%.lib $(DCOL_VIEWS_FINAL)/dcol_%.spef &: flow/dcol/views.tcl $(BUILD)/dcol/final.odb $(COMMON)
+$(DCOL_VIEWS_FINAL)/dcol_%.lib $(DCOL_VIEWS_FINAL)/dcol_%.spef &: flow/dcol/views.tcl flow/common/merge_model.py $(BUILD)/dcol/final.odb $(COMMON)
 	mkdir -p $(DCOL_VIEWS_FINAL)
 	$(dcol_env) && export VIEWS=$(DCOL_VIEWS_FINAL) VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs_dcol,$*)" && \
 	  $(call layout,$<,$(DCOL_VIEWS_FINAL)/views_$*.log)
+	$(call merge_model,$(DCOL_VIEWS_FINAL),$*,$(DCOL_VIEWS_FINAL)/dcol_$*.lib)
 
 $(DCOL_VIEWS_FINAL)/dcol.lef $(DCOL_VIEWS_FINAL)/dcol.v: $(DCOL_VIEWS_FINAL)/dcol_typ.lib
 
@@ -300,7 +304,7 @@ model-test:
 # levels check reads it. -k lets every check run and report.
 OWN_CHECKS := dcol-clock-slew dcol-trunk-report dcol-checks-fail scan-flush-dcol \
   dcol-check-floorplan-routed dcb-check-floorplan dcb-tm2-spacing dcb-flat-timing dcb-clock-slew dcb-trunk-report dcb-checks-fail \
-  dcb-power-sources scan-flush-dcb scan-flush-fails xcheck xcheck-fails check-floorplan-fails guards-fail mutant-proof mutant-proof-fails
+  dcb-power-sources dcb-model-check scan-flush-dcb scan-flush-fails xcheck xcheck-fails check-floorplan-fails guards-fail mutant-proof mutant-proof-fails
 
 .PHONY: signoff own-checks layout-picture
 

@@ -114,6 +114,34 @@ if {[llength [get_clocks -quiet clk_core]] > 0} {
   }
 }
 
+# SLACK AT THE PARTITIONS' INPUTS
+# The worst slack of the loads that each input pin of a partition drives,
+# against which the partition's timing model is compared.
+if {[info exists ::env(FLAT_PIN_SLACKS)]} {
+  set handle [open $::env(FLAT_PIN_SLACKS) w]
+  foreach partition $partitions {
+    foreach pin [get_pins $partition/*] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set worst {}
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]] {
+        if {[get_property $load direction] ne "input" || [get_property $load is_hierarchical]} {
+          continue
+        }
+        foreach side {max min} {
+          set slack [get_property $load slack_$side]
+          if {[string is double -strict $slack] && (![dict exists $worst $side] || $slack < [dict get $worst $side])} {
+            dict set worst $side $slack
+          }
+        }
+      }
+      puts $handle "[get_full_name $pin] [expr {[dict exists $worst max] ? [dict get $worst max] : "none"}] [expr {[dict exists $worst min] ? [dict get $worst min] : "none"}]"
+    }
+  }
+  close $handle
+}
+
 puts [format "flat timing %s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $label $setup $tns $hold $hold_tns]
 set faults {}
 if {$setup < 0} {

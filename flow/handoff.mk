@@ -85,10 +85,12 @@ handoff_session = $(call layout,$(1),$(2)) | grep '^handoff\|^abstract\|^PASS\|^
 # BLOCK MODEL AND ABSTRACT
 # The whole block is one cell for the chip, timed with the partitions'
 # routed models at the same corner.
-$(call handoff_corners,dcb,.lib): $(HANDOFF)/dcb/dcb_%.lib: flow/handoff/model.tcl $(HANDOFF_SCRIPTS) $(BUILD)/dcb/final.odb $(DCB_VIEWS)/dcb_%.spef \
-  $(DCOL_TIMING)/dcol_%.lib constraints/dcb_func.sdc
+$(call handoff_corners,dcb,.lib): $(HANDOFF)/dcb/dcb_%.lib: flow/handoff/model.tcl flow/common/merge_model.py $(HANDOFF_SCRIPTS) \
+  $(BUILD)/dcb/final.odb $(DCB_VIEWS)/dcb_%.spef $(DCOL_TIMING)/dcol_%.lib constraints/dcb_func.sdc
 	mkdir -p $(@D)
-	$(call handoff_env,dcb,$*) && export VIEW_MODEL=$@ && $(call handoff_session,$<,$(HANDOFF_WORK)/dcb_model_$*.log)
+	$(call handoff_env,dcb,$*) && export VIEW_MODEL_PLAIN=$(HANDOFF_WORK)/model_plain_$*.lib \
+	  VIEW_MODEL_DERATED=$(HANDOFF_WORK)/model_derated_$*.lib && $(call handoff_session,$<,$(HANDOFF_WORK)/dcb_model_$*.log)
+	$(call merge_model,$(HANDOFF_WORK),$*,$@)
 
 $(HANDOFF)/dcb/dcb.lef: flow/handoff/abstract.tcl $(BUILD)/dcb/final.odb
 	mkdir -p $(@D) $(HANDOFF_WORK)

@@ -6,13 +6,14 @@ DCOL_VIEWS := $(BUILD)/dcol/views
 DCOL_VIEW_FILES := $(DCOL_VIEWS)/dcol.lef $(DCOL_VIEWS)/dcol_slow.lib $(DCOL_VIEWS)/dcol_area.tcl
 
 .PHONY: dcol-views dcb-picture dcb-cts dcb-route dcb-eco dcb-finish dcb-views dcb-tm2-spacing dcb-flat-timing \
-  dcb-clock-slew dcb-trunk-report dcb-checks-fail dcb-signoff power-sources dcb-power-sources
+  dcb-clock-slew dcb-trunk-report dcb-checks-fail dcb-signoff power-sources dcb-power-sources dcb-model-check
 
 dcol-views: $(DCOL_VIEW_FILES)
 
-$(DCOL_VIEW_FILES) &: flow/dcb/dcol_views.tcl $(BUILD)/dcol/$(DCOL_VIEW_STAGE).odb $(COMMON)
+$(DCOL_VIEW_FILES) &: flow/dcb/dcol_views.tcl flow/common/merge_model.py $(BUILD)/dcol/$(DCOL_VIEW_STAGE).odb $(COMMON)
 	mkdir -p $(DCOL_VIEWS)
 	$(call level_env,dcol) && export VIEW_STAGE=$(DCOL_VIEW_STAGE) && $(call layout,$<,$(DCOL_VIEWS)/views.log)
+	$(call merge_model,$(DCOL_VIEWS),slow,$(DCOL_VIEWS)/dcol_slow.lib)
 
 # LAYOUT
 dcb_env = $(call level_env,dcb) && export DCOL_VIEWS=$(DCOL_VIEWS) \
@@ -130,6 +131,38 @@ dcb-flat-timing: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES)
 	    | grep '^flat timing\|^PASS\|^FAIL' || status=1;)) \
 	exit $$status
 
+# The partitions' timing models against flat timing, in the functional mode:
+# setup at the slow corner and hold at the fast one, at every input pin of
+# every partition. A model may read a pin at most 20 ps better than flat
+# timing for setup and 60 ps for hold, where the hold tables, indexed by the
+# partition's own port transitions, leave up to 53 ps on the scan inputs.
+# The clock pins are left out, and so are the discriminator inputs, because
+# their exception at the top names the synchronisers inside the partitions,
+# which a model hides.
+# $(1) corner, $(2) partition model, $(3) slack file
+model_slacks = MODEL_CORNER=$(1) MODEL_TOP=dcb MODEL_PARTITION=dcol \
+  MODEL_LIBS="$(STD_LIB_$(1)) $(call sram_libs_dcb,$(1)) $(2)" MODEL_TOP_NETLIST=$(BUILD)/dcb/final.v \
+  MODEL_TOP_SPEF=$(DCB_VIEWS)/dcb_$(1).spef MODEL_SDC=constraints/dcb_func.sdc MODEL_PIN_SLACKS=$(3) \
+  sta -no_splash -exit flow/model_slacks.tcl
+# $(1) label, $(2) model slacks, $(3) flat slacks, $(4) max or min, $(5) tolerance
+compare_model = python3 flow/compare_model.py --label "$(1)" --model $(2) --flat $(3) --side $(4) --tolerance $(5) \
+  --skip '*/disc_i*' '*/clk_core'
+MODEL_CHECK := $(BUILD)/dcb/reports/model_check
+
+$(MODEL_CHECK)/flat_%.pins: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES) flow/flat_timing.tcl
+	mkdir -p $(@D)
+	FLAT_PIN_SLACKS=$@ $(call flat_timing,$*,func,$(DCB_VIEWS)/dcb_$*.spef,$(MODEL_CHECK)/flat_$*) | grep '^flat timing.*: setup\|^FAIL'
+
+$(MODEL_CHECK)/model_%.pins: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES) flow/model_slacks.tcl
+	mkdir -p $(@D)
+	$(call model_slacks,$*,$(DCOL_TIMING)/dcol_$*.lib,$@) | grep '^model slacks\|^FAIL'
+
+dcb-model-check: $(foreach corner,slow fast,$(MODEL_CHECK)/flat_$(corner).pins $(MODEL_CHECK)/model_$(corner).pins)
+	status=0; \
+	$(call compare_model,setup slow,$(MODEL_CHECK)/model_slow.pins,$(MODEL_CHECK)/flat_slow.pins,max,0.020) || status=1; \
+	$(call compare_model,hold fast,$(MODEL_CHECK)/model_fast.pins,$(MODEL_CHECK)/flat_fast.pins,min,0.060) || status=1; \
+	exit $$status
+
 # Clock slew at every pin of the top's trees, at each corner and mode
 # $(1) corner, $(2) mode, $(3) report
 dcb_clock_slew = $(dcb_env) && SLEW_DEF=$(BUILD)/dcb/final.def SLEW_CORNER=$(1) SLEW_MODE=$(2) SLEW_ROLE=$(role_$(1)) \
@@ -157,8 +190,9 @@ dcb-trunk-report: $(BUILD)/dcb/final.def
 # Each check must fail on a broken input: a wide TopMetal2 line 4 um beside
 # a narrow one over 60 um, put into a copy of the final layout where the
 # keep-out leaves room, the top's wires at twenty times their capacitance
-# for the flat timing, the clk_core spine without its rule for the trunk, and
-# a top without TopVia2 for the power sources.
+# for the flat timing, the clk_core spine without its rule for the trunk, the
+# partition's model without derated setup arcs for the model check, and a top
+# without TopVia2 for the power sources.
 dcb-checks-fail: $(BUILD)/dcb/final.gds $(DCB_SPEFS) $(BUILD)/dcb/final.v $(BUILD)/dcb/final.def
 	mkdir -p $(BUILD)/dcb/broken
 	$(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
@@ -179,6 +213,11 @@ dcb-checks-fail: $(BUILD)/dcb/final.gds $(DCB_SPEFS) $(BUILD)/dcb/final.v $(BUIL
 	  > $(BUILD)/dcb/broken/trunk.log; test $$? -eq 1
 	grep '^FAIL trunk' $(BUILD)/dcb/broken/trunk.log
 	grep -q '^clk_core_spine .*FAIL narrow' $(BUILD)/dcb/broken/trunk.rpt
+	$(call model_slacks,slow,$(DCOL_TIMING)/model_plain_slow.lib,$(BUILD)/dcb/broken/model_plain_slow.pins) > /dev/null
+	$(MAKE) --no-print-directory $(MODEL_CHECK)/flat_slow.pins
+	$(call compare_model,setup slow,$(BUILD)/dcb/broken/model_plain_slow.pins,$(MODEL_CHECK)/flat_slow.pins,max,0.020) \
+	  > $(BUILD)/dcb/broken/model_check.log; test $$? -eq 1
+	grep '^FAIL model check setup slow' $(BUILD)/dcb/broken/model_check.log
 	sed '/ via6_7_/d' $(BUILD)/dcb/final.def > $(BUILD)/dcb/broken/no_top_vias.def
 	$(call power_sources,$(BUILD)/dcb/broken/no_top_vias.def,$(BUILD)/dcb/broken) > $(BUILD)/dcb/broken/power_sources.log 2>&1; \
 	  test $$? -eq 1

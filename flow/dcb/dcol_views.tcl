@@ -26,11 +26,13 @@ puts -nonewline $handle "[string range $lef 0 [expr {$start - 1}]]$obstructions"
 close $handle
 
 # TIMING MODEL
-# The top's constraints derate every cell, the partition's model included, so
-# the model holds the slow corner's plain delays.
-unset_timing_derate
+# The top derates the model's delay arcs like any cell's, but not its setup
+# and hold arcs, so those come from a second model written with the derates
+# in force.
 estimate_parasitics -placement
-write_timing_model -library_name dcol_slow -cell_name dcol $views/dcol_slow.lib
+write_timing_model -library_name dcol_slow -cell_name dcol $views/model_derated_slow.lib
+unset_timing_derate
+write_timing_model -library_name dcol_slow -cell_name dcol $views/model_plain_slow.lib
 
 # AREA
 # The block's utilization counts the partition's cells and macros, without

@@ -59,10 +59,13 @@ close $copy
 read_sdc $model_sdc
 
 # TIMING MODEL
-# The top's constraints derate every cell, this model included, so the
-# model holds plain delays.
+# The top derates the model's delay arcs like any cell's, but not its setup
+# and hold arcs, which hold the partition's own paths. Those are taken from a
+# second model written with the derates in force, so that they count them
+# as flat timing does.
+write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $views/model_derated_$corner.lib
 unset_timing_derate
-write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $views/$::env(TOP)_$corner.lib
+write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $views/model_plain_$corner.lib
 
 # CONSTRAINTS AS READ
 foreach {mode sdc} $::env(MODE_SDCS) {

@@ -23,8 +23,10 @@ read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
 # TIMING MODEL
-# The chip's constraints derate every cell, this model included, so the
-# model holds plain delays.
+# The chip derates the model's delay arcs like any cell's, but not its setup
+# and hold arcs, so those come from a second model written with the derates
+# in force.
+write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(VIEW_MODEL_DERATED)
 unset_timing_derate
-write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(VIEW_MODEL)
+write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(VIEW_MODEL_PLAIN)
 puts "handoff: $::env(TOP) model at the $corner corner, [llength [all_inputs]] inputs and [llength [all_outputs]] outputs"
