@@ -215,7 +215,7 @@ sign-off bench check, in Verilator, and in the four-state simulator.
        one for the top's own logic, so that the whole block leaves reset at
        the third ``clk_core`` edge after ``rst_core_n`` rises.
      - flat timing of the routed block (recovery into the partitions
-       +1.385 ns at slow), ``reset_core``, ``reset_min`` and ``reset_xfer``
+       +1.364 ns at slow), ``reset_core``, ``reset_min`` and ``reset_xfer``
      - passes
    * - D3
      - With the strip 19 um lower, the placer put 274 of the strip's
@@ -274,10 +274,17 @@ sign-off bench check, in Verilator, and in the four-state simulator.
        register into a partition's queue count (+0.076 ns at slow): 1 to
        1.2 mm across the strip, then 4 ns inside the partition. The
        partition's timing model read it about 0.27 ns more optimistically than
-       flat timing did, so the top's own repair did not see it.
-     - low
-     - None in the design. Flat timing of every layout is an own check, and
-       on the final layout the pop paths are not among the twenty
-       thinnest of ``clk_core`` (+0.472 to +0.521 ns, SRAM reads first).
-     - flat timing of the routed block
+       flat timing did, so the top's own repair did not see it. Measured on
+       every input of a partition, the model read setup up to 0.56 ns and
+       hold up to 0.09 ns better than flat timing, because its setup and hold
+       arcs were written without the grade's derates, which the top applies
+       to delay arcs only.
+     - medium
+     - The partition's views, its early model and the block's hand-off model
+       take their setup and hold arcs from a model written with the derates in
+       force, and the top was laid out again with them. A model may now read
+       an input at most 20 ps (setup, slow) or 60 ps (hold, fast) better than
+       flat timing.
+     - ``make dcb-model-check`` (+0.001 ns setup, +0.053 ns hold on the
+       final layout), flat timing of the routed block
      - passes

@@ -111,17 +111,17 @@ function of the transition at the pin.
      - typical
      - fast
    * - ``clk_core``
-     - 2.311 to 2.622
-     - 1.417 to 1.616
-     - 0.902 to 1.065
+     - 2.270 to 2.587
+     - 1.395 to 1.589
+     - 0.886 to 1.048
    * - ``clk_bx``
-     - 1.477 to 1.556
-     - 0.917 to 0.964
-     - 0.616 to 0.644
+     - 1.365 to 1.420
+     - 0.846 to 0.881
+     - 0.567 to 0.591
    * - ``clk_ring``
-     - 1.783 to 1.859
-     - 1.103 to 1.151
-     - 0.738 to 0.770
+     - 1.973 to 2.079
+     - 1.218 to 1.282
+     - 0.813 to 0.853
 
 Port budgets
 ------------
@@ -318,14 +318,14 @@ report).
      - left of 3%
    * - ``VDD``
      - 0.0467%
-     - 0.2743%
-     - 0.3211%
-     - 2.6789%
+     - 0.2761%
+     - 0.3228%
+     - 2.6772%
    * - ``VSS``
      - 0.0415%
-     - 0.2856%
-     - 0.3271%
-     - 2.6729%
+     - 0.2871%
+     - 0.3286%
+     - 2.6714%
 
 What is left of the 3% is the chip's share. It must cover the drop in the
 chip's grid up to the straps' ends, because the block's figure holds the
@@ -413,9 +413,15 @@ the fast views use them.
 Liberty. The block's model times ``dcb`` with each partition's routed model at
 the same corner and the top's wires from its SPEF. It is written from the
 functional constraints (``scan_en_i`` and ``test_mode_i`` low) without the
-driving cells, which would be counted into every arc. The model holds plain
-delays, so the chip applies the grade's derates to it as to any cell (a late
-derate of 1.05 x 1.07 on cells at the slow corner, on top of 5% OCV). Timing of
+driving cells, which would be counted into every arc. Its delay arcs are
+plain, so the chip applies the grade's derates to them as to any cell (a late
+derate of 1.05 x 1.07 on cells at the slow corner, on top of 5% OCV). Its
+setup and hold arcs already hold those derates, early and late, because they
+stand for paths inside the block that a derate on delays never reaches. The
+chip must therefore not derate check arcs (``set_timing_derate -cell_check``)
+on this cell. The partitions' models are made the same way, and on every
+partition input they read setup within 1 ps of flat timing at the slow corner
+and hold within 53 ps at the fast corner (``make dcb-model-check``). Timing of
 the ``shift`` mode needs the netlists, the SPEF and the ``shift`` constraints.
 
 SPEF. The kit's extraction rules are nominal only, so the slow and fast files
@@ -431,7 +437,7 @@ written out as plain SDC with the corner's derates, so they count from the
 clock pin and read without other scripts. A second session reads the copy
 alone, and every port and register endpoint must keep its signed-off slack
 or less, never more. The copy cannot carry the common path credit of the
-reference pin, so it is up to 0.423 ns more pessimistic at the slow corner
+reference pin, so it is up to 0.475 ns more pessimistic at the slow corner
 (summary table "Plain constraints read alone"). The arrivals that were added
 are listed in the summary table "Reference arrival folded into the plain
 constraints".

@@ -374,3 +374,14 @@ record says so.
      - 345,282
      - ``4754ea8``
      - ``supply_feed.rst``
+   * - R12
+     - dcb
+     - layout rebuilt with merged partition models, whole sign-off --record: SIGNOFF OPEN (mutants)
+     - +0.466
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 344,228
+     - ``63104b6``
+     - ``partition_models.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 dcb,bench_hits_per_kcycle,1896
 dcb,bench_trigger_to_hit_cycles,14
-dcb,cell_area_um2,345282
+dcb,cell_area_um2,344228
 dcb,core_area_um2,5.2733e+06
 dcb,die_area_um2,5.31254e+06
 dcb,excepted_endpoints,8390
 dcb,exceptions,20
-dcb,hold_slack_ns,0.11133
+dcb,hold_slack_ns,0.077159
 dcb,max_delays_ns,7
 dcb,period_ns,7.272
-dcb,power_mw,68.2779
-dcb,setup_slack_ns,0.507016
+dcb,power_mw,68.3572
+dcb,setup_slack_ns,0.465951
 dcb,synth_cells,12340
 dcb,timed_endpoints,17696
-dcb,wire_length_um,1.27676e+06
+dcb,wire_length_um,1.28307e+06
 dcol,bench_hits_per_kcycle,1896
 dcol,bench_trigger_to_hit_cycles,14
 dcol,cell_area_um2,363426

@@ -15,32 +15,33 @@ hardened once and placed four times.
 
 The partition `dcol` is signed off at the specification's grade on the
 outline fixed at RTL freeze: its whole sign-off run ends in **SIGNOFF PASS**
-(run R3, recorded). The top `dcb` meets every check and goal of its run but
+(runs R3 and R10, recorded). The top `dcb` meets every check and goal of its run but
 one: the mutant check catches 25 of 30 against a bar of 26, because the
 command no longer decides within its fixed time limit that one surviving
 mutant is equivalent. That row stands in `signoff/pending` as a fault of the
 command, `make mutant-proof` proves the mutant equivalent in its place, and
-the top's run therefore ends in **SIGNOFF OPEN** (run R4, recorded), so the
-block as a whole is not signed off. Figures come from runs R3 and R4 (commits
-`65980b9` and `6363746`) on the layout built by the scripts of commit `3ebbed8`
-(records in `runs/`), and the RTL is frozen. Runs R10 and R11 (commit
-`4754ea8`, same layouts) repeated both with the IR drop fed at the block's
-real supply points, with the same verdicts; the IR figures below come from
-them.
+the top's run therefore ends in **SIGNOFF OPEN** (run R12, recorded), so the
+block as a whole is not signed off. The partition's figures come from run R10
+(commit `4754ea8`, layout of commit `3ebbed8`), the top's from run R12 (commit
+`63104b6`), whose layout was built again after the partition's timing models
+were made to count the grade's derates on their setup and hold arcs. Both runs
+feed the IR drop at the block's real supply points. Records are in `runs/`,
+and the RTL is frozen.
 
 **Closed:** both levels routed to GDS on the frozen outline at 137.5 MHz with
 the grade derate, both modes, slow and fast corners, with an ECO stage after
-routing; the block's routed utilization is 52.16% (target 52%, within half a
+routing; the block's routed utilization is 52.14% (target 52%, within half a
 point) and both die areas meet their goals; DRC and LVS clean at both levels
 with the partitions merged; the core reset reaches each partition from a
-release register at its pin (flat recovery margin +1.385 ns, from +0.085);
+release register at its pin (flat recovery margin +1.364 ns, from +0.085);
 the testbench covers trigger numbers across 65,535 and ring shifts during a
 pending load, and checks the merge's round-robin column order; the project's
 own checks (scan flush through all 13 chains, four-state reset check, flat
 timing in both modes at slow and fast, clock-tree slew at every corner and
 mode, trunk reports of both levels, TopMetal2 spacing, floorplan, pin,
-keep-out and macro checks, the mutant proof, the supply feed points), each
-seen to fail once on a bad input.
+keep-out and macro checks, the mutant proof, the supply feed points, the
+partitions' timing models against flat timing), each seen to fail once on a
+bad input.
 
 **Open:**
 
@@ -51,6 +52,9 @@ seen to fail once on a bad input.
 - The IR figures assume the chip's grid at the supply where it meets the
   block's TopMetal2 straps, at the block's west and east edges. The chip's own
   drop up to those points must fit in what is left of the 3% (2.67%).
+- The partitions' timing models are checked against flat timing in the
+  functional mode only; in `shift` the top's paths into the partitions rest
+  on flat timing, which passes with +0.662 ns at slow.
 - The partition's timing model reads the top's pop paths about 0.27 ns more
   optimistically than flat timing does; flat timing covers them.
 - The locked cell figures (24,000 for `dcb`, 36,000 for `dcol`) are twice the
@@ -61,35 +65,39 @@ seen to fail once on a bad input.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.550 ns, dcb +0.507 ns | R3, R4 |
-| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.108 ns, dcb +0.111 ns | R3, R4 |
-| scan shift at 25 MHz, setup at slow | >= 0 | dcol +4.493 ns, dcb +2.532 ns | R3, R4 |
-| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.472 ns (func slow), +1.462 ns (shift slow); hold +0.081 ns (fast) | `make dcb-flat-timing` on the R4 build |
-| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (R4) |
-| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R4) |
-| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.335 ns (dcol), 0.188 ns (dcb) at slow | R3, R4, `make dcol-clock-slew dcb-clock-slew` |
-| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.047%, dcb 0.286% (fed at the straps' ends and the partitions' TopVia2 landings) | R10, R11 |
-| DRC, LVS | clean, no waiver | clean at both levels | R3, R4 |
-| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R4 build |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass (no TopMetal2 line wider than 5 um) | `make dcb-tm2-spacing` on the R4 build |
-| utilization after routing | 52% | block 52.16%, partition 52.79% (planned 53%) | `make dcb-check-floorplan dcol-check-floorplan-routed` on the R4 build |
-| block outline | about 1.2 by 1, die <= 5,340,000 um2 | core 2,469.12 x 2,135.70 um (1.16 by 1), die 2,478.72 x 2,143.26 um (5,312,541 um2) | R4 |
-| partition outline, channels | about 1 by 3, die <= 1,095,000 um2, channels <= 30 um | core 600.48 x 1,753.92 um (1 by 2.92), die 610.08 x 1,761.48 um (1,074,644 um2), channels 9.6 um | R3, R4 |
+| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.550 ns, dcb +0.466 ns | R10, R12 |
+| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.108 ns, dcb +0.077 ns | R10, R12 |
+| scan shift at 25 MHz, setup at slow | >= 0 | dcol +4.493 ns, dcb +2.004 ns | R10, R12 |
+| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.378 ns (func slow), +0.662 ns (shift slow); hold +0.055 ns (fast) | `make dcb-flat-timing` on the R12 build |
+| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (R12) |
+| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R12) |
+| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.335 ns (dcol), 0.197 ns (dcb) at slow | R10, R12, `make dcol-clock-slew dcb-clock-slew` |
+| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.047%, dcb 0.287% (fed at the straps' ends and the partitions' TopVia2 landings) | R10, R12 |
+| DRC, LVS | clean, no waiver | clean at both levels | R10, R12 |
+| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R12 build |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass (no TopMetal2 line wider than 5 um) | `make dcb-tm2-spacing` on the R12 build |
+| utilization after routing | 52% | block 52.14%, partition 52.79% (planned 53%) | `make dcb-check-floorplan dcol-check-floorplan-routed` on the R12 build |
+| block outline | about 1.2 by 1, die <= 5,340,000 um2 | core 2,469.12 x 2,135.70 um (1.16 by 1), die 2,478.72 x 2,143.26 um (5,312,541 um2) | R12 |
+| partition outline, channels | about 1 by 3, die <= 1,095,000 um2, channels <= 30 um | core 600.48 x 1,753.92 um (1 by 2.92), die 610.08 x 1,761.48 um (1,074,644 um2), channels 9.6 um | R10, R12 |
 | keep-out (southeast, 1/8 x 1/10) | empty on every layer | empty, 310.08 x 215.46 um | `make dcb-check-floorplan` |
-| cells | about 84,000 placed, 18,000 per partition | dcol 17,471 synthesized, 16,546 logic cells placed; dcb own 12,340 synthesized, 11,657 logic cells; 77,841 logic cells over all levels | R3, R4 |
-| testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 30/30, 18/20; dcb 25/30 (open, tool), 20/20 | R3, R4 |
-| coverage, lines and branches | 90% | dcol 100%, 100%; dcb 100%, 98.3% | R3, R4 |
-| power on the workload, typical | (recorded) | dcol 12.70 mW; dcb 68.28 mW (all five layouts, each partition at its own run's 12.7 mW) | R3, R4 |
+| cells | about 84,000 placed, 18,000 per partition | dcol 17,471 synthesized, 16,546 logic cells placed; dcb own 12,340 synthesized, 11,657 logic cells; 77,841 logic cells over all levels | R10, R12 |
+| testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 30/30, 18/20; dcb 25/30 (open, tool), 20/20 | R10, R12 |
+| coverage, lines and branches | 90% | dcol 100%, 100%; dcb 100%, 98.3% | R10, R12 |
+| power on the workload, typical | (recorded) | dcol 12.70 mW; dcb 68.36 mW (all five layouts, each partition at its own run's 12.7 mW) | R10, R12 |
 
 Run R3 is recorded in `runs/dcol_signoff_5.rst` with the first recorded pass
 R1 of the same layout; R4 in `runs/dcb_signoff_5.rst`; R10 and R11 in
-`runs/supply_feed.rst`. The closure from the first pass's outline is in
+`runs/supply_feed.rst`; R12 and the new timing models in
+`runs/partition_models.rst`. The closure from the first pass's outline is in
 `runs/outline_closure.rst`.
 
 ## Release 1.0
 
-Release 1.0 is built from commit `4e514e9`; the commits after it change only
-records and documents. Its build was made once from a clean clone with
+Release 1.0 is built from commit `4e514e9`; the commits after it up to
+`18e26ac` change only records and documents. Later commits feed the IR drop
+at the block's supply points, write GDS without time stamps and rebuild the
+top with new partition timing models, so the figures above differ from
+release 1.0's. Its build was made once from a clean clone with
 `make signoff` (record `runs/release_1_0.rst`). Both levels routed to the
 same layouts as the working build, every figure above was reproduced, and the
 project's own checks all passed. That run found one fault of the make rules:
