@@ -385,3 +385,36 @@ record says so.
      - 344,228
      - ``63104b6``
      - ``partition_models.rst``
+   * - R13
+     - dcol, dcb
+     - clean-clone make signoff: dcol SIGNOFF PASS, dcb SIGNOFF OPEN (mutants), own checks pass
+     - +0.550, +0.466
+     - 0
+     - +0.108, +0.077
+     - 0
+     - 0
+     - 363,426, 344,228
+     - ``caa2c77``
+     - ``release_1_1.rst``
+   * - R14
+     - dcol
+     - whole sign-off --release: SIGNOFF PASS
+     - +0.550
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 363,426
+     - ``caa2c77``
+     - ``release_1_1.rst``
+   * - R15
+     - dcb
+     - whole sign-off --release: SIGNOFF FAIL (mutants)
+     - +0.466
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 344,228
+     - ``caa2c77``
+     - ``release_1_1.rst``

@@ -91,29 +91,26 @@ R1 of the same layout; R4 in `runs/dcb_signoff_5.rst`; R10 and R11 in
 `runs/partition_models.rst`. The closure from the first pass's outline is in
 `runs/outline_closure.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is built from commit `4e514e9`; the commits after it up to
-`18e26ac` change only records and documents. Later commits feed the IR drop
-at the block's supply points, write GDS without time stamps and rebuild the
-top with new partition timing models, so the figures above differ from
-release 1.0's. Its build was made once from a clean clone with
-`make signoff` (record `runs/release_1_0.rst`). Both levels routed to the
-same layouts as the working build, every figure above was reproduced, and the
-project's own checks all passed. That run found one fault of the make rules:
-the top's sign-off needs the partition's typical-corner model, which only a
-separate target built, so the top's run stopped 17 checks on the missing file.
-Commit `6363746` fixed the rule, and the top's run was repeated on the same
-build. The partition is signed off (`SIGNOFF
-PASS`, also with `--release`). The top is not: its runs end in `SIGNOFF OPEN`,
-and with `--release`, which allows no open item, in `SIGNOFF FAIL`, on the one
-row of `signoff/pending`:
+Release 1.1 is built from commit `caa2c77`; the commits after it change only
+records and documents. Its build was made once, from a clean clone with
+`make signoff` (run R13, 45 min 41 s, record `runs/release_1_1.rst`). Both
+levels routed to the same bytes of GDS as the working build, every sign-off
+figure above was reproduced, and the project's own checks all passed. It
+differs from release 1.0 (commit `4e514e9`, `runs/release_1_0.rst`) in the
+IR drop's feed points, GDS without time stamps, and partition timing models
+whose setup and hold arcs count the grade's derates, with the top laid out
+again on them. The partition is signed off (`SIGNOFF PASS`, also with
+`--release`). The top is not: its runs end in `SIGNOFF OPEN`, and with
+`--release`, which allows no open item, in `SIGNOFF FAIL`, on the one row of
+`signoff/pending`:
 
 | key | reason, in short |
 | --- | --- |
 | `dcb:mutants:all` | tool: 25 of 30 mutants caught against a bar of 26; the fifth survivor is equivalent, the command's proof of it stops at a fixed CPU limit that `patience` does not raise, and `make mutant-proof` proves it instead |
 
-The release runs' last lines (runs R7 and R8):
+The release runs' last lines (runs R14 and R15):
 
 ```
 SIGNOFF PASS dcol: 30 passed; not applicable: frozen, rebuilt, levels, faults
