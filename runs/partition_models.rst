@@ -126,8 +126,10 @@ against R11 comes from the new placement, not from the partitions' paths. In
 ``u_dcol3``'s ``block_copy`` under its 7 ns bound (+0.662 ns), where
 ``test_mode_i`` bypasses the synchronisers. Hold at fast is thinnest on
 ``ring_data_i`` into ``u_cfg_ring.chain[0]`` (+0.055 ns flat, +0.077 ns by the
-sign-off command). The sign-off margins are lower than R11's because the top
-now sees the partitions' paths as flat timing does.
+sign-off command). The sign-off command's worst setup path at slow is also an
+output-buffer read (``A_DOUT[23]`` to ``u_out_buf.capture[1][23]``,
++0.466 ns). The margins lost against R11 all lie on the top's own paths,
+which the new placement moved, and every one stays positive.
 
 Results
 -------
