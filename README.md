@@ -15,8 +15,8 @@ hardened once and placed four times.
 
 The partition `dcol` is signed off at the specification's grade on the
 outline fixed at RTL freeze: its whole sign-off run ends in **SIGNOFF PASS**
-(runs R3 and R10, recorded). The top `dcb` meets every check and goal of its run but
-one: the mutant check catches 25 of 30 against a bar of 26, because the
+(runs R3 and R10, recorded). The top `dcb` meets every check and goal of its
+run but one: the mutant check catches 25 of 30 against a bar of 26, because the
 command no longer decides within its fixed time limit that one surviving
 mutant is equivalent. That row stands in `signoff/pending` as a fault of the
 command, `make mutant-proof` proves the mutant equivalent in its place, and
@@ -26,7 +26,8 @@ block as a whole is not signed off. The partition's figures come from run R10
 `63104b6`), whose layout was built again after the partition's timing models
 were made to count the grade's derates on their setup and hold arcs. Both runs
 feed the IR drop at the block's real supply points. Records are in `runs/`,
-and the RTL is frozen.
+and the RTL is frozen. Release 1.1 (below) rebuilt all of it from a clean
+clone of commit `caa2c77` with the same results.
 
 **Closed:** both levels routed to GDS on the frozen outline at 137.5 MHz with
 the grade derate, both modes, slow and fast corners, with an ECO stage after
@@ -55,8 +56,6 @@ bad input.
 - The partitions' timing models are checked against flat timing in the
   functional mode only; in `shift` the top's paths into the partitions rest
   on flat timing, which passes with +0.662 ns at slow.
-- The partition's timing model reads the top's pop paths about 0.27 ns more
-  optimistically than flat timing does; flat timing covers them.
 - The locked cell figures (24,000 for `dcb`, 36,000 for `dcol`) are twice the
   specification's estimates of each level's own cells; sign-off reads them as
   ceilings, so nothing is pending for them.
