@@ -38,3 +38,9 @@ equivalence = tools/equivalence.sh $(1) "$(2)" $(3) $(4)
 # $(1) file list, $(2) top, $(3) seed, $(4) threads, $(5) log
 check_simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(4) --build-threads $(4) \
   --timescale 1ns/1ps 2>&1 | tee $(5)
+
+# The same synthesis into a folder of the caller's: $(1) level, $(2) constraints,
+# $(3) sources, $(4) folder
+synthesize_into = mkdir -p $(4) && rm -f $(4)/run.json && \
+  DESIGN_DIR=$(CURDIR)/$(BUILD)/grade $(SYNTH) --run-record $(4)/run.json tools/synth.tcl $(1) $(4) $(2) $(3) \
+  2>&1 | tee $(4)/synth.log
