@@ -220,8 +220,31 @@ two crossings, plus the triggers in flight) below the 240-crossing guard in
 normal running. The latency must only be changed while no trigger is in
 flight. An active latency change takes effect at the next trigger served.
 After the latency is raised, triggers must not resume until the new latency
-has passed, because hits of the crossings in between may already have expired,
-and such losses are not flagged.
+has passed, because hits of the crossings in between may already have expired.
+Only this gives complete events. Up to release 1.1 such losses are not
+flagged.
+
+Latency cut (from release 1.2). An event whose trigger timestamp has already
+expired when the trigger is served carries the cell overflow bits of all four
+double columns, and delivers none of that crossing's hits. Skipped triggers
+(``TR``, ``OV``) are not flagged this way. Let ``K`` be the crossing count
+when the load's copy makes the new latency active, ``Lo`` and ``Ln`` the old
+and new clamped latencies, and ``C`` the crossing in which a trigger is
+captured. With no trigger in flight at the change:
+
+* after a rise, every trigger with ``C <= K + Ln - Lo - 3`` is flagged, one
+  with ``C = K + Ln - Lo - 2`` may be, and one with ``C >= K + Ln - Lo - 1``
+  is not, unless it is served two crossings or more after its capture while
+  a flagged event is still waiting ahead of it;
+* after a fall, no event is flagged, and none loses hits.
+
+A trigger in service at the change keeps the old latency and loses nothing.
+Triggers waiting in the FIFO take the new latency and are flagged when their
+new timestamp has expired, which after a rise is at most the set above. A
+rise whose copy falls in a flush flags nothing, because expiry restarts from
+the new latency. A load is refused during the core reset. The flag marks no event that
+kept its hits. It can miss an event only when its trigger waited more than
+254 crossings after a rise, behind an output held back by ``evt_ready_i``.
 
 Column enable. A disabled double column behaves as if all of its pixels were
 masked. Its events still carry its end-of-event entry, with no hits.
@@ -341,7 +364,8 @@ dropped as a cell overflow. Every event that the column ends from the drop
 until the expiry timestamp passes that timestamp carries the column's cell
 overflow bit. An event whose trigger timestamp is a crossing in which the
 column dropped a hit therefore always carries it. The bit may also be set on
-events that lost nothing.
+events that lost nothing. From release 1.2 all four bits are also set on an
+event whose trigger timestamp has expired (latency cut, above).
 
 Queue overflow rule. A column's queue holds 512 hit words. A matched hit that
 finds the queue full is removed from its cell and dropped, and the current

@@ -16,6 +16,12 @@ marked (estimate) are still estimates.
 RTL freeze. The RTL is frozen as of this revision. A later change needs a
 reason from a run report, a design review or a failing test.
 
+Releases. Release 1.1 is the design as the RTL in ``rtl/`` describes it.
+Release 1.2 changes one function of the top, the latency cut below, and is
+made as a patch to the RTL (``eco/``) and an ECO on release 1.1's routed top.
+The partition does not change. Text marked "from release 1.2" describes the
+patched design.
+
 Levels and names
 ----------------
 
@@ -500,7 +506,64 @@ cycles).
 
 The latency is changed only while no trigger is in flight. A rise does not
 bring back hits that have already expired, so triggers are resumed no earlier
-than the new latency in crossings after the load.
+than the new latency in crossings after the load. This usage rule is the way
+to get complete events, and the latency cut below flags the events that a
+controller breaking it gets.
+
+Latency cut (from release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A served trigger whose timestamp ``T`` lies at or behind ``E`` has lost every
+hit of its crossing, because the expiry step of ``T`` has freed them or is
+about to. ``trig_ctrl`` tests this when it pops the trigger and, for a trigger
+that is not skipped, sets the same header bit as the restart's record, so the
+event's trailer carries the cell-overflow bits of all four double columns.
+
+The test works in 8 bits. With ``y = (raw - latency - E - 1) mod 256``, taken
+from the raw count like the head comparison of the expiry step, the trigger
+has expired when ``y = 255`` (``T = E``) or ``y > lag - exp_step - latency``.
+A trigger that has not expired lies at most ``count - E - latency`` crossings
+ahead of ``E``, and ``lag - exp_step`` is ``count - E`` less the tick still in
+flight, so a larger ``y`` can only belong to a trigger behind ``E``. The test
+is exact for every trigger served within 254 crossings of its capture. A
+trigger that has expired and waited longer can go unflagged. That needs a
+latency rise and ``evt_ready_i`` held low for about 900 core cycles with the
+trigger queued behind an expired one, because any other trigger that waits
+so long holds ``E`` below itself.
+
+What each kind of change does, with ``K`` the core's count when the new
+latency takes effect (the copy of the load), ``Lo`` and ``Ln`` the old and new
+clamped latencies, and ``C`` a trigger's raw count:
+
+* Unchanged latency. Nothing is flagged. ``E`` steps only while the next
+  ``E`` differs from the timestamp at the FIFO head and from the one in
+  service, so ``E`` stays below every queued trigger, and later triggers have
+  later timestamps.
+* Rise. ``E`` stands still until the count is ``Ln + 3`` crossings ahead of
+  it. At the change ``E`` is ``K - Lo - 2``, or ``K - Lo - 3`` in the two
+  cycles after a tick, when no trigger waits. A trigger then expires if
+  ``C - Ln`` is at most that, so every trigger captured up to
+  ``K + (Ln - Lo) - 3`` is flagged, one captured at ``K + (Ln - Lo) - 2`` may
+  be, and a later one is not. A trigger that waits two crossings or more
+  behind a flagged one is flagged too, since ``E`` moves on past it once the
+  count allows. A trigger waiting at the FIFO head holds ``E`` below its old
+  timestamp, so fewer crossings expire and fewer events are flagged. A rise
+  of one or two crossings can flag nothing.
+* Fall. Nothing is lost and nothing is flagged. Every queued trigger's
+  timestamp moves later, ``E`` still stops below the head, and 17 crossings
+  remain enough for the hits of ``T`` to close.
+* Change while a trigger is in service. The trigger in service keeps its
+  timestamp and old latency, and ``E`` holds below it until all four columns
+  have ended it, so it loses nothing. The triggers behind it take the new
+  latency and follow the rise or fall rule.
+* Change across a restart. The restart sets ``E`` from the latency in force
+  at its end, so a rise during a flush or before the core reset's restart
+  loses nothing to the rise. Triggers served during a flush are skipped and
+  flagged ``TR`` instead, and the restart's record covers the events after
+  it as before.
+
+The flag can therefore only mark events whose crossing has expired, and it
+marks every such event with the one exception above.
 
 Guard and overrun
 ~~~~~~~~~~~~~~~~~

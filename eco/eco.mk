@@ -1,0 +1,36 @@
+# RELEASE 1.2
+# The design stays as release 1.1 built it. Its change is a set of patches,
+# applied to a copy of the sources in build/eco/tree, and an ECO stage on the
+# top's routed database.
+ECO := $(BUILD)/eco
+ECO_TREE := $(ECO)/tree
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(shell git ls-files rtl tb model tests 2>/dev/null) design.json
+RTL_eco := $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(RTL_dcb))
+
+.PHONY: eco-tree eco-synth
+
+# PATCHED COPY
+# The copy's design description names the copy's sources, bench and model.
+eco-tree: $(ECO_TREE)/applied
+
+$(ECO_TREE)/applied: eco/eco.mk $(ECO_PATCHES) $(ECO_SOURCES)
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp --parents $(ECO_SOURCES) $(ECO_TREE)
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_TREE) < $$patch || exit 1; done
+	find $(ECO_TREE) -name '*.orig' -delete
+	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); tree = sys.argv[2]; \
+	  d['files'] = [tree + '/' + f for f in d['files']]; d['bench']['files'] = [tree + '/' + f for f in d['bench']['files']]; \
+	  d['model'] = tree + '/' + d['model']; json.dump(d, open(tree + '/design.json', 'w'), indent=2)" \
+	  $(ECO_TREE)/design.json $(ECO_TREE)
+	touch $@
+
+$(RTL_eco): $(ECO_TREE)/applied
+
+# REFERENCE NETLIST
+# The patched RTL through the same synthesis script and settings
+eco-synth: $(ECO)/synth/dcb/netlist.v
+
+$(ECO)/synth/dcb/netlist.v: $(ECO_TREE)/applied $(SDC_dcb) $(GRADE) tools/synth.tcl
+	$(call level_env,dcb) && $(call synthesize_into,dcb,$(SDC_dcb),$(RTL_eco),$(ECO)/synth/dcb)
