@@ -34,3 +34,20 @@ eco-synth: $(ECO)/synth/dcb/netlist.v
 
 $(ECO)/synth/dcb/netlist.v: $(ECO_TREE)/applied $(SDC_dcb) $(GRADE) tools/synth.tcl
 	$(call level_env,dcb) && $(call synthesize_into,dcb,$(SDC_dcb),$(RTL_eco),$(ECO)/synth/dcb)
+
+# CONTINUOUS INTEGRATION
+# The patched copy's design and bench, and the patched model's own tests
+.PHONY: eco-ci eco-signoff
+
+eco-ci: eco-tree grade
+	signoff run signoff/dcb_eco.toml --only lock,design,bench --out $(ECO)/signoff/ci -j $(THREADS)
+	python3 -m pytest -q $(ECO_TREE)/tests/test_model.py
+
+# SIGN-OFF
+# The release's whole run, after release 1.1's runs of both levels, whose
+# partition run the levels check reads
+eco-signoff: $(ECO)/dcb/final.gds $(ECO)/synth/dcb/netlist.v $(foreach corner,slow typ fast,$(DCOL_TIMING)/dcol_$(corner).lib)
+	signoff run signoff/dcb_eco.toml --out $(BUILD)/signoff/dcb_eco -j $(THREADS) $(SIGNOFF_FLAGS)
+include eco/stage.mk
+include eco/checks.mk
+include eco/handoff.mk
