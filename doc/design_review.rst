@@ -5,8 +5,8 @@ Before design work started, reviewers who had only the requirements and the
 plan worked concrete cases through it, and the plan was fixed for every fault
 they could show. Cases R1 to R12 come from that review, and C1 to C5 from a
 second review of the revised plan. Cases D1 to D8 are weaknesses found while
-closing the layout on the outline fixed at RTL freeze. The specification
-carries every fix. The test names are runs of the top-level testbench, which
+closing the layout on the outline fixed at RTL freeze, and E1 is the finding
+that release 1.2 fixes. The specification carries every fix. The test names are runs of the top-level testbench, which
 checks every event against the reference model. All twelve runs pass in the
 sign-off bench check, in Verilator, and in the four-state simulator.
 
@@ -288,3 +288,21 @@ sign-off bench check, in Verilator, and in the four-state simulator.
      - ``make dcb-model-check`` (+0.001 ns setup, +0.053 ns hold on the
        final layout), flat timing of the routed block
      - passes
+   * - E1
+     - A ring controller that raises the latency and resumes triggers at
+       once gets events that look complete and are not. With the latency
+       raised from 20 to 110 crossings and triggers resumed right after the
+       load, every trigger captured up to 87 crossings after the load names a
+       crossing whose hits the expiry has already freed, and its event
+       arrives with no hits and no flag. Every other loss of the block is
+       flagged.
+     - medium
+     - From release 1.2 the top flags an event whose trigger timestamp has
+       expired when the trigger is served with the cell-overflow bits of all
+       four double columns (specification, "Latency cut"). The usage rule
+       stays. The change is a patch to ``trig_ctrl`` and an ECO on the routed
+       top, and the partition does not change.
+     - ``masks`` (rise 20 to 110 and fall 200 to 20), ``reset_core`` (rise,
+       then core reset), ``reset_bx`` (rise copied during a flush), the
+       model's latency-cut tests, the release 1.2 sign-off run
+     - fixed in release 1.2

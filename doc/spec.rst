@@ -519,17 +519,22 @@ about to. ``trig_ctrl`` tests this when it pops the trigger and, for a trigger
 that is not skipped, sets the same header bit as the restart's record, so the
 event's trailer carries the cell-overflow bits of all four double columns.
 
-The test works in 8 bits. With ``y = (raw - latency - E - 1) mod 256``, taken
-from the raw count like the head comparison of the expiry step, the trigger
-has expired when ``y = 255`` (``T = E``) or ``y > lag - exp_step - latency``.
-A trigger that has not expired lies at most ``count - E - latency`` crossings
-ahead of ``E``, and ``lag - exp_step`` is ``count - E`` less the tick still in
-flight, so a larger ``y`` can only belong to a trigger behind ``E``. The test
-is exact for every trigger served within 254 crossings of its capture. A
-trigger that has expired and waited longer can go unflagged. That needs a
-latency rise and ``evt_ready_i`` held low for about 900 core cycles with the
-trigger queued behind an expired one, because any other trigger that waits
-so long holds ``E`` below itself.
+The test works in 8 bits on the raw count, like the head comparison of the
+expiry step, so that only comparisons follow the FIFO's read multiplexer. A
+trigger has expired when its raw count lies in the circular window from
+``count - bx_tick + 2`` up to ``E + latency`` (modulo 256). The upper end is
+``T = E``. A trigger that has not expired lies at most
+``count - E - latency`` crossings ahead of ``E``, so its raw count lies just
+below the window, and counts above the window are newer than the count. The
+lower end equals ``E + lag - exp_step + 2``, since the lag is ``count - E``
+with the tick and the step still in flight. When the lag is 254 or more above
+the latency the window is the upper end alone, and when the lag is below the
+latency every count is in it. The bounds and the window's wrap come from
+registers. The test is exact for every trigger served
+within 254 crossings of its capture. A trigger that has expired and waited
+longer can go unflagged. That needs a latency rise and ``evt_ready_i`` held
+low for about 900 core cycles with the trigger queued behind an expired one,
+because any other trigger that waits so long holds ``E`` below itself.
 
 What each kind of change does, with ``K`` the core's count when the new
 latency takes effect (the copy of the load), ``Lo`` and ``Ln`` the old and new

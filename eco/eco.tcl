@@ -23,7 +23,10 @@ if {[info exists ::env(FLOW_TRUNK_HOOK)]} {
 }
 
 # MARGINS
-set setup_margin 0.05
+# The flat timing of the assembled block reads the new paths about 0.2 ns
+# worse than this stage does, so setup is repaired to 0.3 ns. Every path of
+# release 1.1 already has more.
+set setup_margin 0.3
 set hold_margin 0.05
 set eco_limit_margin 25
 
