@@ -215,6 +215,16 @@ effect when held for its minimum length. What each reset does alone is given in
 the Ptarmigan-DCB interface, section "Clocks and resets". ``test_mode_i`` high
 bypasses the synchronisers and is low in operation.
 
+The bypasses are multiplexer cells in front of reset pins and synchroniser
+first stages (specification, "Resets"), which can pulse when their
+select and an arm change together. The chip's test controller changes
+``test_mode_i`` only while ``rst_core_n``, ``rst_bx_n`` and ``rst_ring_n``
+are all low and have been low for their minimum lengths, and after a scan
+shift keeps them low for three more edges of each clock with ``scan_en_i`` low
+before ``test_mode_i`` falls. At power-up all three resets must be asserted,
+because some partition inputs stay unknown in simulation until the core reset
+has acted.
+
 Configuration ring
 ------------------
 

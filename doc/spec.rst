@@ -153,12 +153,57 @@ counter is cleared and rises one edge after the counter restarts, so the core
 is in its flush whenever the count it receives is invalid.
 
 ``test_mode_i`` high bypasses every reset synchroniser and drives the reset
-straight from its pin. The bypass drives reset pins only. Trigger capture and
-the ring's load logic read the core reset as data from the last stage of its
-synchroniser, never through the bypass, so the raw pin reaches nothing but
-synchronisers. The minimum length of each reset and what a reset of
+straight from its pin. Trigger capture and the ring's load logic read the
+core reset as data from the last stage of its synchroniser, never through the
+bypass. The minimum length of each reset and what a reset of
 one domain alone does are given in the Ptarmigan-DCB interface, section
 "Clocks and resets".
+
+The bypasses are eight two-input choices in ``rst_sync``, each one
+``sg13g2_mux2_1`` in the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - arms (``test_mode_i`` low / high)
+     - drives
+   * - ``core_rst_n``
+     - ``core_copy`` / ``rst_core_n``
+     - the top's ``clk_core`` flops, and as data the clock gate of the active
+       configuration
+   * - ``column_rst_n[3:0]``
+     - ``column_copy[d]`` / ``rst_core_n``
+     - the reset pin of each partition
+   * - ``bx_rst_n``
+     - ``u_bx`` last stage / ``rst_bx_n``
+     - crossing counter and trigger capture, and the first stage of the core's
+       crossing-domain state synchroniser
+   * - ``bx_core_rst_n``
+     - ``u_bx_core`` last stage / ``rst_core_n``
+     - FIFO write side and the overrun synchroniser
+   * - ``ring_rst_n``
+     - ``u_ring`` last stage / ``rst_ring_n``
+     - the ring's control flops, and as data its shift enable
+
+A choice in front of a clear or a synchroniser's first stage can pulse when
+its select and an arm change together, and synthesis warns about every such
+choice. They stay clean when ``test_mode_i`` changes only while both arms are
+at the asserted level: all three reset pins low, each for at least its
+minimum length, so that each synchroniser's last stage is low as well (three
+edges of its clock, while ``core_copy`` and ``column_copy`` are cleared by
+the pin itself). After a scan shift the synchroniser flops hold scan data,
+so the resets stay low for three more edges of each clock with ``scan_en_i``
+low before ``test_mode_i`` falls. In functional use ``test_mode_i`` is tied
+low.
+
+In a four-state run from power-up, the netlist gives an unknown at
+``q_pop_i[1]`` of ``u_dcol1`` and ``u_dcol3`` where the RTL gives a value.
+The merge's choice of one or two words (``take_two``) has equal arms there
+while its select, formed from the partitions' end-of-event valid flags and the
+merge's own record, is still unknown. Every source of that select is a flop
+cleared by the core reset, so the unknown ends when the core reset is
+asserted, and power-up must assert all three resets.
 
 Data flow
 ---------
