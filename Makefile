@@ -312,7 +312,7 @@ OWN_CHECKS := dcol-clock-slew dcol-trunk-report dcol-checks-fail scan-flush-dcol
 .PHONY: signoff own-checks layout-picture
 
 signoff:
-	$(MAKE) -k dcol-signoff dcb-signoff eco-signoff $(OWN_CHECKS) eco-own-checks
+	$(MAKE) -k dcol-signoff dcb-signoff eco-signoff $(OWN_CHECKS) eco-own-checks eco-window-check eco-window-check-fails
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)

@@ -35,11 +35,28 @@ eco-synth: $(ECO)/synth/dcb/netlist.v
 $(ECO)/synth/dcb/netlist.v: $(ECO_TREE)/applied $(SDC_dcb) $(GRADE) tools/synth.tcl
 	$(call level_env,dcb) && $(call synthesize_into,dcb,$(SDC_dcb),$(RTL_eco),$(ECO)/synth/dcb)
 
+# WINDOW PROOF
+# trig_ctrl's window form of the latency cut equals the specification's
+# subtraction form in every state where the lag is exact, and a lower bound
+# one crossing off must fail.
+.PHONY: eco-window-check eco-window-check-fails
+
+eco-window-check: eco/window_check.sv eco/window_check.sby
+	mkdir -p $(ECO)/formal
+	timeout 600 sby -f -d $(ECO)/formal/proof eco/window_check.sby proof > $(ECO)/formal/proof.log 2>&1 \
+	  || { tail -n 20 $(ECO)/formal/proof.log; exit 1; }
+	grep -q "DONE (PASS, rc=0)" $(ECO)/formal/proof.log
+
+eco-window-check-fails: eco/window_check.sv eco/window_check.sby
+	mkdir -p $(ECO)/formal
+	timeout 600 sby -f -d $(ECO)/formal/broken eco/window_check.sby broken > $(ECO)/formal/broken.log 2>&1; test $$? -eq 2
+	grep -q "failed assertion window_check" $(ECO)/formal/broken.log
+
 # CONTINUOUS INTEGRATION
 # The patched copy's design and bench, and the patched model's own tests
 .PHONY: eco-ci eco-signoff
 
-eco-ci: eco-tree grade
+eco-ci: eco-tree grade eco-window-check eco-window-check-fails
 	signoff run signoff/dcb_eco.toml --only lock,design,bench --out $(ECO)/signoff/ci -j $(THREADS)
 	python3 -m pytest -q $(ECO_TREE)/tests/test_model.py
 
@@ -51,3 +68,4 @@ eco-signoff: $(ECO)/dcb/final.gds $(ECO)/synth/dcb/netlist.v $(foreach corner,sl
 include eco/stage.mk
 include eco/checks.mk
 include eco/handoff.mk
+include eco/picture.mk
