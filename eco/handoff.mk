@@ -86,8 +86,11 @@ eco-handoff-summary: eco-handoff-signoff eco-handoff-partition eco-handoff-top e
 ECO_ABSTRACT_BASE ?= $(or $(wildcard $(HANDOFF)/dcb/dcb.lef),$(ECO_HWORK)/release/dcb.lef)
 ECO_RELEASE_ABSTRACT := $(ECO_HWORK)/release/dcb.lef
 
+# A difference is described by layer, with the added metal that lies where
+# the chip's router can reach through release 1.1's gaps.
 # $(1) abstract, $(2) release 1.1's
-same_abstract = cmp $(1) $(2) || { echo "FAIL handoff: the abstract $(1) differs from release 1.1's $(2)"; exit 1; }
+same_abstract = cmp $(1) $(2) || { $(PYTHON_EXE) eco/abstract_compare.py --release $(2) --eco $(1); \
+  echo "FAIL handoff: the abstract $(1) differs from release 1.1's $(2)"; exit 1; }
 
 $(ECO_RELEASE_ABSTRACT): flow/handoff/abstract.tcl
 	mkdir -p $(@D)
