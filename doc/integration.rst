@@ -451,3 +451,32 @@ reference pin, so it is up to 0.475 ns more pessimistic at the slow corner
 (summary table "Plain constraints read alone"). The arrivals that were added
 are listed in the summary table "Reference arrival folded into the plain
 constraints".
+
+Release 1.2
+-----------
+
+Release 1.2 changes one function of the top (the latency cut, Ptarmigan-DCB
+interface, section "Trigger and configuration inputs") by an ECO on release 1.1's routed
+top, and ``make handoff-eco`` builds its views into ``build/eco/handoff/``.
+For the chip:
+
+* Pins, pin shapes, pin order, outline, supply straps, keep-out and the
+  partition are unchanged, and so are the port budgets and the port
+  exceptions of the hand-off summary.
+* GDS, netlist, Liberty, SPEF and the plain SDC are new files.
+* The LEF abstract is not release 1.1's. Its obstructions follow the layout's
+  shapes, and the ECO's wires close small gaps and open a few on Metal2 to
+  Metal5 inside the south strip (8,965 um2 added in 97 pieces, 1,366 um2
+  taken away in 21, 16 of the added pieces in gaps that a router can reach
+  from the block's edge or from TopMetal1 and TopMetal2). A chip that has
+  routed through a gap of release 1.1's abstract must check it against the
+  new one. This is open.
+* Timing figures that moved, release 1.1 to release 1.2: top IR drop 0.2761
+  to 0.2766% (VDD) and 0.2871 to 0.2879% (VSS), leaving the chip 2.6767% and
+  2.6706% per rail; the top's clock insertion delay by at most 5 ps (clk_bx
+  at slow, 1.420 to 1.425 ns); the reference arrivals in the plain
+  constraints by at most 4 ps; the block's setup slack at slow from +0.466 to
+  +0.435 ns (func) and +2.004 to +1.877 ns (shift); hold from +0.077 to
+  +0.078 ns at fast.
+* Events are flagged as the interface gives, so an aggregator that reads the
+  cell-overflow bits needs no change.

@@ -154,6 +154,29 @@ Figures
      - 20 of 20
      - fail (all)
 
+   * - R16, release 1.2 top, first RTL form
+     - 26 of 30, 2 equivalent (another draw)
+     - 20 of 20
+     - pass
+   * - R17 and R18, release 1.2 top, window form
+     - 25 of 30, 1 equivalent, ``block_copy`` undecided
+     - 20 of 20
+     - fail (all), open in R18
+   * - R19, release 1.2 top, clean clone
+     - 26 of 30, 1 equivalent, ``block_copy`` set aside and replaced
+     - 20 of 20
+     - pass
+
+The release 1.2 top with the window form draws the same thirty mutants as
+release 1.1, so its survivors are release 1.1's five and none lies in the
+changed ``trig_ctrl``. Its own row in ``signoff/pending`` carries release
+1.1's reason. In the clean clone of R19 the command set the ``block_copy``
+mutant aside and drew a replacement, which the bench caught. On the working
+build it did not (R17, R18), and neither did the release 1.1 top's run in the
+same clean clone. We did not find what decides this. The draw of R16, on the
+first RTL form, was a different one, and all its mutants were caught or
+proved equivalent.
+
 Run 4 repeated run 2 with the installed command, to see whether the proof's
 limit now follows ``patience``. The proof's command lines still read
 ``prlimit --cpu=20`` (51 of them) and ``prlimit --cpu=44`` (6), both logs of

@@ -418,3 +418,47 @@ record says so.
      - 344,228
      - ``caa2c77``
      - ``release_1_1.rst``
+   * - R16
+     - dcb_eco
+     - whole sign-off, first RTL form: SIGNOFF FAIL (record, no row yet)
+     - +0.235
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 347,802
+     - ``fab822a``
+     - ``release_1_2.rst``
+   * - R17
+     - dcb_eco
+     - whole sign-off --record, window form: SIGNOFF FAIL (mutants)
+     - +0.435
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 347,692
+     - ``e6be3a9``
+     - ``release_1_2.rst``
+   * - R18
+     - dcb_eco
+     - whole sign-off --record: SIGNOFF OPEN (mutants)
+     - +0.435
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 347,692
+     - ``1a0f8a1``
+     - ``release_1_2.rst``
+   * - R19
+     - all
+     - clean-clone make signoff: dcol PASS, dcb OPEN (mutants), dcb_eco PASS, own checks pass
+     - +0.435
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 347,692
+     - ``1a0f8a1``
+     - ``release_1_2.rst``

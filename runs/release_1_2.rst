@@ -1,0 +1,272 @@
+Release 1.2: latency cut by ECO
+================================
+
+Release 1.2 adds one function to the top: an event whose trigger timestamp
+has already expired when the trigger is served carries the cell-overflow bits
+of all four double columns (specification, "Latency cut"; review finding E1).
+Only a latency rise with triggers resumed early can cause such an event. The
+change is made the way a placed block is changed: release 1.1's sources,
+constraints and flow stay as they are, the RTL, bench and model changes are
+patches in ``eco/`` applied to a copy of the sources in ``build/eco/tree``,
+and an ECO stage puts the new logic into release 1.1's routed top. The
+partition does not change.
+
+Frozen base
+-----------
+
+``make`` still builds release 1.1 from the unchanged files. The GDS files of
+three builds of it are the same bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - ``build/dcb/final.gds``
+     - ``build/dcol/final.gds``
+   * - clean clone of release 1.1 (run R13)
+     - ``45fe1982...cbff34``
+     - ``8111826a...75e1093``
+   * - working build, before the patch
+     - ``45fe1982...cbff34``
+     - ``8111826a...75e1093``
+   * - clean clone of release 1.2 (run R19)
+     - ``45fe1982...cbff34``
+     - ``8111826a...75e1093``
+
+Patches and reference netlist
+-----------------------------
+
+``eco/rtl.patch`` changes ``trig_ctrl`` alone. ``eco/tb.patch`` folds the new
+cases into three of the twelve bench runs: ``masks`` (a fall from 200 to 20
+with triggers running, 0 of 22 events flagged, and a rise from 20 to 110 with
+triggers resumed after the handshake, 17 of 17 events in the sure window
+flagged, 1 of 12 in the possible one, 0 of 9 in the excluded one), ``reset_bx``
+(a rise copied during a flush, which flags nothing by the cut) and
+``reset_core`` (a rise, then a core reset). The bench was written from the
+specification, and on release 1.1's RTL the ``masks`` and ``reset_core`` runs
+fail on the missing bits. ``eco/model.patch`` adds the rule to the model, lets
+only the FIFO head and the trigger in service hold expiry as the RTL does,
+takes ring loads at the ring edge as the RTL does, and adds five cases (rise,
+rise behind a stalled merge, fall, change in service, change in a flush); the
+patched model passes 40 tests and fails five of them as release 1.1's model.
+
+The reference netlist is the patched RTL through the same synthesis script
+and settings (12,566 cells against release 1.1's 12,340).
+
+First form and its timing (run R16)
+-----------------------------------
+
+The first patch tested ``T - E - 1`` against ``lag - exp_step - latency``, an
+8-bit subtraction after the FIFO's read multiplexer and an 11-bit comparison.
+Its ECO passed every check of a whole sign-off run but ``record``, which had
+no row yet (run R16, 19 min, setup +0.235 ns, mutants 26 of 30 with two
+proved equivalent), but the project's flat timing failed::
+
+  FAIL flat timing func slow: setup -0.144 ns
+  u_trig_fifo.read_pointer[2] -> ... 27 gates ... -> u_evt_format.u_headers.storage[1][42]/D
+
+The path ran through the read multiplexer, the subtraction and the
+comparison, and its capture clock arrives 0.49 ns before its launch clock. We
+wrote the test again as a window of raw counts, from ``count - bx_tick + 2``
+to ``E + latency``, whose bounds and wrap come from registers, so that only
+two comparisons and a majority follow the multiplexer. The lower bound equals
+``E + lag - exp_step + 2`` while the lag is exact. ``make eco-window-check``
+proves the window form equal to the subtraction form in every such state
+(a copy with the lower bound one crossing off fails it), and an exhaustive
+C sweep of all 49.4 billion states with the lag exact (not kept) gave no
+mismatch either. The ECO's setup repair margin went from 0.05 to 0.3 ns,
+because the flat timing reads the new paths about 0.2 ns worse than the stage.
+Flat setup at slow went from -0.144 to +0.077 ns. A margin of 0.6 ns left the
+repair at -3.03 ns, since the paths of release 1.1 that it may not touch sit
+under that margin.
+
+ECO stage
+---------
+
+``make eco-stage`` runs ``eco/eco.tcl`` on ``build/dcb/final.odb``.
+``eco/cone.py`` compares the two synthesised netlists. Gate names differ, and
+so does the structure of logic that did not change (1,779 registers differ
+in the structure of their inputs), so nets are matched by their function in a random simulation
+of 65,536 patterns, and the equivalence check of the sign-off run proves the
+result. Exactly four registers change: ``u_evt_format.u_headers.storage[0..3][42]``.
+Their cone is copied from the reference netlist, reusing a net of the layout
+only where its arrival leaves room for the new gates and its load is under
+the fanout limit of 8. The stage then removes the eight gates that drive
+nothing, places the new cells at the mean of their connections among locked
+cells, routes the touched nets, repairs setup, hold, slew and load on new
+cells only, fixes antennas, fills again and writes its database, DEF, netlist
+and GDS. From ``build/eco/dcb/reports/eco_patch.rpt``::
+
+  Changed registers (4)
+  Cells added: 371
+    of them from the edit list 237, leaf buffers 35
+  Cells removed: 8
+  Scan inputs moved behind leaf buffers: 3
+  Cells resized: 0
+  Cells moved: 0
+  Nets taken up for routing: 490
+  Nets whose wires changed: 599
+    scene          setup                 hold
+                  before    after      before    after
+    func_slow      0.387    0.341       0.073    0.073
+    func_fast      2.323    2.323       0.056    0.056
+    shift_slow     2.048    1.844       0.073    0.073
+    shift_fast     5.043    5.016       0.056    0.056
+  DRC markers 0, antenna nets 0, trunk nets off their rule 0
+
+Three layout nets with a full load took their leaf buffer in place of one
+scan input each (``u_cfg_active.latency[0]``, ``u_trig_ctrl.overrun``,
+``u_trig_ctrl.service_hold``), so one buffer sits in those chain links. No
+register is added, so the chains keep their order and length, and the scan
+flush passes through all 11 chains on the ECO's netlist. The stage takes
+about 40 s and repeats exactly: two runs from the base in the working build
+and the clean clone of run R19 gave DEF ``02a97561...`` and GDS ``fc030896...``.
+
+``runs/release_1_2_eco.png`` and ``runs/release_1_2_eco_zoom.png``
+(``make eco-picture``) mark the 371 new cells in yellow and the eight removed
+ones in cyan. They spread over 1,201 x 170 um of the south strip, from the
+header queue in the west to the crossing count in the east.
+
+Sign-off of the patched top
+---------------------------
+
+``signoff/dcb_eco.toml`` includes the locked limits and the supply feed
+points, names the patched copy's design description and the reference
+netlist, and holds ports, pins, pin order, outline, placement and clock tree
+frozen against ``build/dcb/final.def``, with the eight removed gates excepted
+from placement and the goals ``cells_moved`` at most 0 and ``cells_added`` at
+most 400.
+
+* R17 (``--record``, working build): ``SIGNOFF FAIL dcb_eco: 30 passed;
+  failed: mutants``. The window form draws the same mutants as release 1.1,
+  with the same five survivors, and 25 of 30 are caught, because the proof of
+  ``block_copy`` never reset again ran under the command's fixed CPU limits
+  with empty logs. The row ``dcb_eco:mutants:all`` went into
+  ``signoff/pending`` with release 1.1's reason.
+* R18 (``--record``, working build, 22 min): ``SIGNOFF OPEN dcb_eco (not
+  signed off): 30 passed; open: mutants``.
+* R19 (clean clone, ``make signoff``): ``SIGNOFF PASS dcb_eco: 32 passed``.
+  There the command set the ``block_copy`` mutant aside, drew another and
+  caught it (26 of 30), so the open row had nothing under it. The release
+  1.1 top's run in the same clone left the mutant undecided, as before.
+
+Frozen checks and goals (R18 and R19)::
+
+  frozen ports, pins, pin_order, outline, placement, clock_tree: 0 changes
+  frozen listed: 0 frozen.except names that match no change
+  goals cells_moved 0 (at most 0), cells_added 371 (at most 400)
+  equiv registers 3119 of 3119 registers' next states proved equal to the synthesised netlist
+
+Sign-off slack, release 1.1 (R12) against release 1.2 (R18, the same in
+R19), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+   * - func
+     - slow
+     - +0.466
+     - +0.435
+     - +0.134
+     - +0.137
+   * - func
+     - typical
+     - +1.867
+     - +1.867
+     - +0.142
+     - +0.144
+   * - func
+     - fast
+     - +2.439
+     - +2.439
+     - +0.077
+     - +0.078
+   * - shift
+     - slow
+     - +2.004
+     - +1.877
+     - +0.134
+     - +0.137
+   * - shift
+     - typical
+     - +4.141
+     - +4.096
+     - +0.142
+     - +0.144
+   * - shift
+     - fast
+     - +5.141
+     - +5.140
+     - +0.077
+     - +0.078
+
+The worst setup path at slow is now the new logic, from
+``u_bx_track.bx_count[0]`` to ``u_evt_format.u_headers.storage[3][42]``. Cell
+area 344,228 -> 347,692 um2, power 68.36 -> 68.40 mW, IR drop 0.287 ->
+0.288% (VSS), mutants and coverage unchanged.
+
+Own checks on the patched build (``make eco-own-checks``, R18's layout and
+R19's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.1
+     - release 1.2
+   * - flat timing, func slow, setup / hold
+     - +0.378 / +0.075
+     - +0.077 / +0.079
+   * - flat timing, shift slow, setup
+     - +0.662
+     - +0.645
+   * - flat timing, func fast, setup / hold
+     - +2.422 / +0.055
+     - +2.423 / +0.056
+   * - flat timing, shift fast, setup
+     - +4.746
+     - +4.741
+   * - clock-tree slew, worst at slow
+     - 0.197
+     - 0.197
+   * - utilization after routing
+     - 52.14%
+     - 52.20%
+   * - trunk reports, TopMetal2 spacing, keep-out, supply points, model
+       check, scan flush of 11 chains, four-state reset check
+     - pass
+     - pass
+
+Abstract
+--------
+
+``make handoff-eco`` builds the release's views and compares its abstract
+with release 1.1's. They differ, so that comparison fails::
+
+  abstract: outline, pins and pin shapes equal
+  abstract: Metal2    added    446.78 um2 in   6 pieces (2 in gaps open to the chip), taken away      0.00 um2 in   0 pieces
+  abstract: Metal3    added   1341.07 um2 in  16 pieces (3 in gaps open to the chip), taken away      0.00 um2 in   0 pieces
+  abstract: Metal4    added   5871.38 um2 in  65 pieces (9 in gaps open to the chip), taken away   1365.81 um2 in  21 pieces
+  abstract: Metal5    added   1305.62 um2 in  10 pieces (2 in gaps open to the chip), taken away      0.00 um2 in   0 pieces
+  FAIL abstract: 16 added pieces lie in gaps open to the chip
+
+The abstract's obstructions follow the layout's shapes, grown until they
+merge, so the ECO's new wires close small gaps of release 1.1's abstract and
+the rerouted nets open a few. A gap counts as open to the chip when it
+touches the die's edge or overlaps an open gap one layer up or down. We tried
+three times to keep the change's metal out of release 1.1's gaps, with
+routing blockages during the ECO's routing: in every gap (5,401 rectangles),
+in the gaps open to the chip (3,369), and in those gaps on Metal3 and above
+only (2,067). In each the router walled in cell pins and did not converge
+(3,270 markers after its passes in the first, 20 markers and six trunks off
+their rule after the first round in the third), and the runs were stopped.
+The difference stays open in ``signoff/pending`` (``release_1_2_abstract``).
+
+Not run: ``--release`` on the patched top, which the open rows fail; the
+hand-off in the clean clone.
