@@ -29,6 +29,13 @@ feed the IR drop at the block's real supply points. Records are in `runs/`,
 and the RTL is frozen. Release 1.1 (below) rebuilt all of it from a clean
 clone of commit `caa2c77` with the same results.
 
+Release 1.2 (below, built from commit `1a0f8a1`) flags the events that a latency rise
+can cut short, as a patch to the RTL in `eco/` and an ECO on release 1.1's
+routed top; the partition does not change. Its top ends in **SIGNOFF PASS**
+in the clean clone of run R19 and in **SIGNOFF OPEN** on the working build
+(run R18, recorded), on the same mutant row as release 1.1. Its LEF abstract
+differs from release 1.1's in obstruction detail, which stays open.
+
 **Closed:** both levels routed to GDS on the frozen outline at 137.5 MHz with
 the grade derate, both modes, slow and fast corners, with an ECO stage after
 routing; the block's routed utilization is 52.14% (target 52%, within half a
@@ -46,6 +53,12 @@ bad input.
 
 **Open:**
 
+- Release 1.2's abstract (`signoff/pending`, row `release_1_2_abstract`):
+  pins and outline are release 1.1's, but the ECO's wires change the
+  obstructions on Metal2 to Metal5 (97 pieces added, 21 taken away, 16 of
+  the added in gaps that a router can reach). Blockages in release 1.1's
+  gaps walled in cell pins, and rerouting the nets that reached a gap left
+  10 pieces.
 - The top's mutant bar (`signoff/pending`, row `dcb:mutants:all`, a fault of
   the command): 25 of 30 caught, the fifth survivor proved equivalent by
   `make mutant-proof`. Tried again with the installed command (1.6d) and
@@ -125,6 +138,61 @@ files, into `build/handoff/` (described in `doc/integration.rst`):
 | `dcb` | the same for the whole block, timed with the partitions' routed models; the GDS holds the four partitions |
 | both | the grade script's output, the trunk and clock-slew reports, each level's sign-off report, and `summary.rst` with the figures that the integration notes quote |
 
+## Release 1.2
+
+Release 1.2 is built from commit `1a0f8a1` (run R19, a clean clone; later
+commits add the abstract comparison to its hand-off, and records). From it
+an event whose trigger timestamp has already expired when the trigger is
+served carries the cell-overflow bits of all four double columns
+(specification, section "Latency cut"; interface, section "Trigger and
+configuration inputs"). Only a
+latency rise with triggers resumed before the new latency has passed causes
+one; the usage rule still gives complete events. Release 1.1's sources,
+constraints and scripts are unchanged, and `make` rebuilds its GDS to the same
+bytes (`dcb` `45fe1982...`, `dcol` `8111826a...`, clean clone R19). The
+change is:
+
+- `eco/rtl.patch` (`trig_ctrl` alone), `eco/tb.patch` (rise, fall, flush and
+  core-reset cases in three bench runs), `eco/model.patch` (the rule and five
+  model cases), applied by make to `build/eco/tree`, whose design description
+  `signoff/dcb_eco.toml` names;
+- the reference netlist from the same synthesis script, and
+  `make eco-window-check`, a proof that the RTL's window form of the test
+  equals the specification's subtraction form;
+- `eco/eco.tcl`, the ECO stage on `build/dcb/final.odb`: the changed
+  registers' cones from the reference netlist, placed among locked cells,
+  routed, repaired on new cells only and filled, with its report in
+  `build/eco/dcb/reports/eco_patch.rpt`. No register is added, so the scan
+  chains keep their order.
+
+Frozen figures (R18 and R19, `[frozen]` of `signoff/dcb_eco.toml` against
+release 1.1's routed top): ports, pins, pin order, outline, placement and
+clock tree unchanged; 4 registers changed, 371 cells added (goal at most 400),
+8 removed, 0 resized, 0 moved (goal 0), 608 nets rerouted.
+
+| mode | corner | setup 1.1 (R12) | setup 1.2 (R18) | hold 1.1 | hold 1.2 |
+| --- | --- | --- | --- | --- | --- |
+| func | slow | +0.466 | +0.435 | +0.134 | +0.137 |
+| func | typical | +1.867 | +1.867 | +0.142 | +0.144 |
+| func | fast | +2.439 | +2.439 | +0.077 | +0.078 |
+| shift | slow | +2.004 | +1.877 | +0.134 | +0.137 |
+| shift | typical | +4.141 | +4.096 | +0.142 | +0.144 |
+| shift | fast | +5.141 | +5.140 | +0.077 | +0.078 |
+
+Flat timing across both levels at slow goes from +0.378 to +0.077 ns (func)
+and +0.662 to +0.645 ns (shift); every own check passes on the patched build
+(`make eco-own-checks`, also in R19). The sign-off runs' last lines:
+
+```
+SIGNOFF OPEN dcb_eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record    (R18, working build)
+SIGNOFF PASS dcb_eco: 32 passed; not applicable: rebuilt, faults                                          (R19, clean clone)
+```
+
+Still open at release 1.2: the abstract's obstructions (above), so `make
+handoff-eco` builds all views but fails its comparison with release 1.1's
+LEF; the mutant row, which the command decided in R19 but not in R18; and
+the items of release 1.1.
+
 ## Building
 
 The flow needs the installed tools named in `tools/README.rst`, which gives
@@ -136,10 +204,12 @@ every level. `build/` holds every generated file.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command of continuous integration: lock, design, bench, coverage and mutants; the model's tests; dcol through placement with its floorplan check, guards, equivalence and early sign-off; early sign-off of dcb |
+| `make ci` | the test command of continuous integration: lock, design, bench, coverage and mutants; the model's tests; dcol through placement with its floorplan check, guards, equivalence and early sign-off; early sign-off of dcb; release 1.2's patched design, bench, model tests and window proof |
 | `make dcol-signoff` | dcol from RTL to GDS (floorplan, grid, placement, clock tree, routing, ECO, fill) and its views, then a whole sign-off run |
 | `make dcb-signoff` | dcb from RTL to GDS with the partitions merged, then a whole sign-off run |
-| `make signoff` | both levels from a clean checkout, the sign-off runs and the project's own checks |
+| `make signoff` | both levels from a clean checkout, release 1.2's ECO, the three sign-off runs and the project's own checks on both tops |
+| `make eco-stage` | release 1.2: the patched copy, the reference netlist and the ECO on the routed top, into `build/eco/` |
+| `make eco-signoff eco-own-checks handoff-eco` | release 1.2's whole sign-off run, own checks and hand-off views |
 | `make own-checks` | the project's own checks on the current build |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, after both sign-off runs |
 | `make dcol-timing-summary dcb-timing-summary` | worst paths by mode and corner, clock trees, the grant-and-clear loop and flat margins |
@@ -154,5 +224,6 @@ every level. `build/` holds every generated file.
 - `doc/interface.rst`: ports, event format, configuration and the outcome where requests meet
 - `doc/integration.rst`: notes for chip integration, with the hand-off views
 - `doc/design_review.rst`: the review table and what covers each finding
+- `eco/`: release 1.2's patches, ECO stage and checks
 - `runs/`: the run table and a record of each run that decided something
 - `tools/README.rst`: the tools, their versions and where their options live
