@@ -46,7 +46,9 @@ eco-handoff-top: eco-handoff-links
 	  $(patsubst $(ECO_HANDOFF)/%,$(ECO_LINKS)/handoff/%,$(ECO_HANDOFF_TOP))
 
 # PARTITION
-eco-handoff-partition:
+# Release 1.1's hand-off is made first, when missing, since the partition's
+# views come from it unchanged.
+eco-handoff-partition: handoff
 	mkdir -p $(ECO_HANDOFF)/dcol $(ECO_HANDOFF)/grade $(ECO_HANDOFF)/work $(ECO_HANDOFF)/reports
 	cp $(filter $(HANDOFF)/dcol/%,$(HANDOFF_FILES)) $(ECO_HANDOFF)/dcol/
 	cp $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
