@@ -274,5 +274,23 @@ and left 11 markers. Those stages ran in a scratch folder and were stopped
 or dropped, and the release keeps the stage without them. The difference
 stays open in ``signoff/pending`` (``release_1_2_abstract``).
 
-Not run: ``--release`` on the patched top, which the open rows fail; the
-hand-off in the clean clone.
+Clean clone and CI
+------------------
+
+Run R19 is ``make signoff THREADS=8`` in a clean clone of commit ``1a0f8a1``
+with an empty ``build/``: 78 min 41 s, exit code 0. It ran release 1.1's two
+sign-off runs (``SIGNOFF PASS dcol: 30 passed``, ``SIGNOFF OPEN dcb (not
+signed off): 30 passed; open: mutants``), the ECO stage, release 1.2's run
+(``SIGNOFF PASS dcb_eco: 32 passed``), every own check of both tops and the
+window proof, all passing and each broken input failing. Its three GDS files
+and the ECO's DEF and reference netlist are the same bytes as the working
+build's. ``make handoff-eco`` in the same clone, after commit ``e6c1f43`` made
+it build release 1.1's hand-off first, wrote 50 files for each release, the
+same GDS and abstract as the working build, and failed on the abstract as
+above (4 min 14 s).
+
+CI (``.ci/run`` with an empty ``HOME``) on a clean clone of commit
+``e2894a8`` passed in 12 min 29 s, the patched copy's design, bench, model
+tests and window proof included.
+
+Not run: ``--release`` on the patched top, which the open rows fail.
