@@ -261,7 +261,7 @@ merge (ten times the spacing), so the ECO's new wires close small gaps of
 release 1.1's abstract and the rerouted nets open a few. A gap counts as open
 to the chip when it touches the die's edge or overlaps an open gap one layer
 up or down. We tried to keep the change's metal out of release 1.1's gaps in
-four forms. Routing blockages over every gap (5,401 rectangles), over the
+five forms. Routing blockages over every gap (5,401 rectangles), over the
 gaps open to the chip (3,369), and over those gaps on Metal3 and above only
 (2,067) each walled in cell pins, and the router did not converge (3,270
 markers after its passes in the first, 20 markers and six trunks off their
@@ -270,8 +270,11 @@ then rerouting only the nets that reached an open gap, with the gaps they
 reached blocked, cut the nets from 15 to 6 in three passes and the added
 pieces in open gaps from 16 to 10, with no marker, but did not reach zero.
 With a margin of 1 um round the gaps the passes went 24, 16, 9, 5, 7 nets
-and left 11 markers. Those stages ran in a scratch folder and were stopped
-or dropped, and the release keeps the stage without them. The difference
+and left 11 markers. Passes driven by the abstract itself, written in the
+stage after each reroute with the added pieces blocked 3 um round, diverged
+(21, 31, 44, 42, 43, 37 pieces, then 100, with three trunks off their rule).
+Those stages ran in a scratch folder and were stopped or dropped, and the
+release keeps the stage without them. The difference
 stays open in ``signoff/pending`` (``release_1_2_abstract``).
 
 Clean clone and CI
