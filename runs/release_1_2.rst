@@ -294,6 +294,6 @@ above (4 min 14 s).
 
 CI (``.ci/run`` with an empty ``HOME``) on a clean clone of commit
 ``e2894a8`` passed in 12 min 29 s, the patched copy's design, bench, model
-tests and window proof included.
+tests and window proof included, and on commit ``4ed2050`` in 11 min 54 s.
 
 Not run: ``--release`` on the patched top, which the open rows fail.
