@@ -43,7 +43,6 @@ include flow/dcb/dcb.mk
 include tests/checks.mk
 include flow/summary.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 .PHONY: ci ci-function model-test dcol-guards guards-fail all grade synth-dcol synth-dcb equiv-dcol equiv-dcb equiv-dcol-place sim ci-layout \
   dcol-floorplan dcol-pdn dcol-place dcol-groute dcol-route-trial dcol-picture dcol-check-floorplan dcol-check-floorplan-routed dcol-early \
@@ -287,10 +286,9 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/dcol $(BUILD)/dcb $(BUILD)/grade
 
 # CONTINUOUS INTEGRATION
-# Function (lock, design, bench, coverage, mutants), the model's own tests, the
-# layout set above, and the design, bench and model tests of release 1.2's
-# patched copy.
-ci: ci-function model-test ci-layout eco-ci
+# Function (lock, design, bench, coverage, mutants), the model's own tests and
+# the layout set above
+ci: ci-function model-test ci-layout window-check window-check-fails
 
 # The goals are left to the whole runs, because the die-area goal needs the
 # routed layout.
@@ -301,10 +299,9 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 # SIGN-OFF
-# Both levels from RTL to GDS, each level's whole sign-off run, release 1.2's
-# ECO on the routed top and its whole run, and the project's own checks on
-# both tops. The partition's run comes first, because the tops' levels check
-# reads it. -k lets every check run and report.
+# Both levels from RTL to GDS, each level's whole sign-off run and the
+# project's own checks. The partition's run comes first, because the top's
+# levels check reads it. -k lets every check run and report.
 OWN_CHECKS := dcol-clock-slew dcol-trunk-report dcol-checks-fail scan-flush-dcol \
   dcol-check-floorplan-routed dcb-check-floorplan dcb-tm2-spacing dcb-flat-timing dcb-clock-slew dcb-trunk-report dcb-checks-fail \
   dcb-power-sources dcb-model-check scan-flush-dcb scan-flush-fails xcheck xcheck-fails check-floorplan-fails guards-fail mutant-proof mutant-proof-fails
@@ -312,7 +309,7 @@ OWN_CHECKS := dcol-clock-slew dcol-trunk-report dcol-checks-fail scan-flush-dcol
 .PHONY: signoff own-checks layout-picture
 
 signoff:
-	$(MAKE) -k dcol-signoff dcb-signoff eco-signoff $(OWN_CHECKS) eco-own-checks eco-window-check eco-window-check-fails
+	$(MAKE) -k dcol-signoff dcb-signoff $(OWN_CHECKS) window-check window-check-fails
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)

@@ -457,7 +457,8 @@ Release 1.2
 
 Release 1.2 changes one function of the top (the latency cut, Ptarmigan-DCB
 interface, section "Trigger and configuration inputs") by an ECO on release 1.1's routed
-top, and ``make handoff-eco`` builds its views into ``build/eco/handoff/``.
+top, and ``make handoff-eco`` at its commit (``55a32fd``) builds its views into
+``build/eco/handoff/``.
 For the chip:
 
 * Pins, pin shapes, pin order, outline, supply straps, keep-out and the

@@ -16,11 +16,11 @@ marked (estimate) are still estimates.
 RTL freeze. The RTL is frozen as of this revision. A later change needs a
 reason from a run report, a design review or a failing test.
 
-Releases. Release 1.1 is the design as the RTL in ``rtl/`` describes it.
-Release 1.2 changes one function of the top, the latency cut below, and is
-made as a patch to the RTL (``eco/``) and an ECO on release 1.1's routed top.
-The partition does not change. Text marked "from release 1.2" describes the
-patched design.
+Releases. Release 1.1 is the design without the latency cut below.
+Release 1.2 adds that cut to the top and was made as a patch to release
+1.1's RTL and an ECO on its routed top, with the partition unchanged. The
+RTL in ``rtl/`` is release 1.2's design. Text marked "from release 1.2"
+describes the function that release 1.1 lacks.
 
 Levels and names
 ----------------

@@ -5,7 +5,6 @@ from dataclasses import dataclass, field
 # SPECIFICATION FIGURES
 CROSSING_NS = 25.0
 CORE_NS = 7.272
-RING_NS = 100.0
 
 PIXELS = 512
 COLUMNS = 4
@@ -20,7 +19,6 @@ LATENCY_MAX = 200
 OVERRUN_GUARD = 240
 REFUSED_MAX = 255
 TOT_MAX = 15
-HANDSHAKE_RING_CYCLES = 8
 
 # Stamp of a rising edge by its delay after the last clk_bx edge: the
 # previous count below 6.5 ns, either count up to 15.5 ns, the current count
@@ -33,6 +31,12 @@ STAMP_LATE_NS = 15.5
 FIFO_SYNC_CYCLES = 3
 MATCH_CYCLES = 3
 STATUS_DEPTH = 8
+
+# A trigger served this many cycles after the cycle of a load's ring edge
+# takes the loaded configuration. Trigger control takes the latency at the
+# fourth core edge after the ring edge, and the nominal schedule serves a
+# trigger one cycle after the block would pop it.
+SERVICE_COPY_CYCLES = 5
 
 # Decisions closer than these to a read-out or an expiry of the nominal
 # schedule are left open: a hit so placed may be stored or dropped.
@@ -108,6 +112,8 @@ class Event:
     delivered_ns: float = 0.0
     ts_abs: int = 0
     epoch: int = 0
+    latency_cut: bool = False
+    latency_cut_may: bool = False
 
     @property
     def count(self):
@@ -177,6 +183,7 @@ class DcbModel:
         self.beat_ns = {}            # pulse: time its hit beat left
         self.store_depends = {}      # pulse: read-out pulse, or None when unsure
         self.unsure_drops = []       # (pulse, stamp, epoch)
+        self.unsure_cuts = {}        # id(event): pulses freed by the racing step
 
     # TIME HELPERS
     def _in_reset(self, domain, time_ns):
@@ -206,7 +213,8 @@ class DcbModel:
         loads = sorted(sc.loads, key=lambda item: item[0])
 
         self.config = RESET_CONFIG
-        self.pending_loads = []
+        self.service_config = RESET_CONFIG
+        self.service_loads = []      # (cycle, config)
         self._clear_core()
         self.epoch = 0
         self.epoch_base = 0
@@ -225,6 +233,7 @@ class DcbModel:
         for cycle in range(cycles):
             now = cycle * step
             self.now = now
+            self.cycle = cycle
             core_reset = self._in_reset("core", now)
             bx_reset = self._in_reset("bx", now)
 
@@ -232,22 +241,11 @@ class DcbModel:
             if core_reset:
                 self._clear_core()
                 self.config = RESET_CONFIG
-                self.pending_loads = []
+                self.service_config = RESET_CONFIG
+                self.service_loads = []
             elif self.core_reset:
                 self._restart()
             self.core_reset = core_reset
-
-            # ring loads
-            while load_pos < len(loads) and loads[load_pos][0] * CROSSING_NS <= now:
-                load_time, config = loads[load_pos]
-                load_pos += 1
-                if not core_reset and not self._in_reset("ring", load_time * CROSSING_NS):
-                    done = load_time * CROSSING_NS + HANDSHAKE_RING_CYCLES / 2 * RING_NS
-                    self.pending_loads.append((done, config))
-            for item in list(self.pending_loads):
-                if item[0] <= now:
-                    self.pending_loads.remove(item)
-                    self.config = item[1]
 
             # crossing domain reset
             if bx_reset and not bx_reset_before:
@@ -265,11 +263,18 @@ class DcbModel:
                         self.service["drop_after"] = True
             bx_reset_before = bx_reset
 
-            # clk_bx and pixel edges, in time order
+            # clk_bx, ring and pixel edges, in time order
             while True:
                 edge_ns = next_edge * CROSSING_NS
-                pixel_ns = pixel_edges[pixel_pos][0] if pixel_pos < len(pixel_edges) else None
-                if pixel_ns is not None and pixel_ns <= now and pixel_ns < edge_ns:
+                pixel_ns = pixel_edges[pixel_pos][0] if pixel_pos < len(pixel_edges) else math.inf
+                load_ns = loads[load_pos][0] * CROSSING_NS if load_pos < len(loads) else math.inf
+                if load_ns <= now and load_ns < edge_ns and load_ns < pixel_ns:
+                    config = loads[load_pos][1]
+                    load_pos += 1
+                    if not core_reset and not self._in_reset("ring", load_ns):
+                        self._copy(config)
+                    continue
+                if pixel_ns <= now and pixel_ns < edge_ns:
                     time_ns, rising, index = pixel_edges[pixel_pos]
                     pixel_pos += 1
                     if core_reset:
@@ -299,6 +304,10 @@ class DcbModel:
             if core_reset:
                 continue
 
+            # loads as trigger control sees them
+            while self.service_loads and self.service_loads[0][0] <= cycle:
+                self.service_config = self.service_loads.pop(0)[1]
+
             self._serve(now)
             self._expire()
             self._overrun_check()
@@ -326,6 +335,15 @@ class DcbModel:
                         continue
                 required.append(hit)
             event.hits = required
+
+            # the crossing whose expiry raced a latency rise
+            if event.latency_cut_may:
+                event.optional.extend(event.hits)
+                event.hits = []
+                for index in self.unsure_cuts[id(event)]:
+                    pixel, rise, fall = self.scenario.pulses[index]
+                    column, row, side = pixel_fields(pixel)
+                    event.optional.append(Hit(column, row, side, tot_allowed(rise, fall), index))
             if event.timing_reset or event.overrun:
                 continue
             for index, stamp, epoch in self.unsure_drops:
@@ -349,8 +367,31 @@ class DcbModel:
         self.flush = False
         self.overrun = False
         self.expiry = None
+        self.last_step = (None, [])  # expiry timestamp of the last step, pulses it freed
+        self.race = None             # (timestamp, epoch) whose step raced a latency rise
         self.cov_kept = [None] * COLUMNS
         self.restart_count = None
+
+    # CONFIGURATION LOAD
+    # The block's expiry sees a crossing four core edges after its clk_bx edge
+    # (Gray synchroniser, count register, lag), and a loaded latency four core
+    # edges after the ring edge that samples ring_load_i (request synchroniser,
+    # copy cycle, latency register). The model's count moves at the clk_bx
+    # edge itself, so expiry and the cells take the load at the ring edge.
+    # The service runs on the block's schedule and takes it later.
+    def _copy(self, config):
+        old = self.config.active_latency
+        self.config = config
+        self.service_loads.append((self.cycle + SERVICE_COPY_CYCLES, config))
+        self.race = None
+
+        # Whether the block took the step of count - old - 2 before a rise
+        # depends on where the core clock's edges fall between the clk_bx edge
+        # and the ring edge, so a trigger of that crossing may be flagged or not.
+        crossing = self.count - old - 2
+        if config.active_latency > old and self.expiry is not None and self.expiry >= crossing - 1 \
+                and not self.flush and not self.counter_held:
+            self.race = (crossing, self.epoch)
 
     # COUNTER AND CELLS
     def _shown(self, edge):
@@ -441,14 +482,27 @@ class DcbModel:
             if now - entry.captured_ns < FIFO_SYNC_CYCLES * self.core_ns:
                 return
             self.fifo.pop(0)
-            latency = self.config.active_latency
+            latency = self.service_config.active_latency
             timing_reset = self.flush or entry.epoch != self.epoch
             event = Event(entry.number, (entry.raw - latency) % 256, latency,
                           entry.refused, timing_reset, entry.overrun, [], [], 0, 0, 0,
                           entry.trigger, ts_abs=entry.raw - latency, epoch=entry.epoch)
+            skip = timing_reset or entry.overrun
             self.service = {"event": event, "timestamp": entry.raw - latency,
-                            "skip": timing_reset or entry.overrun,
-                            "wait": MATCH_CYCLES, "ended": [False] * COLUMNS}
+                            "skip": skip, "wait": MATCH_CYCLES, "ended": [False] * COLUMNS}
+
+            # latency cut
+            # Counts are unwrapped here, so every expired trigger is flagged. The
+            # block's 8-bit test can miss one that waited more than 254 crossings.
+            racing = self.race == (event.ts_abs, entry.epoch) and \
+                self.expiry in (event.ts_abs - 1, event.ts_abs)
+            if not skip and racing:
+                event.latency_cut_may = True
+                step, pulses = self.last_step
+                self.unsure_cuts[id(event)] = pulses if step == event.ts_abs == self.expiry else []
+            elif not skip and self.expiry is not None and event.ts_abs <= self.expiry:
+                event.latency_cut = True
+                event.cell_overflow = (1 << COLUMNS) - 1
             self.headers.append(event)
             return
 
@@ -488,7 +542,7 @@ class DcbModel:
             for slot in pair:
                 if slot.free or slot.open or slot.matched:
                     continue
-                if slot.stamp == timestamp and not self.config.blocks(slot.pixel):
+                if slot.stamp == timestamp and not self.service_config.blocks(slot.pixel):
                     slot.matched = True
 
     def _next_matched(self, column):
@@ -509,6 +563,7 @@ class DcbModel:
                 slot.freed_by = None
         self.open_slots.clear()
         self.expiry = self.count - self.config.active_latency - 2
+        self.race = None
         self.overrun = False
         # a trigger served now may name a crossing whose hits were dropped
         self.restart_count = self.count
@@ -517,22 +572,31 @@ class DcbModel:
     def _expire(self):
         if self.expiry is None:
             self.expiry = self.count - self.config.active_latency - 2
-        limit = self.count - self.config.active_latency - 2
         latency = self.config.active_latency
-        pending = [entry.raw - latency for entry in self.fifo if entry.epoch == self.epoch]
+        if self.expiry >= self.count - latency - 2:
+            return
+
+        # Only the FIFO head and the trigger in service hold expiry. After a
+        # latency rise it therefore moves on past triggers queued behind an
+        # expired head, as the block does. The head holds at the timestamp it
+        # will be served with, which lags a load by the service's delay.
+        held = []
+        if self.fifo and self.fifo[0].epoch == self.epoch:
+            held.append(self.fifo[0].raw - self.service_config.active_latency)
         if self.service is not None:
-            pending.append(self.service["timestamp"])
-        if pending:
-            limit = min(limit, min(pending) - 1)
-        if self.expiry >= limit:
+            held.append(self.service["timestamp"])
+        if self.expiry + 1 in held:
             return
         self.expiry += 1
+        freed = []
         for pair in self.slots:
             for slot in pair:
                 if not slot.free and not slot.open and not slot.matched \
                         and slot.stamp == self.expiry:
                     slot.free = True
                     slot.freed_by = ("expire", self.now)
+                    freed.append(slot.pulse)
+        self.last_step = (self.expiry, freed)
         for column in range(COLUMNS):
             if self.cov_kept[column] == self.expiry:
                 self.cov_kept[column] = None
@@ -604,6 +668,8 @@ class DcbModel:
         if kind == "trailer":
             event.delivered_ns = now
             event.cell_overflow_may = event.cell_overflow | self._recent_drops(now)
+            if event.latency_cut_may:
+                event.cell_overflow_may = (1 << COLUMNS) - 1
             self.events.append(event)
 
     def _recent_drops(self, now):

@@ -342,6 +342,14 @@ module dcb_tb;
     ring_load_now();
   endtask
 
+  // a load request sampled at the first ring edge at or after a crossing edge
+  task automatic ring_load_at(int index);
+    ring_idle_edge();
+    while ($realtime + RING_NS - 5.0 < edge_at(index))
+      ring_idle_edge();
+    ring_load_now(10, 1'b1);
+  endtask
+
   // EVENT MONITOR
   bit  in_event = 1'b0;
   bit  held_valid = 1'b0;
@@ -733,7 +741,8 @@ module dcb_tb;
       chk.fail($sformatf("backpressure: refused count peaked at %0d, not %0d", chk.refused_peak, REFUSED_MAX));
   endtask
 
-  // Masks, a mask loaded after the hit, column enable and the latency clamp.
+  // Masks, a mask loaded after the hit, column enable, the latency clamp,
+  // and latency changes with triggers running.
   task automatic test_masks();
     bit [511:0] mask = '0;
     int h;
@@ -794,6 +803,101 @@ module dcb_tb;
     trigger_at(h + LATENCY_MAX + 1);
     wait_edge(h + LATENCY_MAX + 20);
     drain(1000.0);
+
+    // latency changes with triggers running
+    cut_fall(LATENCY_MAX, LATENCY_RESET);
+    cut_rise(LATENCY_RESET, 110);
+  endtask
+
+  // LATENCY CUT
+  function automatic string cut_figures(real t0, real t1);
+    chk.cut_tally(t0, t1);
+    return $sformatf("%0d of %0d events flagged where the cut is sure, %0d of %0d where possible, %0d of %0d where ruled out; %0d hits delivered, %0d required",
+                     chk.tally_flagged[YES], chk.tally_total[YES], chk.tally_flagged[MAYBE], chk.tally_total[MAYBE],
+                     chk.tally_flagged[NO], chk.tally_total[NO], chk.tally_hits, chk.tally_required);
+  endfunction
+
+  // A fall with triggers from just before the load to well after it. Each
+  // trigger has hits in the crossings that both latencies name, those of
+  // the new one in columns 0 and 1 only, so that columns 2 and 3 carry no
+  // hit that is still open while the events pass.
+  task automatic cut_fall(int old_latency, int new_latency);
+    int count = 22;
+    int x;
+    int first;
+    int old_events = 0;
+    int new_events = 0;
+    real t0;
+    ring_shift_all(make_chain('0, new_latency, 4'b1111));
+    x = bx_edges + old_latency + 20;
+    first = x - 6;
+    for (int j = 0; j < count; j++) begin
+      int trigger_edge = first + 3 * j;
+      for (int column = 0; column < COLUMNS; column++) begin
+        hit(pixel_of(column, j, 0), trigger_edge - old_latency - 1, 1);
+        if (column < 2)
+          hit(pixel_of(column, j, 1), trigger_edge - new_latency - 1, 1);
+      end
+      trigger_at(trigger_edge);
+    end
+    t0 = edge_at(first) - 1.0;
+    ring_load_at(x);
+    wait_edge(first + 3 * count + 10);
+    drain(1000.0);
+
+    $display("LATENCY CUT fall %0d to %0d: %s", old_latency, new_latency, cut_figures(t0, $realtime));
+    foreach (chk.events[i])
+      if (chk.events[i].t_capture >= t0) begin
+        old_events += chk.events[i].latency == old_latency;
+        new_events += chk.events[i].latency == new_latency;
+      end
+    $display("LATENCY CUT fall %0d to %0d: %0d events served at the old latency, %0d at the new",
+             old_latency, new_latency, old_events, new_events);
+    if (chk.tally_total[NO] != count || old_events == 0 || new_events == 0)
+      chk.fail($sformatf("bench: fall case gave %0d events, %0d and %0d at each latency",
+                         chk.tally_total[NO], old_events, new_events));
+  endtask
+
+  // A rise with triggers from the end of the load's handshake on, every
+  // three crossings, each with one hit per column in the crossing that the
+  // new latency names. The first ones have expired at the old latency.
+  task automatic cut_rise(int old_latency, int new_latency);
+    int count = 38;
+    int x;
+    int first;
+    real t0;
+    config_rec load;
+    longint load_count;
+    string flagged_span;
+    ring_shift_all(make_chain('0, new_latency, 4'b1111));
+    x = bx_edges + new_latency + 10;
+    first = x + 40;
+    for (int j = 0; j < count; j++) begin
+      int trigger_edge = first + 3 * j;
+      for (int column = 0; column < COLUMNS; column++)
+        hit(pixel_of(column, j, (j + column) % 2), trigger_edge - new_latency - 1, 1);
+      trigger_at(trigger_edge);
+    end
+    t0 = edge_at(first) - 1.0;
+    ring_load_at(x);
+    load = chk.configs[chk.configs.size() - 1];
+    wait_edge(first + 3 * count + 10);
+    drain(1000.0);
+
+    $display("LATENCY CUT rise %0d to %0d: %s", old_latency, new_latency, cut_figures(t0, $realtime));
+    load_count = chk.count_at(chk.epoch_at(load.t_min), load.t_min);
+    if (chk.tally_flagged[NO] + chk.tally_flagged[MAYBE] + chk.tally_flagged[YES] == 0)
+      flagged_span = "none flagged";
+    else
+      flagged_span = $sformatf("flagged from + %0d to + %0d", chk.tally_first_raw - load_count,
+                               chk.tally_last_raw - load_count);
+    $display("LATENCY CUT rise %0d to %0d: captures after the load's count %s, sure to + %0d, possible to + %0d",
+             old_latency, new_latency, flagged_span, new_latency - old_latency - 4,
+             chk.count_at(chk.epoch_at(load.t_min), load.t_max) - load_count + new_latency - old_latency - 2);
+    if (chk.tally_total[YES] == 0 || chk.tally_total[NO] == 0
+        || chk.tally_total[YES] + chk.tally_total[MAYBE] + chk.tally_total[NO] != count)
+      chk.fail($sformatf("bench: rise case gave %0d events where the cut is sure, %0d possible and %0d ruled out, of %0d",
+                         chk.tally_total[YES], chk.tally_total[MAYBE], chk.tally_total[NO], count));
   endtask
 
   // Count wrap, expiry, adjacent triggers on full slots, and trigger numbers
@@ -1006,7 +1110,8 @@ module dcb_tb;
     end
   endtask
 
-  // rst_core_n alone in mid-traffic, and a ring load during it.
+  // rst_core_n alone in mid-traffic, a ring load during it, and the reset
+  // after a latency rise.
   task automatic test_reset_core();
     int h;
     watchdog_ns = 250000.0;
@@ -1041,6 +1146,71 @@ module dcb_tb;
     traffic(bx_edges + 5, 4, 8, 2, 45);
     wait_edge(bx_edges + 70);
     drain(1000.0);
+
+    cut_rise_core_reset(45, LATENCY_MAX);
+  endtask
+
+  // A rise, a few triggers past the cut, then the core reset, which brings
+  // back the reset latency and restarts expiry. After it only the restart's
+  // own record flags events, well inside the window that the rise had
+  // opened. The triggers after the reset have hits in columns 0 and 1 only,
+  // so that no hit is still open in columns 2 and 3 while they pass.
+  task automatic cut_rise_core_reset(int old_latency, int new_latency);
+    int x;
+    int base;
+    int count = 32;
+    int former = 0;
+    int former_flagged = 0;
+    int former_clear = 0;
+    real t0;
+    real t1;
+    config_rec load;
+    longint cut_end;
+    ring_shift_all(make_chain('0, new_latency, 4'b1111));
+    x = bx_edges + new_latency - 30;
+    for (int j = 0; j < 3; j++) begin
+      for (int column = 0; column < COLUMNS; column++)
+        hit(pixel_of(column, 40 + j, column % 2), x + 41 + 3 * j - new_latency - 1, 1);
+      trigger_at(x + 41 + 3 * j);
+    end
+    base = x + 76;
+    for (int j = 0; j < count; j++) begin
+      int trigger_edge = base + 3 * j;
+      if (trigger_edge - LATENCY_RESET - 1 >= base + 6)
+        for (int column = 0; column < 2; column++)
+          hit(pixel_of(column, j, (j + column) % 2), trigger_edge - LATENCY_RESET - 1, 1);
+      trigger_at(trigger_edge);
+    end
+    t0 = edge_at(x + 41) - 1.0;
+    ring_load_at(x);
+    load = chk.configs[chk.configs.size() - 1];
+    wait_edge(x + 54);
+    reset_pulse(0, 500.0);
+    t1 = $realtime;
+    wait_edge(base + 3 * count + 10);
+    drain(1000.0);
+
+    $display("LATENCY CUT rise %0d to %0d before the core reset: %s", old_latency, new_latency, cut_figures(t0, t1));
+    if (chk.tally_total[YES] != 3)
+      chk.fail($sformatf("bench: %0d events sure to be cut before the core reset, 3 planned", chk.tally_total[YES]));
+    $display("LATENCY CUT rise %0d to %0d after the core reset: %s", old_latency, new_latency,
+             cut_figures(t1, $realtime));
+
+    // events after the reset inside the window that the rise had opened
+    cut_end = chk.count_at(chk.epoch_at(load.t_min), load.t_min) - 1 + new_latency - old_latency - 3;
+    foreach (chk.events[i])
+      if (chk.events[i].t_capture > t1 && chk.events[i].raw_abs <= cut_end) begin
+        bit must_all;
+        bit may_all;
+        chk.restart_window(chk.events[i], must_all, may_all);
+        former++;
+        former_flagged += chk.events[i].cov == 4'hf;
+        former_clear += !may_all;
+      end
+    $display("LATENCY CUT rise %0d to %0d after the core reset: %0d events inside the rise's window, %0d flagged, %0d past the restart's record",
+             old_latency, new_latency, former, former_flagged, former_clear);
+    if (former_clear == 0)
+      chk.fail("bench: no event after the core reset lies past the restart's record and inside the rise's window");
   endtask
 
   // a trigger, a hit and a ready change in the first cycle after release
@@ -1055,7 +1225,8 @@ module dcb_tb;
     trigger_at(bx_edges + 2 + LATENCY_RESET + 1);
   endtask
 
-  // rst_bx_n alone in mid-traffic, twice in quick succession.
+  // rst_bx_n alone in mid-traffic, twice in quick succession, and a
+  // latency rise copied during the flush.
   task automatic test_reset_bx();
     int h;
     watchdog_ns = 200000.0;
@@ -1096,6 +1267,53 @@ module dcb_tb;
     traffic(bx_edges + 5, 10, 3, 4);
     wait_edge(bx_edges + 40);
     drain(1000.0);
+
+    cut_rise_in_flush(LATENCY_RESET, 60);
+  endtask
+
+  // A rise whose copy falls in a flush, with triggers from the release on.
+  // Expiry restarts from the new latency, so the restart's record alone
+  // flags events, and the crossings after the restart keep their hits.
+  // The triggers span less than the guard from the first one's timestamp,
+  // so that no overrun can be suspected behind the flagged events.
+  task automatic cut_rise_in_flush(int old_latency, int new_latency);
+    int release_edge;
+    int count = 56;
+    int record_must = 0;
+    int record_may = 0;
+    real t0;
+    ring_shift_all(make_chain('0, new_latency, 4'b1111));
+    reset_fall(1);
+    #(300.0);
+    ring_load_now();
+    reset_rise(1);
+    t0 = $realtime;
+    release_edge = bx_edges;
+    for (int j = 0; j < count; j++) begin
+      int trigger_edge = release_edge + 10 + 3 * j;
+      if (trigger_edge - new_latency - 1 >= release_edge + 12)
+        for (int column = 0; column < COLUMNS; column++)
+          hit(pixel_of(column, j, (j + column) % 2), trigger_edge - new_latency - 1, 1);
+      trigger_at(trigger_edge);
+    end
+    wait_edge(release_edge + 10 + 3 * count + 10);
+    drain(1000.0);
+
+    $display("LATENCY CUT rise %0d to %0d in a flush: %s", old_latency, new_latency, cut_figures(t0, $realtime));
+    foreach (chk.events[i])
+      if (chk.events[i].t_capture >= t0) begin
+        bit must_all;
+        bit may_all;
+        chk.restart_window(chk.events[i], must_all, may_all);
+        record_must += must_all;
+        record_may += may_all && !must_all;
+      end
+    $display("LATENCY CUT rise %0d to %0d in a flush: the restart's record must flag %0d events and may flag %0d",
+             old_latency, new_latency, record_must, record_may);
+    if (chk.tally_total[YES] + chk.tally_total[MAYBE] != 0 || record_must == 0
+        || chk.tally_total[NO] - record_must - record_may < 10)
+      chk.fail($sformatf("bench: flush case gave %0d events where the cut is possible, %0d and %0d the record must and may flag",
+                         chk.tally_total[YES] + chk.tally_total[MAYBE], record_must, record_may));
   endtask
 
   // A trigger in the first cycle after the release, then sparse triggers,

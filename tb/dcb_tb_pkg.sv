@@ -69,6 +69,7 @@ package dcb_tb_pkg;
     bit [511:0] mask;
     int  latency;
     bit [3:0] enable;
+    bit  reset_values;   // set by the core reset, not by a load
 
     function bit blocks(int pixel);
       return mask[pixel] || !enable[pixel / 128];
@@ -117,6 +118,10 @@ package dcb_tb_pkg;
     int  potential[COLUMNS];
     int  word_columns[$];   // column of each hit word, in delivery order
     bit  queued;            // every word queued before the merge reached it
+    bit [3:0] cov;
+    int  cut;               // NO, MAYBE or YES: the latency cut may or must flag it
+    bit  cut_flagged;       // every cell overflow bit and no hit, with the cut possible
+    int  required_hits;
   endclass
 
   // CHECKER
@@ -165,6 +170,14 @@ package dcb_tb_pkg;
     int  hits_in_event;
     int  last_row_side[COLUMNS];
     bit  pending_odd;
+
+    // latency cut figures of a case, from cut_tally
+    int  tally_total[3];
+    int  tally_flagged[3];
+    int  tally_hits;
+    int  tally_required;
+    longint tally_first_raw;
+    longint tally_last_raw;
 
     function new(real core_period_ns, real bx_phase);
       core_ns = core_period_ns;
@@ -240,6 +253,7 @@ package dcb_tb_pkg;
         reset_config.mask = '0;
         reset_config.latency = LATENCY_RESET;
         reset_config.enable = 4'b1111;
+        reset_config.reset_values = 1;
         configs.push_back(reset_config);
       end
     endfunction
@@ -477,14 +491,19 @@ package dcb_tb_pkg;
 
     // EXPIRY AND OVERRUN BOUNDS
     // Lowest expiry timestamp possible at time t, given the triggers that
-    // may still be in service then.
+    // may still be in service then. None that ended before a core reset is.
     function longint expiry_low(int epoch, real t_from, real t);
       int lat_low;
       int lat_high;
       longint low;
+      real cleared = -NEVER;
+      foreach (core_resets[i])
+        if (core_resets[i].fall <= t && core_resets[i].fall > cleared)
+          cleared = core_resets[i].fall;
       latency_span(t - 300.0 * CROSSING_NS, t, lat_low, lat_high);
       low = count_at(epoch, t) - lat_high - 2 - EXPIRY_SLACK;
-      for (int i = events_before(0, t, 1) - 1; i >= 0 && events[i].t_trailer > t_from; i--) begin
+      for (int i = events_before(0, t, 1) - 1;
+           i >= 0 && events[i].t_trailer > t_from && events[i].t_trailer > cleared; i--) begin
         if (events[i].epoch != epoch)
           continue;
         if (events[i].ts_abs - 1 < low)
@@ -1021,15 +1040,17 @@ package dcb_tb_pkg;
       if (e.refused > refused_peak)
         refused_peak = e.refused;
       evaluate_until(e.t_capture);
+      e.cov = cov;
+      e.cut = cut_expect(e);
       check_hits(e, qov, cov);
       if (e.queued)
         check_merge_order(e);
       if (e.word_columns.size() > 0)
         merge_last = e.word_columns[e.word_columns.size() - 1];
       if (verbose) begin
-        $display("EVENT number %0d ts %0d latency %0d refused %0d tr %0d ov %0d count %0d qov %h cov %h edge %0d",
+        $display("EVENT number %0d ts %0d latency %0d refused %0d tr %0d ov %0d count %0d qov %h cov %h edge %0d cut %0d",
                  e.number, e.ts8, e.latency, e.refused, e.timing_reset, e.overrun, count, qov, cov,
-                 trigs[e.trig].edge_index);
+                 trigs[e.trig].edge_index, e.cut);
         foreach (e.pixel_hits[h])
           $display("HIT %0d %0d", e.pixel_hits[h], e.tot_hits[h]);
       end
@@ -1109,6 +1130,10 @@ package dcb_tb_pkg;
       real t_lo = edge_time(e.ts_abs + epoch_offset[e.epoch]) - 2 * CROSSING_NS;
       real t_hi = edge_time(e.ts_abs + epoch_offset[e.epoch]) + 3 * CROSSING_NS;
       int missing[COLUMNS];
+      // A trigger past the latency cut has lost its crossing. Unflagged, it
+      // has not, unless it waited longer than the cut's test can tell.
+      bit cut_lost = e.cut == YES
+                     || (e.cut == MAYBE && (cov == 4'hf || e.t_header - e.t_capture > 250.0 * CROSSING_NS));
 
       // candidate pulses
       for (int i = next_eval - 1; i >= 0 && pulses[i].rise >= t_lo - CROSSING_NS; i--) begin
@@ -1146,13 +1171,17 @@ package dcb_tb_pkg;
 
       foreach (missing[d])
         missing[d] = 0;
+      e.required_hits = 0;
+      foreach (candidates[k])
+        if (required[k] && !cut_lost)
+          e.required_hits++;
       foreach (candidates[k]) begin
         pulse_rec p = pulses[candidates[k]];
         int column = p.pixel / 128;
         if (taken[k])
           continue;
         missing[column]++;
-        if (required[k] && !qov[column])
+        if (required[k] && !qov[column] && !cut_lost)
           fail($sformatf("event %0d ts %0d: missing hit column %0d row %0d side %0d (rise %0.1f ns)",
                          e.number, e.ts8, column, (p.pixel % 128) / 2, p.pixel % 2, p.rise));
       end
@@ -1182,6 +1211,8 @@ package dcb_tb_pkg;
 
     // After a core reset, a flush or an overrun, every event carries all
     // cell overflow bits until expiry passes the count at the restart.
+    // Expiry restarts from the latency in force at the restart's end, so
+    // after a core reset or a flush only the latencies from then on count.
     function void restart_window(event_rec e, output bit must_all, output bit may_all);
       int lat_low;
       int lat_high;
@@ -1191,17 +1222,23 @@ package dcb_tb_pkg;
       foreach (core_resets[i]) begin
         real t_min = core_resets[i].rise;
         real t_max = t_min + (SYNC_CYCLES + 4) * core_ns;
+        int restart_low;
+        int restart_high;
         if (t_min >= NEVER || t_min > e.t_trailer || epoch_at(t_min) != e.epoch)
           continue;
+        latency_span(t_min, e.t_header, restart_low, restart_high);
         restart_bounds(e, t_min, t_max, e.epoch, count_at(e.epoch, t_min) - 1,
-                       count_at(e.epoch, t_max) + 1, lat_high, must_all, may_all);
+                       count_at(e.epoch, t_max) + 1, restart_high, must_all, may_all);
       end
       foreach (bx_resets[i]) begin
         real t_max = flush_end_max(i);
+        int restart_low;
+        int restart_high;
         if (bx_resets[i].rise > e.t_trailer || i + 1 != e.epoch)
           continue;
+        latency_span(bx_resets[i].rise, e.t_header, restart_low, restart_high);
         restart_bounds(e, bx_resets[i].rise, t_max, e.epoch, 0,
-                       t_max < NEVER ? count_at(e.epoch, t_max) + 1 : 1 << 30, lat_high, must_all, may_all);
+                       t_max < NEVER ? count_at(e.epoch, t_max) + 1 : 1 << 30, restart_high, must_all, may_all);
       end
       foreach (overrun_at[k]) begin
         int i = overrun_at[k] + 1;
@@ -1233,12 +1270,114 @@ package dcb_tb_pkg;
         may_all = 1;
     endfunction
 
+    // LATENCY CUT
+    // After a rise from Lo to Ln, copied at the core's count K, a trigger
+    // captured in crossing C has expired if C <= K + Ln - Lo - 3, and may
+    // have if C = K + Ln - Lo - 2. K is known to within the load's window,
+    // so the sure part uses its earliest count and the possible part its
+    // latest. The sure part also needs a steady expiry at the change: one
+    // latency before it and no trigger in flight.
+    function int cut_expect(event_rec e);
+      int result = NO;
+      if (e.timing_reset || e.overrun)
+        return NO;
+      foreach (configs[i]) begin
+        config_rec load = configs[i];
+        int fresh;
+        int old_low;
+        int old_high;
+        longint k_low;
+        longint k_high;
+        bit exact;
+        bit restarted = 0;
+        if (load.reset_values || load.t_min >= e.t_header)
+          continue;
+        fresh = clamp_latency(load.latency);
+        if (e.latency != fresh || epoch_at(load.t_min) != e.epoch)
+          continue;
+        latency_span(load.t_min - (LATENCY_MAX + 10) * CROSSING_NS, load.t_min - 1.0, old_low, old_high);
+        if (fresh <= old_low)
+          continue;
+        k_low = count_at(e.epoch, load.t_min) - 1;
+        k_high = count_at(e.epoch, load.t_max);
+        if (e.raw_abs > k_high + fresh - old_low - 2)
+          continue;
+
+        // a restart after the copy sets expiry from the new latency
+        foreach (core_resets[j])
+          if (core_resets[j].fall >= load.t_min && core_resets[j].fall <= e.t_capture)
+            restarted = 1;
+        foreach (bx_resets[j])
+          if (bx_resets[j].fall >= load.t_min - BX_SYNC_NS && bx_resets[j].fall <= e.t_capture)
+            restarted = 1;
+        if (restarted || flush_must(load.t_min, load.t_max))
+          continue;
+
+        exact = load.certain && old_low == old_high && e.t_capture > load.t_max
+                && e.t_header - e.t_capture < 250.0 * CROSSING_NS
+                && !flush_may(load.t_min, load.t_max)
+                && !window_hits(core_resets, load.t_min, load.t_max, 0.0, 4.0 * RING_NS)
+                && !overrun_may(e.epoch, load.t_min - 20.0 * CROSSING_NS, e.t_capture);
+        foreach (configs[j])
+          if (j != i && !configs[j].reset_values && configs[j].t_min <= e.t_header
+              && configs[j].t_min > load.t_min - (LATENCY_MAX + 10) * CROSSING_NS)
+            exact = 0;
+        for (int j = trigs.size() - 1; exact && j >= 0 && trigs[j].time_ns >= load.t_min - 20.0 * CROSSING_NS; j--)
+          if (trigs[j].time_ns <= load.t_max)
+            exact = 0;
+        for (int j = events_before(0, load.t_max) - 1; exact && j >= 0; j--) begin
+          if (events[j].t_trailer > load.t_min - 2.0 * CROSSING_NS)
+            exact = 0;
+          if (events[j].t_trailer < load.t_min - 300.0 * CROSSING_NS)
+            break;
+        end
+
+        if (exact && e.raw_abs <= k_low + fresh - old_high - 3)
+          result = YES;
+        else if (result == NO)
+          result = MAYBE;
+      end
+
+      // a trigger served late behind a flagged event may follow it
+      if (result == NO && e.t_header - e.t_capture >= 2.0 * CROSSING_NS)
+        for (int j = events.size() - 2; j >= 0 && events[j].t_trailer > e.t_capture; j--)
+          if (events[j].cut_flagged && events[j].epoch == e.epoch)
+            result = MAYBE;
+      return result;
+    endfunction
+
+    // Events captured in [t0, t1), by what the cut must (YES), may or must
+    // not (NO) do to them, and how many of each are flagged.
+    function void cut_tally(real t0, real t1);
+      foreach (tally_total[k]) begin
+        tally_total[k] = 0;
+        tally_flagged[k] = 0;
+      end
+      tally_hits = 0;
+      tally_required = 0;
+      tally_first_raw = 0;
+      tally_last_raw = 0;
+      for (int i = events_before(0, t0); i < events.size() && events[i].t_capture < t1; i++) begin
+        event_rec e = events[i];
+        tally_total[e.cut]++;
+        tally_hits += e.pixel_hits.size();
+        tally_required += e.required_hits;
+        if (e.cov == 4'hf) begin
+          if (tally_flagged[NO] + tally_flagged[MAYBE] + tally_flagged[YES] == 0)
+            tally_first_raw = e.raw_abs;
+          tally_last_raw = e.raw_abs;
+          tally_flagged[e.cut]++;
+        end
+      end
+    endfunction
+
     function void check_cell_overflow(event_rec e, bit [3:0] cov);
       bit must_all;
       bit may_all;
+      int explained = 0;
       restart_window(e, must_all, may_all);
       for (int d = 0; d < COLUMNS; d++) begin
-        bit must = must_all;
+        bit must = must_all || e.cut == YES;
         bit may = may_all;
         // pulses after the capture are not judged yet and may have dropped
         for (int i = next_eval; i < pulses.size() && pulses[i].rise <= e.t_trailer; i++)
@@ -1259,12 +1398,23 @@ package dcb_tb_pkg;
               && !window_hits(bx_resets, p.rise, e.t_trailer, 0.0, 0.0))
             must = 1;
         end
+        explained += may;
+        may = may || e.cut != NO;
         if (must && !cov[d])
           fail($sformatf("event %0d ts %0d: cell overflow of column %0d missing", e.number, e.ts8, d));
         if (cov[d] && !may)
           fail($sformatf("event %0d ts %0d: cell overflow in column %0d with no dropped hit",
                          e.number, e.ts8, d));
       end
+
+      // the cut marks no event that kept its hits
+      e.cut_flagged = e.cut != NO && cov == 4'hf && e.pixel_hits.size() == 0;
+      if (e.cut == YES && e.pixel_hits.size() > 0)
+        fail($sformatf("event %0d ts %0d: %0d hits delivered from a crossing past the latency cut",
+                       e.number, e.ts8, e.pixel_hits.size()));
+      else if (e.cut == MAYBE && cov == 4'hf && e.pixel_hits.size() > 0 && explained < COLUMNS)
+        fail($sformatf("event %0d ts %0d: flagged by the latency cut with %0d hits delivered",
+                       e.number, e.ts8, e.pixel_hits.size()));
     endfunction
 
     // END OF RUN

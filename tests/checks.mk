@@ -2,7 +2,7 @@ CHECKS := $(BUILD)/checks
 CHECK_THREADS := 4
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: scan-flush-dcol scan-flush-dcb scan-flush-fails xcheck xcheck-fails mutant-proof mutant-proof-fails
+.PHONY: scan-flush-dcol scan-flush-dcb scan-flush-fails xcheck xcheck-fails mutant-proof mutant-proof-fails window-check window-check-fails
 
 # SCAN FLUSH
 # Each level is flushed on its final netlist, and the top holds the partition's.
@@ -102,3 +102,18 @@ mutant-proof-fails: $(FORMAL_SOURCES)
 	  || { echo "the stuck-high copy changed no output"; exit 1; }
 	test -s $(FORMAL)/broken_outputs/engine_0/trace.vcd
 	grep -h "failed assertion\|DONE" $(FORMAL)/broken/logfile.txt $(FORMAL)/broken_outputs/logfile.txt
+
+# LATENCY WINDOW
+# trig_ctrl's window form of the latency cut equals the subtraction form in
+# every state where the lag is exact, and a lower bound one crossing off must
+# fail.
+window-check: tests/formal/latency_window.sv tests/formal/latency_window.sby
+	mkdir -p $(FORMAL)
+	timeout 600 sby -f -d $(FORMAL)/window_proof tests/formal/latency_window.sby proof > $(FORMAL)/window_proof.log 2>&1 \
+	  || { tail -n 20 $(FORMAL)/window_proof.log; exit 1; }
+	grep -q "DONE (PASS, rc=0)" $(FORMAL)/window_proof.log
+
+window-check-fails: tests/formal/latency_window.sv tests/formal/latency_window.sby
+	mkdir -p $(FORMAL)
+	timeout 600 sby -f -d $(FORMAL)/window_broken tests/formal/latency_window.sby broken > $(FORMAL)/window_broken.log 2>&1; test $$? -eq 2
+	grep -q "failed assertion latency_window" $(FORMAL)/window_broken.log

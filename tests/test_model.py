@@ -153,6 +153,128 @@ def test_merge_order_round_robin():
     assert order[3] == [(3, 21, 1), (0, 20, 0)]
 
 
+# LATENCY CUT
+# The copy takes effect at the load's ring edge, so the count K at the copy
+# is the crossing in which the load's time lies.
+def rise_window(scenario, load, capture):
+    time, config = scenario.loads[load]
+    old = scenario.loads[load - 1][1].active_latency if load > 0 else model.LATENCY_RESET
+    edge = int(time) + config.active_latency - old
+    if capture <= edge - 3:
+        return "flagged"
+    return "either" if capture == edge - 2 else "kept"
+
+
+def assert_window(scenario, load, event):
+    window = rise_window(scenario, load, scenario.triggers[event.trigger])
+    if window == "flagged":
+        assert event.latency_cut and event.cell_overflow == 0b1111 and event.count == 0
+    elif window == "either":
+        assert event.latency_cut_may and not event.latency_cut
+        assert event.cell_overflow_may == 0b1111 and not event.hits
+    else:
+        assert not event.latency_cut and not event.latency_cut_may
+    return window
+
+
+def optional_pixels(event):
+    return sorted((hit.column, hit.row, hit.side) for hit in event.optional)
+
+
+def test_latency_rise_window():
+    events, state = run_case("latency_rise")
+    scenario = state.scenario
+    windows = [assert_window(scenario, load, event)
+               for load, group in ((0, events[:5]), (2, events[5:7]), (4, events[7:]))
+               for event in group]
+    assert windows == ["flagged"] * 3 + ["kept"] * 2 + ["either", "kept"] * 2
+    assert [event.latency for event in events] == [60] * 9
+    assert [event.latency_cut for event in events] == [True] * 3 + [False] * 6
+    assert [pixels(event) for event in events] == [[], [], [], [(3, 3, 0)], [(0, 4, 0)],
+                                                   [], [(2, 6, 0)], [], [(0, 8, 0)]]
+
+    # The second rise's ring edge lies 8.25 ns after the clk_bx edge, so the
+    # model has already taken the step of crossing 148. The third lies on the
+    # clk_bx edge of crossing 290, and the model has not yet taken the step
+    # of crossing 268. The block can do either, so the hit is optional both ways.
+    assert [optional_pixels(event) for event in events[5:]] == [[(1, 5, 0)], [], [(3, 7, 0)], []]
+    assert not any(event.optional for event in events[:5])
+    assert [event.cell_overflow for event in events[5:]] == [0] * 4
+
+
+def test_latency_rise_flags_trigger_queued_behind_expired():
+    events, state = run_case("latency_rise_queued")
+    scenario = state.scenario
+
+    # The first event's 384 hits hold the merge, so the expired triggers
+    # stall in service and at the head. Expiry moves on past the trigger of
+    # crossing 143, which lies after the window but waits behind them.
+    assert events[0].count == 384 and events[0].latency == 20
+    windows = [rise_window(scenario, 0, scenario.triggers[event.trigger]) for event in events[1:]]
+    assert windows == ["flagged"] * 15 + ["kept"] * 2
+    assert [event.cell_overflow for event in events] == [0] + [0b1111] * 16 + [0]
+    assert [event.latency_cut for event in events] == [False] + [True] * 16 + [False]
+    assert all(event.count == 0 for event in events[1:17])
+    assert pixels(events[17]) == [(3, 17, 0)]
+
+    # without the first event's hits nothing stalls, and the same trigger keeps its hit
+    scenario = model.load_scenario(CASES / "latency_rise_queued.json")
+    scenario.pulses = [pulse for pulse in scenario.pulses if pulse[1] > 50]
+    events, _ = model.run(scenario)
+    for event in events[1:]:
+        assert_window(scenario, 0, event)
+    assert [event.latency_cut for event in events] == [False] + [True] * 15 + [False] * 2
+    assert [pixels(event) for event in events[16:]] == [[(3, 16, 0)], [(3, 17, 0)]]
+
+
+def test_latency_fall_loses_nothing():
+    events, _ = run_case("latency_fall")
+
+    # The trigger of crossing 99 is captured 8.25 ns before the ring edge and
+    # served with latency 60. It holds expiry below its own crossing, so the
+    # fall does not expire it while it waits.
+    assert [event.latency for event in events] == [60, 60] + [20] * 5
+    assert [event.cell_overflow_may for event in events] == [0] * 7
+    assert not any(event.latency_cut or event.latency_cut_may for event in events)
+    assert [pixels(event) for event in events] == [[(2, row, 0)] for row in range(7)]
+
+
+def test_latency_rise_during_service():
+    events, state = run_case("latency_rise_in_service")
+
+    # The trigger in service keeps latency 20 and holds expiry below crossing
+    # 80. Those of crossings 104 and 108 wait in the FIFO at the change.
+    assert (events[0].latency, events[0].count, events[0].cell_overflow) == (20, 128, 0)
+    assert [event.latency for event in events[1:]] == [60] * 5
+    windows = [assert_window(state.scenario, 0, event) for event in events[1:]]
+    assert windows == ["flagged"] * 4 + ["kept"]
+    assert [event.cell_overflow for event in events] == [0] + [0b1111] * 4 + [0]
+    assert pixels(events[5]) == [(1, 5, 0)]
+
+
+def test_latency_rise_across_restart():
+    events, _ = run_case("latency_rise_flush")
+
+    # The copy lands in the crossing-domain reset, and the restart sets
+    # expiry from latency 60. The restart's record, not the cut, flags the
+    # events that ask for flushed crossings.
+    assert [event.latency for event in events] == [20] + [60] * 4
+    assert [event.timing_reset for event in events] == [True] + [False] * 4
+    assert [event.number for event in events] == [0, 0, 1, 2, 3]
+    assert not any(event.latency_cut or event.latency_cut_may for event in events)
+    assert [event.cell_overflow for event in events] == [0, 0b1111, 0b1111, 0b1111, 0]
+    assert pixels(events[4]) == [(3, 2, 0)]
+
+    # without the reset the same triggers have expired
+    scenario = model.load_scenario(CASES / "latency_rise_flush.json")
+    scenario.resets = []
+    events, _ = model.run(scenario)
+    windows = [assert_window(scenario, 0, event) for event in events[1:]]
+    assert windows == ["flagged"] * 3 + ["kept"]
+    assert [event.latency_cut for event in events] == [False] + [True] * 3 + [False]
+    assert pixels(events[4]) == [(3, 2, 0)]
+
+
 @pytest.mark.parametrize("name", sorted(path.stem for path in CASES.glob("*.json")))
 def test_events_in_trigger_order(name):
     events, state = run_case(name)

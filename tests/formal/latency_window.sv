@@ -1,5 +1,5 @@
 // Latency cut window of trig_ctrl against the subtraction form of the specification.
-module window_check (
+module latency_window (
   input logic [7:0] head_raw,
   input logic [7:0] exp_ts,
   input logic [7:0] latency,

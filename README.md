@@ -144,7 +144,7 @@ latency rise with triggers resumed before the new latency has passed causes
 one; the usage rule still gives complete events. Release 1.1's sources,
 constraints and scripts are unchanged, and `make` rebuilds its GDS to the same
 bytes (`dcb` `45fe1982...`, `dcol` `8111826a...`, clean clones R19 and R23).
-The change is:
+The change, as it stands at that commit, is:
 
 - `eco/rtl.patch` (`trig_ctrl` alone), `eco/tb.patch` (rise, fall, flush and
   core-reset cases in three bench runs), `eco/model.patch` (the rule and five
@@ -209,20 +209,29 @@ every level. `build/` holds every generated file.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command of continuous integration: lock, design, bench, coverage and mutants; the model's tests; dcol through placement with its floorplan check, guards, equivalence and early sign-off; early sign-off of dcb; release 1.2's patched design, bench, model tests and window proof |
+| `make ci` | the test command of continuous integration: lock, design, bench, coverage and mutants; the model's tests; dcol through placement with its floorplan check, guards, equivalence and early sign-off; early sign-off of dcb; the latency window proof |
 | `make dcol-signoff` | dcol from RTL to GDS (floorplan, grid, placement, clock tree, routing, ECO, fill) and its views, then a whole sign-off run |
 | `make dcb-signoff` | dcb from RTL to GDS with the partitions merged, then a whole sign-off run |
-| `make signoff` | both levels from a clean checkout, release 1.2's ECO, the three sign-off runs and the project's own checks on both tops |
-| `make eco-stage` | release 1.2: the patched copy, the reference netlist and the ECO on the routed top, into `build/eco/` |
-| `make eco-signoff eco-own-checks handoff-eco` | release 1.2's whole sign-off run, own checks and hand-off views (release 1.1's abstract, after checking that it holds the layout) |
-| `make eco-handoff-fails` | the abstract check on two broken abstracts, each of which must fail |
+| `make signoff` | both levels from a clean checkout, both sign-off runs and the project's own checks |
 | `make own-checks` | the project's own checks on the current build |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, after both sign-off runs |
 | `make dcol-timing-summary dcb-timing-summary` | worst paths by mode and corner, clock trees, the grant-and-clear loop and flat margins |
 | `make mutant-proof` | the proof that stands in for the sign-off command's undecided equivalent mutant |
+| `make window-check window-check-fails` | the latency cut's window form against the subtraction form, and a window one crossing off that must fail |
 | `make sim SEED=N` | the testbench in the four-state simulator |
 
 `SIGNOFF_FLAGS=--record` passes to both levels' sign-off runs.
+
+Earlier releases are rebuilt from their own commits, in a clean clone
+(`git clone . ../rel && cd ../rel && git checkout COMMIT && make signoff`):
+
+| release | commit | what `make signoff` builds there |
+| --- | --- | --- |
+| 1.1 | `caa2c77` | both levels and both sign-off runs |
+| 1.2 | `55a32fd` | release 1.1, then release 1.2's patched copy and ECO stage with its sign-off run (`make handoff-eco` for its views) |
+
+Release 1.2's patches are folded into `rtl/`, `tb/`, `model/` and `tests/`, so
+the sources are release 1.2's design and no make target patches them again.
 
 ## Documents
 
@@ -230,6 +239,5 @@ every level. `build/` holds every generated file.
 - `doc/interface.rst`: ports, event format, configuration and the outcome where requests meet
 - `doc/integration.rst`: notes for chip integration, with the hand-off views
 - `doc/design_review.rst`: the review table and what covers each finding
-- `eco/`: release 1.2's patches, ECO stage and checks
 - `runs/`: the run table and a record of each run that decided something
 - `tools/README.rst`: the tools, their versions and where their options live
