@@ -484,5 +484,24 @@ tests and window proof included, on commit ``4ed2050`` in 11 min 54 s, on
 commit ``337ac0b`` in 11 min 55 s and on commit ``a0de60b`` (the release's
 stage and its records) in 11 min 23 s.
 
-Not run: ``--release`` on the patched top, whose pending mutant row the
-release bars do not allow.
+Release run
+-----------
+
+Run R24 is ``signoff run signoff/dcb_eco.toml --release -j 8`` on the
+working build of commit ``55a32fd`` (the release's stage of R22, unchanged),
+started from a tree whose bench already equals the locked one. It took
+12 min and ends::
+
+  PASS  mutants      2 of 2 items passed, 731 s
+  ...
+  SIGNOFF PASS dcb_eco: 32 passed; not applicable: rebuilt, faults
+
+The mutant check caught 26 of 30 (86.7%, bar 85%), with two others proved
+equivalent, and 20 of 20 in control logic. The four survivors are release
+1.1's others (``dcol_end.sv:173``, ``dcol_queue.sv:72``,
+``bx_track.sv:44``, ``dcol_cell.sv:117``), answered in the survivors'
+record. Release 1.2's top is therefore signed off with ``--release`` in run
+R24; the row ``dcb_eco:mutants:all`` had nothing under it, and it leaves the
+pending list with the configuration when release 1.2 is folded into the
+sources. The figures equal R22's (power 68.397 mW, setup +0.399 ns, hold
++0.078 ns).

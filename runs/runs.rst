@@ -583,3 +583,14 @@ record says so.
      - 347,664
      - ``55a32fd``
      - ``release_1_2.rst``
+   * - R24
+     - dcb_eco
+     - whole sign-off --release on R22's build: SIGNOFF PASS (32 passed), mutants 26 of 30
+     - +0.399
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 347,664
+     - ``55a32fd``
+     - ``release_1_2.rst``

@@ -195,8 +195,11 @@ in SIGNOFF PASS in a clean clone as well, but its own abstract added 16
 pieces in gaps open to the chip; `runs/release_1_2.rst` records it and the
 six other forms tried.
 
-Still open at release 1.2: the mutant row, which the command decided in R19,
-R21 and R22 but not in R17 and R18; and the items of release 1.1.
+Release 1.2's top is signed off with `--release`: run R24, on the R22 build,
+ends in `SIGNOFF PASS dcb_eco: 32 passed; not applicable: rebuilt, faults`,
+with 26 of 30 mutants caught (`runs/release_1_2.rst`, section "Release
+run"). The command had decided the equivalent mutant in R19, R21 and R22 but
+not in R17 and R18. Still open at release 1.2: the items of release 1.1.
 
 ## Building
 
