@@ -43,6 +43,7 @@ include flow/dcb/dcb.mk
 include tests/checks.mk
 include flow/summary.mk
 include flow/handoff.mk
+include flow/power.mk
 
 .PHONY: ci ci-function model-test dcol-guards guards-fail all grade synth-dcol synth-dcb equiv-dcol equiv-dcb equiv-dcol-place sim ci-layout \
   dcol-floorplan dcol-pdn dcol-place dcol-groute dcol-route-trial dcol-picture dcol-check-floorplan dcol-check-floorplan-routed dcol-early \

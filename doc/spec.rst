@@ -902,6 +902,123 @@ a burst (about 7 cycles apart) are all queued before the first event ends. The
 testbench prints ``FIGURE hits_per_kcycle`` over the bursts' windows, and the
 workload run gives 1,896, so the output has no idle cycle inside a window.
 
+Power
+-----
+
+Power is judged on the sustained workload above, at the typical corner
+(1.20 V, 25 C) with the routed netlist's parasitics, as the sign-off
+command's ``power_mw``. The top counts each partition at the partition's own
+run. The workload runs 19.5 us: eight bursts 1.8 us apart, each about 1.6 us
+from its first hit to the end of its drain, and 3.7 us of idle time after
+the last event. Release 1.2 used 68.40 mW (workload energy 1,332 nJ, 0.65 nJ
+per delivered hit), 50.79 mW of it in the four partitions. Most of it is
+clock: a scan flip-flop whose clock toggles every core cycle costs about
+5.5 to 5.9 uW, against under 1 uW behind a closed clock gate, and in
+release 1.2 only the cells' hit slots and the ring's active copy were gated.
+Between bursts the top used 95% and a partition 70% of its power in a
+burst.
+
+Release 1.3 holds the block to at most 58.0 mW, 15% below release 1.2, and
+each partition to at most 10.7 mW. The budget by unit, in mW, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.2
+     - budget
+   * - cells: synchronisers (clocked every cycle)
+     - 1.51
+     - 1.55
+   * - cells: edge flip-flops
+     - 0.75
+     - 0.30
+   * - cells: slot timestamps
+     - 0.93
+     - 0.35
+   * - cells: slot state and ToT
+     - 0.99
+     - 1.00
+   * - groups: broadcast copies
+     - 1.30
+     - 0.70
+   * - groups: cell and drain logic, gates
+     - 0.71
+     - 0.80
+   * - column end
+     - 0.64
+     - 0.45
+   * - queue, with its macros
+     - 1.24
+     - 0.80
+   * - partition clock tree
+     - 4.22
+     - 3.60
+   * - partition repair buffers and logic
+     - 0.40
+     - 0.45
+   * - **one partition**
+     - **12.70**
+     - **10.0 (goal 10.7)**
+   * - output buffer, with its macros
+     - 4.24
+     - 1.50
+   * - merge
+     - 1.97
+     - 0.80
+   * - formatter
+     - 1.67
+     - 0.70
+   * - trigger path
+     - 1.45
+     - 0.80
+   * - crossing counter, ring and reset synchronisers
+     - 0.57
+     - 0.60
+   * - top clock tree (clk_core, clk_bx, clk_ring)
+     - 6.71
+     - 5.00
+   * - top repair buffers and logic
+     - 1.00
+     - 1.00
+   * - **top's own cells**
+     - **17.61**
+     - **10.4**
+   * - **block**
+     - **68.40**
+     - **50.4 (goal 58.0)**
+
+The budget is met by clock gating, in the order of the lines above. Every
+gate is a ``cg_cell`` with its test enable on ``test_mode_i``, so in scan
+shift every gated flip-flop is clocked and stays on its chain. A gate's
+enable is high in every cycle in which a register behind it would take a new
+value, so no port sees a change in any cycle. Where no load condition
+exists, the enable compares the register's input with its output.
+
+* Each cell's slot timestamps are behind a gate of their own, open in the
+  cycle in which the cell takes a hit.
+* Each group's edge flip-flops are behind a gate that opens when one of the
+  group's synchronised discriminators differs from its edge flip-flop. The
+  synchronisers' two stages stay ungated, because a discriminator can change
+  in any cycle.
+* Each group's broadcast copies are behind a gate that opens when an input
+  differs from its copy.
+* In the top, each entry of the small register FIFOs (merge items, headers,
+  output read queue) and of the trigger FIFO is behind a gate open only when
+  that entry is written, and the output buffer's, merge's and formatter's
+  wide registers are behind gates on their load conditions.
+
+The SRAM macros are a small line in the command's figures, because the
+activity it uses gives each pin a duty and takes the macro's access
+conditions as independent, and the write and macro enables are one signal.
+From the typical Liberty energies (33.4 pJ per write, 26.0 pJ per read of the
+two-port 256x32) and the workload's 0.080 writes and reads per cycle on each
+queue bank, the eight banks would use about 5.2 mW, against 0.6 mW in the
+command's figures. The output buffer's macros are not accessed on the
+workload, which never holds ``evt_ready_i`` low. Each queue bank reads as
+many words as it writes, with no macro enable outside an access, and words
+that find the queue empty bypass the banks, so no access is left to remove.
+
 Area and floorplan
 ------------------
 

@@ -594,3 +594,47 @@ record says so.
      - 347,664
      - ``55a32fd``
      - ``release_1_2.rst``
+   * - W1
+     - dcol
+     - power check alone, activity from 3247 to 4900 ns (burst window): 14.42 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``316668a``
+     - ``power_budget.rst``
+   * - W2
+     - dcol
+     - power check alone, activity from 16000 to 18800 ns (idle window): 10.09 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``316668a``
+     - ``power_budget.rst``
+   * - W3
+     - dcb_eco
+     - power check alone, activity from 3247 to 4900 ns (burst window): 69.01 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``316668a``
+     - ``power_budget.rst``
+   * - W4
+     - dcb_eco
+     - power check alone, activity from 16000 to 18800 ns (idle window): 67.56 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``316668a``
+     - ``power_budget.rst``

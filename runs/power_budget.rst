@@ -1,0 +1,548 @@
+Power budget
+============
+
+The budget is read from the sign-off command's power check, on the bench's
+``workload`` run at the signed-off period, at the typical corner, with the
+final netlists and their extracted parasitics. ``flow/power_budget.py``
+(``make power-budget``) sums ``power/instances.tsv`` by unit, traces every
+flip-flop's clock back through buffers and gates to its port, reads each
+clock gate's open share and each SRAM port's accesses from the run's
+activity, and reads the macros' access energies from the kit's typical
+Liberty. Two more runs of the power check alone, with the same workload's
+activity taken in a window, split a burst from idle time: the second burst
+from its first hit at 3,247 ns to the end of its drain at 4,900 ns, and the
+idle time from 16,000 to 18,800 ns, after the last event and before the
+closing reset. The tables below are that script's output.
+
+Release 1.2
+-----------
+
+The partition's figures come from its last whole run in the working build
+(layout GDS ``8111826a...``, release 1.1's partition), the top's from run
+R24 (``signoff/dcb_eco.toml --release``, commit ``55a32fd``). The window runs
+W1 to W4 are ``--only power`` runs of those builds.
+
+What the budget shows, in order of size:
+
+* Clock power dominates. A scan flip-flop clocked every core cycle costs 5.5
+  to 5.9 uW at typical, and one behind a closed gate under 1 uW. In each
+  partition 1,039 of 3,087 flip-flops (33.7%) are behind no gate; in the top
+  1,464 of 1,988 on ``clk_core`` (73.6%), and every flip-flop on ``clk_bx``
+  and ``clk_ring``.
+* The partition's synchronisers (1.51 mW) and edge flip-flops (0.75 mW) are
+  clocked every cycle. The synchronisers must be. The edge flip-flops change
+  only when a discriminator does.
+* The groups' broadcast copies (240 flip-flops, 1.30 mW) are clocked every
+  cycle, while the timestamps that they copy change once a crossing.
+* The slot timestamps (1,024 flip-flops behind the slot gates, 0.93 mW)
+  load only when their cell takes a hit, but see every edge of the slot
+  gate, which is open 16.7% of the time on average (8.2 to 25.3%).
+* The top's register FIFOs (merge items, headers and the output read
+  queue, 600 flip-flops) and the output buffer's wide registers are clocked
+  every cycle and load rarely. The top uses 16.8 mW between bursts against
+  17.9 mW in a burst; a partition 10.1 mW against 14.4 mW.
+* The SRAM macros are small in the command's figures (0.15 mW per
+  partition, 0.21 mW for the output buffer). Each queue bank writes and reads
+  in 8.0% of cycles each, never enabled without an access; at the Liberty
+  energies that is 0.66 mW a bank, 5.2 mW for the eight, against 0.59 mW in
+  the command's figures, because the activity takes the macro enable and the
+  write or read enable as independent when it weighs the access conditions.
+  The output buffer's macros are not accessed on the workload.
+* The clock trees take 4.22 mW in each partition and 6.71 mW in the top.
+
+dcol, release 1.2
+~~~~~~~~~~~~~~~~~
+
+The sign-off command's figures (mW unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - power
+     - internal
+     - switching
+     - leakage
+     - clock
+     - sequential
+     - combinational
+     - macro
+     - workload ns
+     - energy nJ
+   * - 12.70
+     - 10.14
+     - 2.55
+     - 0.005
+     - 4.27
+     - 7.68
+     - 0.60
+     - 0.15
+     - 19479
+     - 247.3
+
+Lines by unit, from the run's instance table (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - cells
+     - internal
+     - switching
+     - leakage
+     - total
+     - share
+   * - cells: synchronisers
+     - 256
+     - 1.506
+     - 0.001
+     - 0.0002
+     - 1.508
+     - 11.9%
+   * - cells: edge flops
+     - 128
+     - 0.751
+     - 0.000
+     - 0.0001
+     - 0.751
+     - 5.9%
+   * - cells: slot timestamps
+     - 1024
+     - 0.929
+     - 0.002
+     - 0.0007
+     - 0.931
+     - 7.3%
+   * - cells: slot state and ToT
+     - 1024
+     - 0.986
+     - 0.005
+     - 0.0007
+     - 0.992
+     - 7.8%
+   * - groups: clock gates
+     - 8
+     - 0.022
+     - 0.004
+     - 0.0000
+     - 0.026
+     - 0.2%
+   * - groups: broadcast copies
+     - 240
+     - 1.250
+     - 0.047
+     - 0.0002
+     - 1.298
+     - 10.2%
+   * - groups: cell and drain logic
+     - 13010
+     - 0.559
+     - 0.124
+     - 0.0016
+     - 0.685
+     - 5.4%
+   * - column end
+     - 114
+     - 0.637
+     - 0.003
+     - 0.0001
+     - 0.640
+     - 5.0%
+   * - queue macros
+     - 2
+     - 0.147
+     - 0.001
+     - 0.0003
+     - 0.148
+     - 1.2%
+   * - queue
+     - 747
+     - 1.081
+     - 0.014
+     - 0.0002
+     - 1.096
+     - 8.6%
+   * - clock tree
+     - 609
+     - 2.194
+     - 2.023
+     - 0.0003
+     - 4.217
+     - 33.2%
+   * - repair buffers
+     - 2588
+     - 0.054
+     - 0.272
+     - 0.0003
+     - 0.326
+     - 2.6%
+   * - partition logic
+     - 1150
+     - 0.024
+     - 0.054
+     - 0.0001
+     - 0.078
+     - 0.6%
+
+Clock trees by domain (buffers and their power, mW), and flip-flops behind no clock gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - tree cells
+     - tree mW
+     - flip-flops
+     - behind no gate
+   * - clk_core
+     - 616
+     - 4.243
+     - 3087
+     - 1039 (33.7%)
+
+Clock gates (open share: gated clock edges over clock edges on the workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - count
+     - flip-flops behind
+     - open share, mean
+     - min
+     - max
+   * - ``g_group[*].u_group.u_slot_gate.u_gate``
+     - 8
+     - 2048
+     - 16.7%
+     - 8.2%
+     - 25.3%
+
+SRAM macros: accesses per cycle on the workload by port and kind, from the duty of the port's
+enables (the wrappers raise write and read enables only with the macro enable, never both), the
+cycles enabled with neither, the typical Liberty energy of each access, the power that those
+accesses give at the signed-off period, and the macro's power in the command's instance table
+(both ports, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - port
+     - writes per cycle
+     - reads per cycle
+     - enabled idle
+     - pJ write / read
+     - from Liberty
+     - in the run
+   * - ``u_queue.u_bank0.u_macro``
+     - A
+     - 0.0803
+     - 0.0000
+     - 0.0000
+     - 33.4 / 26.0
+     - 0.369
+     - 0.074
+   * - ``u_queue.u_bank0.u_macro``
+     - B
+     - 0.0000
+     - 0.0803
+     - 0.0000
+     - 33.4 / 26.0
+     - 0.287
+     -
+   * - ``u_queue.u_bank1.u_macro``
+     - A
+     - 0.0803
+     - 0.0000
+     - 0.0000
+     - 33.4 / 26.0
+     - 0.369
+     - 0.074
+   * - ``u_queue.u_bank1.u_macro``
+     - B
+     - 0.0000
+     - 0.0803
+     - 0.0000
+     - 33.4 / 26.0
+     - 0.287
+     -
+
+Bursts and idle time: the same run's power in a window of the workload (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - from ns
+     - to ns
+     - power
+     - clock
+     - sequential
+     - combinational
+     - macro
+   * - burst
+     - 3247
+     - 4900
+     - 14.42
+     - 4.59
+     - 8.85
+     - 0.70
+     - 0.28
+   * - idle
+     - 16000
+     - 18800
+     - 10.09
+     - 3.53
+     - 6.14
+     - 0.42
+     - 0.00
+
+dcb, release 1.2
+~~~~~~~~~~~~~~~~
+
+The sign-off command's figures (mW unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - power
+     - internal
+     - switching
+     - leakage
+     - clock
+     - sequential
+     - combinational
+     - macro
+     - workload ns
+     - energy nJ
+   * - 68.40
+     - 14.02
+     - 3.58
+     - 0.005
+     - 6.71
+     - 9.69
+     - 1.00
+     - 50.99
+     - 19479
+     - 1332.3
+
+Lines by unit, from the run's instance table (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - cells
+     - internal
+     - switching
+     - leakage
+     - total
+     - share
+   * - partitions
+     - 4
+     - 50.787
+     - 0.000
+     - 0.0000
+     - 50.787
+     - 74.3%
+   * - output buffer macros
+     - 414
+     - 0.206
+     - 0.000
+     - 0.0004
+     - 0.206
+     - 0.3%
+   * - output buffer
+     - 1197
+     - 4.002
+     - 0.028
+     - 0.0005
+     - 4.030
+     - 5.9%
+   * - merge
+     - 528
+     - 1.952
+     - 0.020
+     - 0.0003
+     - 1.973
+     - 2.9%
+   * - formatter
+     - 467
+     - 1.658
+     - 0.014
+     - 0.0002
+     - 1.672
+     - 2.4%
+   * - trigger path
+     - 1195
+     - 1.436
+     - 0.008
+     - 0.0005
+     - 1.445
+     - 2.1%
+   * - crossing counter and tracking
+     - 43
+     - 0.165
+     - 0.006
+     - 0.0000
+     - 0.171
+     - 0.2%
+   * - configuration ring
+     - 1583
+     - 0.352
+     - 0.000
+     - 0.0007
+     - 0.353
+     - 0.5%
+   * - reset synchronisers
+     - 24
+     - 0.049
+     - 0.000
+     - 0.0000
+     - 0.049
+     - 0.1%
+   * - clock tree
+     - 838
+     - 3.953
+     - 2.756
+     - 0.0005
+     - 6.710
+     - 9.8%
+   * - repair buffers
+     - 4679
+     - 0.128
+     - 0.476
+     - 0.0007
+     - 0.605
+     - 0.9%
+   * - antenna diodes
+     - 920
+     - -0.000
+     - 0.000
+     - 0.0000
+     - 0.000
+     - 0.0%
+   * - top logic
+     - 7980
+     - 0.118
+     - 0.272
+     - 0.0009
+     - 0.391
+     - 0.6%
+   * - other
+     - 35
+     - 0.002
+     - 0.003
+     - 0.0000
+     - 0.005
+     - 0.0%
+
+Instances in the line "other": eco_leaf_N (35).
+
+Clock trees by domain (buffers and their power, mW), and flip-flops behind no clock gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - tree cells
+     - tree mW
+     - flip-flops
+     - behind no gate
+   * - clk_core
+     - 583
+     - 6.036
+     - 1988
+     - 1464 (73.6%)
+   * - clk_bx
+     - 111
+     - 0.504
+     - 596
+     - 596 (100.0%)
+   * - clk_ring
+     - 144
+     - 0.170
+     - 535
+     - 535 (100.0%)
+
+Clock gates (open share: gated clock edges over clock edges on the workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - count
+     - flip-flops behind
+     - open share, mean
+     - min
+     - max
+   * - ``u_cfg_active.u_gate.u_gate``
+     - 1
+     - 524
+     - 3.3%
+     - 3.3%
+     - 3.3%
+
+SRAM macros: accesses per cycle on the workload by port and kind, from the duty of the port's
+enables (the wrappers raise write and read enables only with the macro enable, never both), the
+cycles enabled with neither, the typical Liberty energy of each access, the power that those
+accesses give at the signed-off period, and the macro's power in the command's instance table
+(both ports, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - port
+     - writes per cycle
+     - reads per cycle
+     - enabled idle
+     - pJ write / read
+     - from Liberty
+     - in the run
+   * - ``u_out_buf.g_bank[0].u_sram.u_macro``
+     - A
+     - 0.0000
+     - 0.0000
+     - 0.0000
+     - 63.4 / 49.6
+     - 0.000
+     - 0.103
+   * - ``u_out_buf.g_bank[1].u_sram.u_macro``
+     - A
+     - 0.0000
+     - 0.0000
+     - 0.0000
+     - 63.4 / 49.6
+     - 0.000
+     - 0.103
+
+Bursts and idle time: the same run's power in a window of the workload (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - from ns
+     - to ns
+     - power
+     - clock
+     - sequential
+     - combinational
+     - macro
+   * - burst
+     - 3247
+     - 4900
+     - 69.01
+     - 6.62
+     - 9.91
+     - 1.39
+     - 51.09
+   * - idle
+     - 16000
+     - 18800
+     - 67.56
+     - 6.62
+     - 9.94
+     - 0.22
+     - 50.79
