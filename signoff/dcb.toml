@@ -12,6 +12,18 @@ synth = "build/synth/dcb/netlist.v"
 def = "build/dcb/final.def"
 gds = "build/dcb/final.gds"
 
+# POWER
+# Release 1.3 cuts the block's power on the workload at typical by 15% from
+# release 1.2's 68.40 mW. The partitions count at their own run's figure.
+# The workload run checks that all 2,048 hits of its bursts are delivered.
+[[goal]]
+figure = "power_mw"
+max = 58.0
+
+[[goal]]
+figure = "energy_per_hit_nj"
+value = "workload_energy_nj / 2048"
+
 # MODES
 [[mode]]
 name = "func"

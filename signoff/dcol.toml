@@ -6,6 +6,14 @@ synth = "build/synth/dcol/netlist.v"
 def = "build/dcol/final.def"
 gds = "build/dcol/final.gds"
 
+# POWER
+# The partition's share of the block's 58.0 mW on the workload at typical:
+# 15% below its release 1.2 figure of 12.70 mW, four times over, with the
+# top's own cells at 15% below their 17.6 mW.
+[[goal]]
+figure = "power_mw"
+max = 10.7
+
 # MODES
 [[mode]]
 name = "func"
