@@ -294,6 +294,14 @@ set leaf_roots {}
 foreach gate $gates {
   lappend leaf_roots [[[$gate findITerm GCLK] getNet] getName]
 }
+set other_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [lsearch -exact $gates $inst] < 0} {
+    lappend leaf_roots [[[$inst findITerm GCLK] getNet] getName]
+    incr other_gates
+  }
+}
+puts "cts: [llength $gates] clock gates on clk_core, $other_gates on the other clocks"
 for {set tap 0} {$tap < $taps} {incr tap} {
   lappend leaf_roots clk_core_group$tap
 }
@@ -391,9 +399,21 @@ proc entry_arrival {entry} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# A gate's delay goes behind it, on the gated side, where it toggles only
+# while the gate is open. The chain grows in front of the loads that the
+# gate drove after the tree was built.
 set entries {}
+set chain_loads {}
 foreach gate $gates {
-  dict set entries "[$gate getName]/CLK" [tree_sinks [[$gate findITerm GCLK] getNet]]
+  set entry "[$gate getName]/CLK"
+  dict set entries $entry [tree_sinks [[$gate findITerm GCLK] getNet]]
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  dict set chain_loads $entry $loads
 }
 set entry_cells {}
 for {set tap 0} {$tap < $taps} {incr tap} {
@@ -409,9 +429,18 @@ foreach name $entry_cells {
   dict set entries $name/A [tree_sinks [[[$block findInst $name] findITerm X] getNet]]
 }
 
+proc load_pins {entry} {
+  global chain_loads
+  if {[dict exists $chain_loads $entry]} {
+    return [dict get $chain_loads $entry]
+  }
+  return [list $entry]
+}
+
 proc chain_end {entry} {
   global block
-  set net [[[$block findInst [file dirname $entry]] findITerm [file tail $entry]] getNet]
+  set pin [lindex [load_pins $entry] 0]
+  set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match clk_core_delay* [[$iterm getInst] getName]]} {
       return [$iterm getInst]
@@ -433,7 +462,7 @@ proc balance_round {target} {
     set location [list [expr {[[$cell getBBox] xMin] / 1000.0}] [expr {[[$cell getBBox] yMin] / 1000.0}]]
     set arrival [entry_arrival $entry]
     while {$target - $arrival > $step / 2} {
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $entry] -location $location \
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [load_pins $entry]] -location $location \
         -buffer_name clk_core_delay -net_name clk_core_chain
       incr inserted
       estimate_parasitics -placement

@@ -142,25 +142,32 @@ dcb-flat-timing: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES)
 # $(1) corner, $(2) partition model, $(3) slack file
 model_slacks = MODEL_CORNER=$(1) MODEL_TOP=dcb MODEL_PARTITION=dcol \
   MODEL_LIBS="$(STD_LIB_$(1)) $(call sram_libs_dcb,$(1)) $(2)" MODEL_TOP_NETLIST=$(BUILD)/dcb/final.v \
-  MODEL_TOP_SPEF=$(DCB_VIEWS)/dcb_$(1).spef MODEL_SDC=constraints/dcb_func.sdc MODEL_PIN_SLACKS=$(3) \
+  MODEL_TOP_SPEF=$(DCB_VIEWS)/dcb_$(1).spef MODEL_SDC=constraints/dcb_$(4).sdc MODEL_PIN_SLACKS=$(3) \
   sta -no_splash -exit flow/model_slacks.tcl
 # $(1) label, $(2) model slacks, $(3) flat slacks, $(4) max or min, $(5) tolerance
 compare_model = python3 flow/compare_model.py --label "$(1)" --model $(2) --flat $(3) --side $(4) --tolerance $(5) \
   --skip '*/disc_i*' '*/clk_core'
 MODEL_CHECK := $(BUILD)/dcb/reports/model_check
 
+# Each mode is checked at both corners, with the mode's constraints on both sides.
 $(MODEL_CHECK)/flat_%.pins: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES) flow/flat_timing.tcl
 	mkdir -p $(@D)
-	FLAT_PIN_SLACKS=$@ $(call flat_timing,$*,func,$(DCB_VIEWS)/dcb_$*.spef,$(MODEL_CHECK)/flat_$*) | grep '^flat timing.*: setup\|^FAIL'
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	  FLAT_PIN_SLACKS=$@ $(call flat_timing,$$corner,$$mode,$(DCB_VIEWS)/dcb_$$corner.spef,$(MODEL_CHECK)/flat_$*) \
+	  | grep '^flat timing.*: setup\|^FAIL'
 
 $(MODEL_CHECK)/model_%.pins: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES) flow/model_slacks.tcl
 	mkdir -p $(@D)
-	$(call model_slacks,$*,$(DCOL_TIMING)/dcol_$*.lib,$@) | grep '^model slacks\|^FAIL'
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	  $(call model_slacks,$$corner,$(DCOL_TIMING)/dcol_$$corner.lib,$@,$$mode) | grep '^model slacks\|^FAIL'
 
-dcb-model-check: $(foreach corner,slow fast,$(MODEL_CHECK)/flat_$(corner).pins $(MODEL_CHECK)/model_$(corner).pins)
+MODEL_CHECK_PINS := $(foreach mode,func shift,$(foreach corner,slow fast,$(MODEL_CHECK)/flat_$(mode)_$(corner).pins $(MODEL_CHECK)/model_$(mode)_$(corner).pins))
+
+dcb-model-check: $(MODEL_CHECK_PINS)
 	status=0; \
-	$(call compare_model,setup slow,$(MODEL_CHECK)/model_slow.pins,$(MODEL_CHECK)/flat_slow.pins,max,0.020) || status=1; \
-	$(call compare_model,hold fast,$(MODEL_CHECK)/model_fast.pins,$(MODEL_CHECK)/flat_fast.pins,min,0.060) || status=1; \
+	$(foreach mode,func shift,\
+	  $(call compare_model,setup slow $(mode),$(MODEL_CHECK)/model_$(mode)_slow.pins,$(MODEL_CHECK)/flat_$(mode)_slow.pins,max,0.020) || status=1; \
+	  $(call compare_model,hold fast $(mode),$(MODEL_CHECK)/model_$(mode)_fast.pins,$(MODEL_CHECK)/flat_$(mode)_fast.pins,min,0.060) || status=1;) \
 	exit $$status
 
 # Clock slew at every pin of the top's trees, at each corner and mode
@@ -213,9 +220,9 @@ dcb-checks-fail: $(BUILD)/dcb/final.gds $(DCB_SPEFS) $(BUILD)/dcb/final.v $(BUIL
 	  > $(BUILD)/dcb/broken/trunk.log; test $$? -eq 1
 	grep '^FAIL trunk' $(BUILD)/dcb/broken/trunk.log
 	grep -q '^clk_core_spine .*FAIL narrow' $(BUILD)/dcb/broken/trunk.rpt
-	$(call model_slacks,slow,$(DCOL_TIMING)/model_plain_slow.lib,$(BUILD)/dcb/broken/model_plain_slow.pins) > /dev/null
-	$(MAKE) --no-print-directory $(MODEL_CHECK)/flat_slow.pins
-	$(call compare_model,setup slow,$(BUILD)/dcb/broken/model_plain_slow.pins,$(MODEL_CHECK)/flat_slow.pins,max,0.020) \
+	$(call model_slacks,slow,$(DCOL_TIMING)/model_plain_slow.lib,$(BUILD)/dcb/broken/model_plain_slow.pins,func) > /dev/null
+	$(MAKE) --no-print-directory $(MODEL_CHECK)/flat_func_slow.pins
+	$(call compare_model,setup slow,$(BUILD)/dcb/broken/model_plain_slow.pins,$(MODEL_CHECK)/flat_func_slow.pins,max,0.020) \
 	  > $(BUILD)/dcb/broken/model_check.log; test $$? -eq 1
 	grep '^FAIL model check setup slow' $(BUILD)/dcb/broken/model_check.log
 	sed '/ via6_7_/d' $(BUILD)/dcb/final.def > $(BUILD)/dcb/broken/no_top_vias.def
