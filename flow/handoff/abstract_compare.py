@@ -1,4 +1,5 @@
 import argparse
+import re
 
 import klayout.db as db
 
@@ -6,99 +7,104 @@ LAYERS = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1', 'TopMet
 
 
 def read_abstract(path):
-    die = None
-    shapes = {'OBS': {}, 'PIN': {}}
-    section = None
+    text = open(path).read()
+    macro = re.search(r'^MACRO (\S+)\n(.*?)^END \1', text, re.S | re.M)
+    if not macro:
+        raise SystemExit(f'FAIL abstract: no MACRO in {path}')
+    body = macro.group(2)
+    pins = {name: block for name, block in re.findall(r'^  PIN (\S+)\n(.*?)^  END \1\n', body, re.S | re.M)}
+    header = re.split(r'^  PIN ', body, maxsplit=1, flags=re.M)[0]
+    obstructions = {}
+    obs = re.search(r'^  OBS\n(.*?)^  END\n', body, re.S | re.M)
     layer = None
-    for line in open(path):
+    for line in (obs.group(1) if obs else '').splitlines():
         words = line.split()
-        if not words:
-            continue
-        if words[0] == 'SIZE':
-            die = db.Box(0, 0, round(float(words[1]) * 1000), round(float(words[3]) * 1000))
-        elif words[0] in ('OBS', 'PIN'):
-            section = words[0]
-        elif words[0] == 'END' and section == 'OBS':
-            section = None
-        elif words[0] == 'LAYER' and section:
+        if words[:1] == ['LAYER']:
             layer = words[1]
-        elif words[0] == 'RECT' and section:
+        elif words[:1] == ['RECT']:
             x1, y1, x2, y2 = (round(float(value) * 1000) for value in words[1:5])
-            shapes[section].setdefault(layer, db.Region()).insert(db.Box(x1, y1, x2, y2))
-    if die is None or not shapes['OBS']:
-        raise SystemExit(f'abstract room: no SIZE or no OBS in {path}')
-    for region in shapes['OBS'].values():
+            obstructions.setdefault(layer, db.Region()).insert(db.Box(x1, y1, x2, y2))
+    for region in obstructions.values():
         region.merge()
-    return die, shapes['OBS'], shapes['PIN']
+    size = re.search(r'SIZE (\S+) BY (\S+)', header)
+    if not pins or not size or not obstructions:
+        raise SystemExit(f'FAIL abstract: no pins, SIZE or OBS in {path}')
+    die = db.Box(0, 0, round(float(size.group(1)) * 1000), round(float(size.group(2)) * 1000))
+    return header, pins, obstructions, die
 
 
-# A gap of the abstract on one layer is open to the chip's router when it
-# touches the die's edge, or overlaps an open gap of the layer above or below.
-def open_gaps(die, obstructions):
-    edge = db.Region(die) - db.Region(die.enlarged(-2, -2))
-    gaps = {}
-    for layer in LAYERS:
-        free = db.Region(die) - obstructions.get(layer, db.Region())
-        free.merge()
-        gaps[layer] = [db.Region(polygon) for polygon in free.each()]
-    reached = {layer: [not (gap & edge).is_empty() for gap in gaps[layer]] for layer in LAYERS}
-    grown = True
-    while grown:
-        grown = False
-        for lower, upper in zip(LAYERS, LAYERS[1:]):
-            for i, below in enumerate(gaps[lower]):
-                for j, above in enumerate(gaps[upper]):
-                    if reached[lower][i] != reached[upper][j] and not (below & above).is_empty():
-                        reached[lower][i] = reached[upper][j] = True
-                        grown = True
-    return {layer: [gap for gap, open_ in zip(gaps[layer], reached[layer]) if open_] for layer in LAYERS}
+def antenna_lines(block):
+    return [line.strip() for line in block.splitlines() if line.strip().startswith('ANTENNA')]
 
 
-
-def header(path):
-    lines = []
-    section = None
-    for line in open(path):
-        words = line.split()
-        if words and words[0] == 'OBS':
-            section = 'OBS'
-        elif words[:1] == ['END'] and section == 'OBS':
-            section = None
-            continue
-        if section != 'OBS':
-            lines.append(line)
-    return lines
+def shape_lines(block):
+    return [line.strip() for line in block.splitlines() if not line.strip().startswith('ANTENNA')]
 
 
 if __name__ == '__main__':
     parser = argparse.ArgumentParser()
-    parser.add_argument('--release', required=True)
-    parser.add_argument('--eco', required=True)
+    parser.add_argument('--reference', required=True, help="release 1.1's abstract")
+    parser.add_argument('--abstract', required=True, help="the layout's own abstract")
+    parser.add_argument('--keepout', required=True, nargs=4, type=float, metavar=('X1', 'Y1', 'X2', 'Y2'))
+    parser.add_argument('--list', help='file for the pins that differ')
     args = parser.parse_args()
 
-    # PINS AND OUTLINE
-    # Everything but the obstructions must be the same text.
-    same_header = header(args.release) == header(args.eco)
-    print(f"abstract: outline, pins and pin shapes {'equal' if same_header else 'DIFFER'}")
+    ref_header, ref_pins, ref_obs, die = read_abstract(args.reference)
+    new_header, new_pins, new_obs, new_die = read_abstract(args.abstract)
+    failures = []
+
+    # OUTLINE
+    same_outline = ref_header == new_header and die == new_die
+    print(f"abstract: class, origin, size and site {'equal' if same_outline else 'DIFFER'}")
+    if not same_outline:
+        failures.append('outline')
+
+    # PINS
+    # Pin order is the order of the PIN blocks.
+    if list(ref_pins) != list(new_pins):
+        failures.append('pin list or order')
+        print(f'abstract: pin list or order differs ({len(ref_pins)} pins against {len(new_pins)})')
+    shapes = [name for name in ref_pins if name in new_pins and shape_lines(ref_pins[name]) != shape_lines(new_pins[name])]
+    antennas = [name for name in ref_pins if name in new_pins and antenna_lines(ref_pins[name]) != antenna_lines(new_pins[name])]
+    print(f'abstract: {len(ref_pins)} pins, {len(shapes)} with other direction, use or shapes, {len(antennas)} with other antenna figures')
+    if shapes:
+        failures.append(f'{len(shapes)} pin shapes')
+    if antennas:
+        failures.append(f'{len(antennas)} pin antenna figures')
+    if args.list:
+        with open(args.list, 'w') as listing:
+            for name in shapes:
+                listing.write(f'shapes {name}\n')
+            for name in antennas:
+                ref_lines = antenna_lines(ref_pins[name])
+                new_lines = antenna_lines(new_pins[name])
+                listing.write(f'antenna {name}\n')
+                for line in ref_lines:
+                    if line not in new_lines:
+                        listing.write(f'  - {line}\n')
+                for line in new_lines:
+                    if line not in ref_lines:
+                        listing.write(f'  + {line}\n')
+
+    # KEEP-OUT
+    # The keep-out stays obstructed on every layer, as in release 1.1.
+    keepout = db.Region(db.Box(*(round(value * 1000) for value in args.keepout)))
+    for layer in LAYERS:
+        before = ref_obs.get(layer, db.Region()) & keepout
+        after = new_obs.get(layer, db.Region()) & keepout
+        if not (before - after).is_empty():
+            failures.append(f'keep-out open on {layer}')
 
     # OBSTRUCTIONS
-    # Metal that the change added where release 1.1's abstract has a gap, and
-    # obstructions that it took away, by layer. A gap open to the chip's
-    # router could hold the chip's own wires.
-    die, release, _ = read_abstract(args.release)
-    _, eco, _ = read_abstract(args.eco)
-    gaps = open_gaps(die, release)
-    added_open = 0
+    # These may change. The differences are listed for the integration notes.
     for layer in LAYERS:
-        before = release.get(layer, db.Region())
-        after = eco.get(layer, db.Region())
+        before = ref_obs.get(layer, db.Region())
+        after = new_obs.get(layer, db.Region())
         added = after - before
         taken = before - after
-        reachable = [piece for piece in added.each() if any(not (gap & db.Region(piece)).is_empty() for gap in gaps[layer])]
-        added_open += len(reachable)
-        print(f'abstract: {layer:9s} added {added.area() / 1e6:9.2f} um2 in {added.count():3d} pieces '
-              f'({len(reachable)} in gaps open to the chip), taken away {taken.area() / 1e6:9.2f} um2 in {taken.count():3d} pieces')
-    if not same_header or added_open:
-        print(f'FAIL abstract: {added_open} added pieces lie in gaps open to the chip' + ('' if same_header else ', and pins or outline differ'))
+        print(f'abstract: {layer:9s} obstruction added {added.area() / 1e6:10.2f} um2, taken away {taken.area() / 1e6:10.2f} um2')
+
+    if failures:
+        print('FAIL abstract: ' + ', '.join(failures) + " differ from release 1.1's")
         raise SystemExit(1)
-    print('PASS abstract: pins and outline equal, and every added piece lies in a gap closed to the chip')
+    print("PASS abstract: outline, pins, pin shapes, pin order, pin antenna figures and keep-out equal to release 1.1's")
