@@ -117,6 +117,33 @@ foreach port [get_ports disc_i*] {
   }
 }
 puts "cts: $disc_buffers disc_i buffers in [llength $north_rows] rows of the north band"
+
+# The other ports' buffers stand where release 1.1 placed them, so that the
+# wires from their pins, and with them the pins' antenna figures, stay as the
+# chip has them. flow/dcb/port_cells.py wrote the list from that layout.
+source flow/dcb/port_cells.tcl
+set released 0
+foreach entry $released_port_cells {
+  lassign $entry name master x y orient
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "cts: no port $name for its released buffer"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst swapMaster [$db findMaster $master]
+      $inst setOrient $orient
+      $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+      $inst setPlacementStatus FIRM
+      incr released
+    }
+  }
+}
+if {$released != [llength $released_port_cells]} {
+  error "cts: $released of [llength $released_port_cells] released port buffers found"
+}
+puts "cts: $released port buffers at release 1.1's places"
 detailed_placement
 
 # Repairs would otherwise resize the port buffers away or put hold cells in

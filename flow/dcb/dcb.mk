@@ -251,3 +251,35 @@ dcb-power-sources: $(BUILD)/dcb/final.def $(BUILD)/dcol/final.def
 # every corner, the typical one included.
 dcb-signoff: $(BUILD)/dcb/final.gds $(BUILD)/synth/dcb/netlist.v $(foreach corner,slow typ fast,$(DCOL_TIMING)/dcol_$(corner).lib)
 	signoff run signoff/dcb.toml --out $(BUILD)/signoff/dcb -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# RELEASED PINS
+# The south pins and the port buffers' places come from release 1.1's
+# abstract and routed layout, which are built from that release's commit in a
+# tree of its own under the build folder (make south-pins writes both lists).
+RELEASE_1_1 := caa2c77
+RELEASE_1_1_TREE := $(BUILD)/release_1_1/tree
+RELEASE_1_1_LEF := $(RELEASE_1_1_TREE)/build/handoff/dcb/dcb.lef
+DCB_KEEPOUT = $(shell python3 -c "w, h = 2478.72, 2143.26; print(w - w / 8, 0, w, h / 10)")
+
+$(BUILD)/dcb/floorplan.odb: flow/dcb/south_pins.tcl
+$(BUILD)/dcb/cts.odb: flow/dcb/port_cells.tcl
+
+.PHONY: release-1-1-abstract south-pins dcb-abstract-check
+
+release-1-1-abstract: $(RELEASE_1_1_LEF)
+
+$(RELEASE_1_1_LEF):
+	rm -rf $(RELEASE_1_1_TREE)
+	mkdir -p $(RELEASE_1_1_TREE)/build
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_TREE)
+	$(MAKE) -C $(RELEASE_1_1_TREE) THREADS=$(THREADS) build/handoff/dcb/dcb.lef > $(BUILD)/release_1_1/build.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/release_1_1/build.log; exit 1; }
+
+south-pins: $(RELEASE_1_1_LEF) flow/dcb/south_pins.py flow/dcb/port_cells.py
+	python3 flow/dcb/south_pins.py --lef $(RELEASE_1_1_LEF) --release 1.1 --out flow/dcb/south_pins.tcl
+	python3 flow/dcb/port_cells.py --def $(RELEASE_1_1_TREE)/build/dcb/final.def --release 1.1 --out flow/dcb/port_cells.tcl
+
+# The layout's own abstract against release 1.1's
+dcb-abstract-check: $(RELEASE_1_1_LEF) $(BUILD)/handoff/dcb/dcb.lef flow/handoff/abstract_compare.py
+	$${PYTHON_EXE:-python3} flow/handoff/abstract_compare.py --reference $(RELEASE_1_1_LEF) --abstract $(BUILD)/handoff/dcb/dcb.lef \
+	  --keepout $(DCB_KEEPOUT) --list $(BUILD)/dcb/reports/abstract_pins.txt

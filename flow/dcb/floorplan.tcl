@@ -318,23 +318,11 @@ foreach signal {data shift load} {
   set ring_y [expr {$ring_y + 5.0}]
 }
 
-set south_pins {}
-set event_pins {}
-foreach port [get_ports *] {
-  set name [get_name $port]
-  if {[string match disc_i* $name] || [string match ring_* $name] || $name eq "clk_core"} {
-    continue
-  }
-  if {[string match evt_* $name]} {
-    lappend event_pins $name
-  } else {
-    lappend south_pins $name
-  }
-}
-set_io_pin_constraint -pin_names $south_pins -region bottom:$gap_west-$gap_east
-set_io_pin_constraint -pin_names $event_pins -region bottom:$skid_west-$skid_east
-set_io_pin_constraint -pin_names $event_pins -group -order
-place_pins -hor_layers Metal3 -ver_layers Metal2
+# The south pins stand where release 1.1 placed them, because the chip has
+# fixed them there. flow/dcb/south_pins.py wrote the list from that release's
+# abstract, in which the event pins sit below the skid box and the others in
+# the gap between the output buffer's macros.
+source flow/dcb/south_pins.tcl
 
 # SCAN
 source flow/common/scan_swap.tcl
