@@ -5,6 +5,7 @@ module dcol_cell #(
   input  logic                       clk,
   input  logic                       slot_clk,      // gated by the group
   input  logic                       rst_n,
+  input  logic                       test_mode,
   input  logic [1:0]                 disc,
   input  logic [1:0]                 mask,
   input  logic                       enable,
@@ -130,7 +131,6 @@ module dcol_cell #(
       slot_open  <= '0;
       slot_side  <= '0;
       slot_match <= '0;
-      slot_ts    <= '0;
       slot_tot   <= '0;
     end else begin
       for (int slot = 0; slot < HIT_SLOTS; slot++) begin
@@ -156,13 +156,40 @@ module dcol_cell #(
 
         if (take[slot]) begin
           slot_side[slot] <= take_side1[slot];
-          slot_ts[slot]   <= bx_count;
         end
 
         if (take[slot]) begin
           slot_tot[slot] <= 4'd0;
         end else if (slot_open[slot] & bx_tick) begin
           slot_tot[slot] <= slot_tot[slot] + 4'd1;
+        end
+      end
+    end
+  end
+
+  // SLOT TIMESTAMPS
+
+  // The timestamps load only when the cell takes a hit, so they have a gate of their own. It
+  // hangs on the ungated clock, because the clock tree takes one level of gating.
+  logic stamp_enable;
+  logic stamp_clk;
+
+  assign stamp_enable = |take;
+
+  cg_cell u_stamp_gate (
+    .clk         (clk),
+    .enable      (stamp_enable),
+    .test_enable (test_mode),
+    .gclk        (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_ts <= '0;
+    end else begin
+      for (int slot = 0; slot < HIT_SLOTS; slot++) begin
+        if (take[slot]) begin
+          slot_ts[slot] <= bx_count;
         end
       end
     end

@@ -78,6 +78,7 @@ module dcol_group #(
       .clk          (clk),
       .slot_clk     (slot_clk),
       .rst_n        (rst_n),
+      .test_mode    (test_mode),
       .disc         (disc[2*row +: 2]),
       .mask         (mask[2*row +: 2]),
       .enable       (enable_copy),
