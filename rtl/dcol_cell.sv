@@ -4,6 +4,7 @@ module dcol_cell #(
 ) (
   input  logic                       clk,
   input  logic                       slot_clk,      // gated by the group
+  input  logic                       edge_clk,      // gated by the group
   input  logic                       rst_n,
   input  logic                       test_mode,
   input  logic [1:0]                 disc,
@@ -23,7 +24,8 @@ module dcol_cell #(
   output logic [HIT_SLOTS-1:0][3:0]  tot,
   output logic                       overflow,
   output logic                       match_new,
-  output logic                       update
+  output logic                       update,
+  output logic                       disc_change
 );
 
   // EDGE DETECTION
@@ -42,7 +44,7 @@ module dcol_cell #(
     .q     (disc_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge edge_clk or negedge rst_n) begin
     if (!rst_n) begin
       disc_last <= '0;
     end else begin
@@ -52,6 +54,9 @@ module dcol_cell #(
 
   assign rise = disc_sync & ~disc_last;
   assign fall = ~disc_sync & disc_last;
+
+  // cell term of the edge clock enable
+  assign disc_change = |(disc_sync ^ disc_last);
 
   // SLOT STATE
 

@@ -62,6 +62,7 @@ module dcol_group #(
   // CELLS
 
   logic                      slot_clk;
+  logic                      edge_clk;
   logic                      gate_enable;
   logic [7:0][HIT_SLOTS-1:0] cell_grant;
   logic [7:0][HIT_SLOTS-1:0] cell_match;
@@ -70,6 +71,7 @@ module dcol_group #(
   logic [7:0]                cell_overflow;
   logic [7:0]                cell_match_new;
   logic [7:0]                cell_update;
+  logic [7:0]                cell_disc_change;
 
   for (genvar row = 0; row < 8; row++) begin : g_cell
     dcol_cell #(
@@ -77,6 +79,7 @@ module dcol_group #(
     ) u_cell (
       .clk          (clk),
       .slot_clk     (slot_clk),
+      .edge_clk     (edge_clk),
       .rst_n        (rst_n),
       .test_mode    (test_mode),
       .disc         (disc[2*row +: 2]),
@@ -96,7 +99,8 @@ module dcol_group #(
       .tot          (cell_tot[row]),
       .overflow     (cell_overflow[row]),
       .match_new    (cell_match_new[row]),
-      .update       (cell_update[row])
+      .update       (cell_update[row]),
+      .disc_change  (cell_disc_change[row])
     );
   end
 
@@ -110,6 +114,15 @@ module dcol_group #(
     .enable      (gate_enable),
     .test_enable (test_mode),
     .gclk        (slot_clk)
+  );
+
+  // EDGE CLOCK GATE
+
+  cg_cell u_edge_gate (
+    .clk         (clk),
+    .enable      (|cell_disc_change),
+    .test_enable (test_mode),
+    .gclk        (edge_clk)
   );
 
   // DRAIN PRIORITY
