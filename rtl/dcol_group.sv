@@ -34,28 +34,80 @@ module dcol_group #(
   logic       enable_copy;
   logic [7:0] trig_ts_copy;
   logic       match_copy;
+  logic       count_clk;
+  logic       expiry_clk;
+  logic       control_clk;
+  logic       control_change;
 
+  // The tick and step copies change in most cycles, so they stay on the ungated clock. The
+  // block copy stays with them, because the group's mutant proof edits its lines as written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bx_count_copy <= '0;
       bx_tick_copy  <= 1'b0;
-      exp_ts_copy   <= '0;
       exp_step_copy <= 1'b0;
       block_copy    <= 1'b0;
-      flush_copy    <= 1'b0;
-      enable_copy   <= 1'b0;
-      trig_ts_copy  <= '0;
-      match_copy    <= 1'b0;
     end else begin
-      bx_count_copy <= bx_count;
       bx_tick_copy  <= bx_tick;
-      exp_ts_copy   <= exp_ts;
       exp_step_copy <= exp_step;
       block_copy    <= block;
-      flush_copy    <= flush;
-      enable_copy   <= enable;
-      trig_ts_copy  <= trig_ts;
-      match_copy    <= match_strobe;
+    end
+  end
+
+  // COPY CLOCK GATES
+
+  // Each gate opens when an input differs from its copy. The count and the expiry timestamp
+  // change in different cycles of a crossing, so they have a gate each.
+  assign control_change = (trig_ts != trig_ts_copy) | (match_strobe != match_copy)
+                        | (flush != flush_copy) | (enable != enable_copy);
+
+  cg_cell u_count_gate (
+    .clk         (clk),
+    .enable      (bx_count != bx_count_copy),
+    .test_enable (test_mode),
+    .gclk        (count_clk)
+  );
+
+  cg_cell u_expiry_gate (
+    .clk         (clk),
+    .enable      (exp_ts != exp_ts_copy),
+    .test_enable (test_mode),
+    .gclk        (expiry_clk)
+  );
+
+  cg_cell u_control_gate (
+    .clk         (clk),
+    .enable      (control_change),
+    .test_enable (test_mode),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bx_count_copy <= '0;
+    end else begin
+      bx_count_copy <= bx_count;
+    end
+  end
+
+  always_ff @(posedge expiry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exp_ts_copy <= '0;
+    end else begin
+      exp_ts_copy <= exp_ts;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_ts_copy <= '0;
+      match_copy   <= 1'b0;
+      flush_copy   <= 1'b0;
+      enable_copy  <= 1'b0;
+    end else begin
+      trig_ts_copy <= trig_ts;
+      match_copy   <= match_strobe;
+      flush_copy   <= flush;
+      enable_copy  <= enable;
     end
   end
 
