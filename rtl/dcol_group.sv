@@ -240,6 +240,7 @@ module dcol_group #(
   // GROUP DATA
 
   logic [7:0] chosen;
+  logic       data_clk;
 
   always_comb begin
     chosen = '0;
@@ -253,14 +254,25 @@ module dcol_group #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_valid <= 1'b0;
-      hit_data  <= '0;
       overflow  <= 1'b0;
     end else begin
       hit_valid <= grant;
-      if (any) begin
-        hit_data <= chosen;
-      end
-      overflow <= |cell_overflow;
+      overflow  <= |cell_overflow;
+    end
+  end
+
+  cg_cell u_data_gate (
+    .clk         (clk),
+    .enable      (any),
+    .test_enable (test_mode),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_data <= '0;
+    end else if (any) begin
+      hit_data <= chosen;
     end
   end
 
