@@ -86,6 +86,7 @@ module dcol #(
   dcol_end u_end (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .test_mode      (test_mode_i),
     .trig_valid     (trig_valid_i),
     .trig_ts        (trig_ts_i),
     .trig_skip      (trig_skip_i),
@@ -110,14 +111,15 @@ module dcol #(
   // HIT QUEUE
 
   dcol_queue u_queue (
-    .clk     (clk_core),
-    .rst_n   (rst_core_n),
-    .push    (word_valid),
-    .word    (word),
-    .full    (queue_full),
-    .q_data  (q_data_o),
-    .q_valid (q_valid_o),
-    .q_pop   (q_pop_i)
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .test_mode (test_mode_i),
+    .push      (word_valid),
+    .word      (word),
+    .full      (queue_full),
+    .q_data    (q_data_o),
+    .q_valid   (q_valid_o),
+    .q_pop     (q_pop_i)
   );
 
   // SCAN

@@ -2,6 +2,7 @@
 module dcol_end (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
   input  logic            trig_valid,
   input  logic [7:0]      trig_ts,
   input  logic            trig_skip,
@@ -31,24 +32,38 @@ module dcol_end (
   logic       draining;
   logic       closing;
   logic       push;
+  logic       trigger_clk;
 
   assign accept = trig_valid & trig_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trig_ready   <= 1'b1;
-      match_ts     <= '0;
       match_strobe <= 1'b0;
       settle       <= '0;
     end else begin
       if (accept) begin
         trig_ready <= 1'b0;
-        match_ts   <= trig_ts;
       end else if (push) begin
         trig_ready <= 1'b1;
       end
       match_strobe <= accept & ~trig_skip;
       settle       <= {settle[1:0], accept};
+    end
+  end
+
+  cg_cell u_trigger_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_mode),
+    .gclk        (trigger_clk)
+  );
+
+  always_ff @(posedge trigger_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_ts <= '0;
+    end else if (accept) begin
+      match_ts <= trig_ts;
     end
   end
 
@@ -80,6 +95,8 @@ module dcol_end (
 
   logic [7:0] selected;
   logic [2:0] group_index;
+  logic       word_load;
+  logic       word_clk;
 
   always_comb begin
     selected    = '0;
@@ -90,15 +107,28 @@ module dcol_end (
     end
   end
 
+  assign word_load = |group_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word       <= '0;
     end else begin
-      word_valid <= |group_valid;
-      if (|group_valid) begin
-        word <= {group_index, selected, match_ts};
-      end
+      word_valid <= word_load;
+    end
+  end
+
+  cg_cell u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (test_mode),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else if (word_load) begin
+      word <= {group_index, selected, match_ts};
     end
   end
 
@@ -106,8 +136,16 @@ module dcol_end (
 
   logic [7:0] word_count;
   logic       queue_overflow;
+  logic       count_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cg_cell u_count_gate (
+    .clk         (clk),
+    .enable      (push | word_valid),
+    .test_enable (test_mode),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count     <= '0;
       queue_overflow <= 1'b0;
@@ -130,22 +168,66 @@ module dcol_end (
   logic [7:0] bx_stamp;
   logic [7:0] lost_ts;
   logic       lost;
+  logic       dropped;
+  logic       delay_clk;
+  logic       stamp_clk;
+  logic       lost_clk;
+
+  assign dropped = |group_overflow;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      lost <= 1'b0;
+    end else if (dropped) begin
+      lost <= 1'b1;
+    end else if (exp_step & (exp_ts == lost_ts)) begin
+      lost <= 1'b0;
+    end
+  end
+
+  // Each stage of the count delay loads only when its input differs from it.
+  cg_cell u_delay_gate (
+    .clk         (clk),
+    .enable      (bx_count != bx_delay),
+    .test_enable (test_mode),
+    .gclk        (delay_clk)
+  );
+
+  cg_cell u_stamp_gate (
+    .clk         (clk),
+    .enable      (bx_delay != bx_stamp),
+    .test_enable (test_mode),
+    .gclk        (stamp_clk)
+  );
+
+  cg_cell u_lost_gate (
+    .clk         (clk),
+    .enable      (dropped),
+    .test_enable (test_mode),
+    .gclk        (lost_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bx_delay <= '0;
-      bx_stamp <= '0;
-      lost_ts  <= '0;
-      lost     <= 1'b0;
     end else begin
       bx_delay <= bx_count;
+    end
+  end
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bx_stamp <= '0;
+    end else begin
       bx_stamp <= bx_delay;
-      if (|group_overflow) begin
-        lost_ts <= bx_stamp;
-        lost    <= 1'b1;
-      end else if (exp_step & (exp_ts == lost_ts)) begin
-        lost    <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge lost_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_ts <= '0;
+    end else if (dropped) begin
+      lost_ts <= bx_stamp;
     end
   end
 
@@ -157,6 +239,7 @@ module dcol_end (
   logic [3:0][9:0] shifted_entry;
   logic [3:0]      shifted_valid;
   logic [3:0]      append;
+  logic            status_clk;
 
   assign push = closing & ~status_valid[3];
   assign pop  = status_valid[0] & end_ready;
@@ -176,8 +259,23 @@ module dcol_end (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_entry <= '0;
       status_valid <= '0;
+    end else begin
+      status_valid <= shifted_valid | append;
+    end
+  end
+
+  // The entries hold unless an entry is popped or appended.
+  cg_cell u_status_gate (
+    .clk         (clk),
+    .enable      (push | pop),
+    .test_enable (test_mode),
+    .gclk        (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_entry <= '0;
     end else begin
       for (int entry = 0; entry < 4; entry++) begin
         if (append[entry]) begin
@@ -185,7 +283,6 @@ module dcol_end (
         end else begin
           status_entry[entry] <= shifted_entry[entry];
         end
-        status_valid[entry] <= shifted_valid[entry] | append[entry];
       end
     end
   end

@@ -2,6 +2,7 @@
 module dcol_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        push,
   input  logic [18:0] word,
   output logic        full,
@@ -141,16 +142,39 @@ module dcol_queue (
   // The macro output arrives late in the cycle, so it goes straight into flops at the macro pins.
   logic [18:0] capture_data0;
   logic [18:0] capture_data1;
+  logic        after_reset;     // high until the first edge after reset
+  logic        capture_enable;
+  logic        capture_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_count <= '0;
       capture_bank  <= 1'b0;
-      capture_data0 <= '0;
-      capture_data1 <= '0;
+      after_reset   <= 1'b1;
     end else begin
       capture_count <= fetch_count;
       capture_bank  <= fetch_bank;
+      after_reset   <= 1'b0;
+    end
+  end
+
+  // A macro output changes only at an edge that reads the macro, so the capture register needs
+  // the edge after each read. It takes the first edge after reset as well, because the reset
+  // clears the register but not the macro output.
+  assign capture_enable = (fetch_count != 2'd0) | after_reset;
+
+  cg_cell u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (test_mode),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_data0 <= '0;
+      capture_data1 <= '0;
+    end else begin
       capture_data0 <= read_data0[18:0];
       capture_data1 <= read_data1[18:0];
     end
@@ -165,6 +189,8 @@ module dcol_queue (
   logic [BUFFER_WORDS-1:0][18:0]      buffer;
   logic [BUFFER_WORDS-1:0][18:0]      buffer_next;
   logic [2:0]                         buffer_count_next;
+  logic                               buffer_enable;
+  logic                               buffer_clk;
 
   assign arrive_count = bypass ? 2'd1 : capture_count;
   assign arrive0      = bypass ? word : (capture_bank ? capture_data1 : capture_data0);
@@ -207,13 +233,29 @@ module dcol_queue (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer       <= '0;
       buffer_count <= '0;
       q_valid      <= '0;
     end else begin
-      buffer       <= buffer_next;
       buffer_count <= buffer_count_next;
       q_valid      <= {buffer_count_next >= 3'd2, buffer_count_next != 3'd0};
+    end
+  end
+
+  // The entries hold unless a word is popped or arrives.
+  assign buffer_enable = (q_pop != 2'b00) | push | (capture_count != 2'd0);
+
+  cg_cell u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_enable),
+    .test_enable (test_mode),
+    .gclk        (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer <= '0;
+    end else begin
+      buffer <= buffer_next;
     end
   end
 
