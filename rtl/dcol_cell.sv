@@ -5,8 +5,8 @@ module dcol_cell #(
   input  logic                       clk,
   input  logic                       slot_clk,      // gated by the group
   input  logic                       edge_clk,      // gated by the group
+  input  logic                       stamp_clk,     // gated by the group
   input  logic                       rst_n,
-  input  logic                       test_mode,
   input  logic [1:0]                 disc,
   input  logic [1:0]                 mask,
   input  logic                       enable,
@@ -25,7 +25,8 @@ module dcol_cell #(
   output logic                       overflow,
   output logic                       match_new,
   output logic                       update,
-  output logic                       disc_change
+  output logic                       disc_change,
+  output logic                       stamp_enable
 );
 
   // EDGE DETECTION
@@ -174,20 +175,6 @@ module dcol_cell #(
 
   // SLOT TIMESTAMPS
 
-  // The timestamps load only when the cell takes a hit, so they have a gate of their own. It
-  // hangs on the ungated clock, because the clock tree takes one level of gating.
-  logic stamp_enable;
-  logic stamp_clk;
-
-  assign stamp_enable = |take;
-
-  cg_cell u_stamp_gate (
-    .clk         (clk),
-    .enable      (stamp_enable),
-    .test_enable (test_mode),
-    .gclk        (stamp_clk)
-  );
-
   always_ff @(posedge stamp_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_ts <= '0;
@@ -207,7 +194,8 @@ module dcol_cell #(
   assign side      = slot_side;
   assign tot       = slot_tot;
 
-  // cell terms of the slot clock enable
+  // cell terms of the clock enables
+  assign stamp_enable = |take;
   assign update = (|rise) | (|fall) | (bx_tick & (|slot_open)) | (|expire);
 
 endmodule

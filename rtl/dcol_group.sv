@@ -124,7 +124,12 @@ module dcol_group #(
   logic [7:0]                cell_match_new;
   logic [7:0]                cell_update;
   logic [7:0]                cell_disc_change;
+  logic [7:0]                cell_stamp_enable;
+  logic [7:0]                cell_stamp_clk;
 
+  // Each cell's timestamps have a gate of their own, opened when the cell takes a hit. The
+  // gates hang on the ungated clock, because the clock tree takes one level of gating, and
+  // they sit here rather than in the cells, which makes the simulation about three times faster.
   for (genvar row = 0; row < 8; row++) begin : g_cell
     dcol_cell #(
       .HIT_SLOTS (HIT_SLOTS)
@@ -132,8 +137,8 @@ module dcol_group #(
       .clk          (clk),
       .slot_clk     (slot_clk),
       .edge_clk     (edge_clk),
+      .stamp_clk    (cell_stamp_clk[row]),
       .rst_n        (rst_n),
-      .test_mode    (test_mode),
       .disc         (disc[2*row +: 2]),
       .mask         (mask[2*row +: 2]),
       .enable       (enable_copy),
@@ -152,7 +157,15 @@ module dcol_group #(
       .overflow     (cell_overflow[row]),
       .match_new    (cell_match_new[row]),
       .update       (cell_update[row]),
-      .disc_change  (cell_disc_change[row])
+      .disc_change  (cell_disc_change[row]),
+      .stamp_enable (cell_stamp_enable[row])
+    );
+
+    cg_cell u_stamp_gate (
+      .clk         (clk),
+      .enable      (cell_stamp_enable[row]),
+      .test_enable (test_mode),
+      .gclk        (cell_stamp_clk[row])
     );
   end
 
