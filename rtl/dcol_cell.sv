@@ -4,6 +4,8 @@ module dcol_cell #(
 ) (
   input  logic                       clk,
   input  logic                       slot_clk,      // gated by the group
+  input  logic                       edge_clk,      // gated by the group
+  input  logic                       stamp_clk,     // gated by the group
   input  logic                       rst_n,
   input  logic [1:0]                 disc,
   input  logic [1:0]                 mask,
@@ -22,7 +24,9 @@ module dcol_cell #(
   output logic [HIT_SLOTS-1:0][3:0]  tot,
   output logic                       overflow,
   output logic                       match_new,
-  output logic                       update
+  output logic                       update,
+  output logic                       disc_change,
+  output logic                       stamp_enable
 );
 
   // EDGE DETECTION
@@ -41,7 +45,7 @@ module dcol_cell #(
     .q     (disc_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge edge_clk or negedge rst_n) begin
     if (!rst_n) begin
       disc_last <= '0;
     end else begin
@@ -51,6 +55,9 @@ module dcol_cell #(
 
   assign rise = disc_sync & ~disc_last;
   assign fall = ~disc_sync & disc_last;
+
+  // cell term of the edge clock enable
+  assign disc_change = |(disc_sync ^ disc_last);
 
   // SLOT STATE
 
@@ -130,7 +137,6 @@ module dcol_cell #(
       slot_open  <= '0;
       slot_side  <= '0;
       slot_match <= '0;
-      slot_ts    <= '0;
       slot_tot   <= '0;
     end else begin
       for (int slot = 0; slot < HIT_SLOTS; slot++) begin
@@ -156,13 +162,26 @@ module dcol_cell #(
 
         if (take[slot]) begin
           slot_side[slot] <= take_side1[slot];
-          slot_ts[slot]   <= bx_count;
         end
 
         if (take[slot]) begin
           slot_tot[slot] <= 4'd0;
         end else if (slot_open[slot] & bx_tick) begin
           slot_tot[slot] <= slot_tot[slot] + 4'd1;
+        end
+      end
+    end
+  end
+
+  // SLOT TIMESTAMPS
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_ts <= '0;
+    end else begin
+      for (int slot = 0; slot < HIT_SLOTS; slot++) begin
+        if (take[slot]) begin
+          slot_ts[slot] <= bx_count;
         end
       end
     end
@@ -175,7 +194,8 @@ module dcol_cell #(
   assign side      = slot_side;
   assign tot       = slot_tot;
 
-  // cell terms of the slot clock enable
+  // cell terms of the clock enables
+  assign stamp_enable = |take;
   assign update = (|rise) | (|fall) | (bx_tick & (|slot_open)) | (|expire);
 
 endmodule

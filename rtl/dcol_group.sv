@@ -34,34 +34,87 @@ module dcol_group #(
   logic       enable_copy;
   logic [7:0] trig_ts_copy;
   logic       match_copy;
+  logic       count_clk;
+  logic       expiry_clk;
+  logic       control_clk;
+  logic       control_change;
 
+  // The tick and step copies change in most cycles, so they stay on the ungated clock. The
+  // block copy stays with them, because the group's mutant proof edits its lines as written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bx_count_copy <= '0;
       bx_tick_copy  <= 1'b0;
-      exp_ts_copy   <= '0;
       exp_step_copy <= 1'b0;
       block_copy    <= 1'b0;
-      flush_copy    <= 1'b0;
-      enable_copy   <= 1'b0;
-      trig_ts_copy  <= '0;
-      match_copy    <= 1'b0;
     end else begin
-      bx_count_copy <= bx_count;
       bx_tick_copy  <= bx_tick;
-      exp_ts_copy   <= exp_ts;
       exp_step_copy <= exp_step;
       block_copy    <= block;
-      flush_copy    <= flush;
-      enable_copy   <= enable;
-      trig_ts_copy  <= trig_ts;
-      match_copy    <= match_strobe;
+    end
+  end
+
+  // COPY CLOCK GATES
+
+  // Each gate opens when an input differs from its copy. The count and the expiry timestamp
+  // change in different cycles of a crossing, so they have a gate each.
+  assign control_change = (trig_ts != trig_ts_copy) | (match_strobe != match_copy)
+                        | (flush != flush_copy) | (enable != enable_copy);
+
+  cg_cell u_count_gate (
+    .clk         (clk),
+    .enable      (bx_count != bx_count_copy),
+    .test_enable (test_mode),
+    .gclk        (count_clk)
+  );
+
+  cg_cell u_expiry_gate (
+    .clk         (clk),
+    .enable      (exp_ts != exp_ts_copy),
+    .test_enable (test_mode),
+    .gclk        (expiry_clk)
+  );
+
+  cg_cell u_control_gate (
+    .clk         (clk),
+    .enable      (control_change),
+    .test_enable (test_mode),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bx_count_copy <= '0;
+    end else begin
+      bx_count_copy <= bx_count;
+    end
+  end
+
+  always_ff @(posedge expiry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exp_ts_copy <= '0;
+    end else begin
+      exp_ts_copy <= exp_ts;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_ts_copy <= '0;
+      match_copy   <= 1'b0;
+      flush_copy   <= 1'b0;
+      enable_copy  <= 1'b0;
+    end else begin
+      trig_ts_copy <= trig_ts;
+      match_copy   <= match_strobe;
+      flush_copy   <= flush;
+      enable_copy  <= enable;
     end
   end
 
   // CELLS
 
   logic                      slot_clk;
+  logic                      edge_clk;
   logic                      gate_enable;
   logic [7:0][HIT_SLOTS-1:0] cell_grant;
   logic [7:0][HIT_SLOTS-1:0] cell_match;
@@ -70,13 +123,21 @@ module dcol_group #(
   logic [7:0]                cell_overflow;
   logic [7:0]                cell_match_new;
   logic [7:0]                cell_update;
+  logic [7:0]                cell_disc_change;
+  logic [7:0]                cell_stamp_enable;
+  logic [7:0]                cell_stamp_clk;
 
+  // Each cell's timestamps have a gate of their own, opened when the cell takes a hit. The
+  // gates hang on the ungated clock, because the clock tree takes one level of gating, and
+  // they sit here rather than in the cells, which makes the simulation about three times faster.
   for (genvar row = 0; row < 8; row++) begin : g_cell
     dcol_cell #(
       .HIT_SLOTS (HIT_SLOTS)
     ) u_cell (
       .clk          (clk),
       .slot_clk     (slot_clk),
+      .edge_clk     (edge_clk),
+      .stamp_clk    (cell_stamp_clk[row]),
       .rst_n        (rst_n),
       .disc         (disc[2*row +: 2]),
       .mask         (mask[2*row +: 2]),
@@ -95,7 +156,16 @@ module dcol_group #(
       .tot          (cell_tot[row]),
       .overflow     (cell_overflow[row]),
       .match_new    (cell_match_new[row]),
-      .update       (cell_update[row])
+      .update       (cell_update[row]),
+      .disc_change  (cell_disc_change[row]),
+      .stamp_enable (cell_stamp_enable[row])
+    );
+
+    cg_cell u_stamp_gate (
+      .clk         (clk),
+      .enable      (cell_stamp_enable[row]),
+      .test_enable (test_mode),
+      .gclk        (cell_stamp_clk[row])
     );
   end
 
@@ -109,6 +179,15 @@ module dcol_group #(
     .enable      (gate_enable),
     .test_enable (test_mode),
     .gclk        (slot_clk)
+  );
+
+  // EDGE CLOCK GATE
+
+  cg_cell u_edge_gate (
+    .clk         (clk),
+    .enable      (|cell_disc_change),
+    .test_enable (test_mode),
+    .gclk        (edge_clk)
   );
 
   // DRAIN PRIORITY
@@ -174,6 +253,7 @@ module dcol_group #(
   // GROUP DATA
 
   logic [7:0] chosen;
+  logic       data_clk;
 
   always_comb begin
     chosen = '0;
@@ -187,14 +267,25 @@ module dcol_group #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_valid <= 1'b0;
-      hit_data  <= '0;
       overflow  <= 1'b0;
     end else begin
       hit_valid <= grant;
-      if (any) begin
-        hit_data <= chosen;
-      end
-      overflow <= |cell_overflow;
+      overflow  <= |cell_overflow;
+    end
+  end
+
+  cg_cell u_data_gate (
+    .clk         (clk),
+    .enable      (any),
+    .test_enable (test_mode),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_data <= '0;
+    end else if (any) begin
+      hit_data <= chosen;
     end
   end
 
