@@ -317,6 +317,7 @@ module dcb (
   evt_merge u_evt_merge (
     .clk_core    (clk_core),
     .rst_n       (core_rst_n),
+    .test_mode_i (test_mode_i),
     .q_data      (q_data),
     .q_valid     (q_valid),
     .q_pop       (q_pop),
@@ -331,6 +332,7 @@ module dcb (
   evt_format u_evt_format (
     .clk_core     (clk_core),
     .rst_n        (core_rst_n),
+    .test_mode_i  (test_mode_i),
     .header_write (header_write),
     .header_data  (header_data),
     .header_room  (header_room),
@@ -345,6 +347,7 @@ module dcb (
   out_buf u_out_buf (
     .clk_core    (clk_core),
     .rst_n       (core_rst_n),
+    .test_mode_i (test_mode_i),
     .in_valid    (beat_valid),
     .in_data     (beat_data),
     .in_ready    (beat_ready),

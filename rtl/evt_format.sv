@@ -2,6 +2,7 @@
 module evt_format (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        test_mode_i,
 
   // HEADERS FROM TRIGGER CONTROL
   input  logic        header_write,
@@ -46,13 +47,14 @@ module evt_format (
     .WIDTH         (43),
     .ADDRESS_WIDTH (2)
   ) u_headers (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .push      (header_write),
-    .push_data (header_data),
-    .pop       (header_read),
-    .head      (header),
-    .count     (header_count)
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .test_mode_i (test_mode_i),
+    .push        (header_write),
+    .push_data   (header_data),
+    .pop         (header_read),
+    .head        (header),
+    .count       (header_count)
   );
 
   assign header_valid = (header_count != 3'd0);

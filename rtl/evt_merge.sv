@@ -2,6 +2,7 @@
 module evt_merge (
   input  logic             clk_core,
   input  logic             rst_n,
+  input  logic             test_mode_i,
 
   // COLUMN QUEUES
   input  logic [3:0][37:0] q_data,
@@ -176,13 +177,14 @@ module evt_merge (
     .WIDTH         (43),
     .ADDRESS_WIDTH (2)
   ) u_items (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .push      (item_push),
-    .push_data (item_next),
-    .pop       (item_read),
-    .head      (item),
-    .count     (item_count)
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .test_mode_i (test_mode_i),
+    .push        (item_push),
+    .push_data   (item_next),
+    .pop         (item_read),
+    .head        (item),
+    .count       (item_count)
   );
 
   assign item_valid = (item_count != 3'd0);

@@ -2,6 +2,7 @@
 module out_buf (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        test_mode_i,
 
   // BEATS FROM THE FORMATTER
   input  logic        in_valid,
@@ -170,13 +171,14 @@ module out_buf (
     .WIDTH         (64),
     .ADDRESS_WIDTH (2)
   ) u_read_queue (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .push      (read_stage2_valid),
-    .push_data (capture[read_stage2_bank]),
-    .pop       (read_pop),
-    .head      (read_head),
-    .count     (read_count)
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .test_mode_i (test_mode_i),
+    .push        (read_stage2_valid),
+    .push_data   (capture[read_stage2_bank]),
+    .pop         (read_pop),
+    .head        (read_head),
+    .count       (read_count)
   );
 
   assign read_valid = (read_count != 3'd0);
