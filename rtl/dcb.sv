@@ -179,6 +179,7 @@ module dcb (
   trig_ctrl u_trig_ctrl (
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
+    .test_mode_i    (test_mode_i),
     .fifo_not_empty (fifo_not_empty),
     .fifo_head      (fifo_head),
     .fifo_read      (fifo_read),
