@@ -162,22 +162,24 @@ module dcb (
   trig_fifo #(
     .WIDTH (33)
   ) u_trig_fifo (
-    .clk_bx     (clk_bx),
-    .bx_rst_n   (bx_core_rst_n),
-    .write      (fifo_write),
-    .write_data (fifo_entry),
-    .room       (fifo_room),
-    .clk_core   (clk_core),
-    .core_rst_n (core_rst_n),
-    .read       (fifo_read),
-    .not_empty  (fifo_not_empty),
-    .head       (fifo_head)
+    .clk_bx      (clk_bx),
+    .bx_rst_n    (bx_core_rst_n),
+    .test_mode_i (test_mode_i),
+    .write       (fifo_write),
+    .write_data  (fifo_entry),
+    .room        (fifo_room),
+    .clk_core    (clk_core),
+    .core_rst_n  (core_rst_n),
+    .read        (fifo_read),
+    .not_empty   (fifo_not_empty),
+    .head        (fifo_head)
   );
 
   // TRIGGER CONTROL
   trig_ctrl u_trig_ctrl (
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
+    .test_mode_i    (test_mode_i),
     .fifo_not_empty (fifo_not_empty),
     .fifo_head      (fifo_head),
     .fifo_read      (fifo_read),
@@ -317,6 +319,7 @@ module dcb (
   evt_merge u_evt_merge (
     .clk_core    (clk_core),
     .rst_n       (core_rst_n),
+    .test_mode_i (test_mode_i),
     .q_data      (q_data),
     .q_valid     (q_valid),
     .q_pop       (q_pop),
@@ -331,6 +334,7 @@ module dcb (
   evt_format u_evt_format (
     .clk_core     (clk_core),
     .rst_n        (core_rst_n),
+    .test_mode_i  (test_mode_i),
     .header_write (header_write),
     .header_data  (header_data),
     .header_room  (header_room),
@@ -345,6 +349,7 @@ module dcb (
   out_buf u_out_buf (
     .clk_core    (clk_core),
     .rst_n       (core_rst_n),
+    .test_mode_i (test_mode_i),
     .in_valid    (beat_valid),
     .in_data     (beat_data),
     .in_ready    (beat_ready),
