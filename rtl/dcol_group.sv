@@ -125,11 +125,8 @@ module dcol_group #(
   logic [7:0]                cell_update;
   logic [7:0]                cell_disc_change;
   logic [7:0]                cell_stamp_enable;
-  logic [7:0]                cell_stamp_clk;
+  logic                      stamp_clk;
 
-  // Each cell's timestamps have a gate of their own, opened when the cell takes a hit. The
-  // gates hang on the ungated clock, because the clock tree takes one level of gating, and
-  // they sit here rather than in the cells, which makes the simulation about three times faster.
   for (genvar row = 0; row < 8; row++) begin : g_cell
     dcol_cell #(
       .HIT_SLOTS (HIT_SLOTS)
@@ -137,7 +134,7 @@ module dcol_group #(
       .clk          (clk),
       .slot_clk     (slot_clk),
       .edge_clk     (edge_clk),
-      .stamp_clk    (cell_stamp_clk[row]),
+      .stamp_clk    (stamp_clk),
       .rst_n        (rst_n),
       .disc         (disc[2*row +: 2]),
       .mask         (mask[2*row +: 2]),
@@ -160,14 +157,20 @@ module dcol_group #(
       .disc_change  (cell_disc_change[row]),
       .stamp_enable (cell_stamp_enable[row])
     );
-
-    cg_cell u_stamp_gate (
-      .clk         (clk),
-      .enable      (cell_stamp_enable[row]),
-      .test_enable (test_mode),
-      .gclk        (cell_stamp_clk[row])
-    );
   end
+
+  // STAMP CLOCK GATE
+
+  // The group's timestamps have a gate of their own, opened when one of its cells takes a hit.
+  // Hits come in bursts, so one gate a group is open little more often than one a cell would
+  // be, and it costs eight times fewer gates and their trees. It hangs on the ungated clock,
+  // because the clock tree takes one level of gating.
+  cg_cell u_stamp_gate (
+    .clk         (clk),
+    .enable      (|cell_stamp_enable),
+    .test_enable (test_mode),
+    .gclk        (stamp_clk)
+  );
 
   // SLOT CLOCK GATE
 
