@@ -82,6 +82,12 @@ set block_planned [expr {$top_planned + $macro_area + 4 * ($partition_planned + 
 set core_area [expr {$block_planned / $utilization}]
 set core_width [expr {4 * $partition_width + 3 * $channel}]
 set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+puts "floorplan: sized core height $rows rows"
+
+# From release 1.3 the outline is release 1.1's, which the chip has placed.
+# The partition's frozen outline gives the width.
+set rows 565
+puts "floorplan: planned utilization on the frozen core [format %.1f [expr {100 * $block_planned / ($core_width * $rows * $row_height)}]]%"
 
 # NORTH BAND
 # Every disc_i port gets a buffer in a band of rows between the north edge and

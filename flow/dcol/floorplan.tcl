@@ -56,8 +56,15 @@ set planned_area [expr {($cell_area + $scan_growth) * $routed_growth}]
 set core_area [expr {($planned_area + $macro_area) / $utilization}]
 set sites [expr {round(sqrt($core_area / $aspect) / $site_width)}]
 set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
+puts "floorplan: sized core $sites sites by $rows rows"
+
+# From release 1.3 the outline is release 1.1's, which the chip has placed,
+# whatever the sizing above gives for the cells of the day.
+set sites 1251
+set rows 464
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
+puts "floorplan: planned utilization on the frozen core [format %.1f [expr {100 * ($planned_area + $macro_area) / ($core_width * $core_height)}]]%"
 
 puts "floorplan: synthesized cells  [format %10.0f $cell_area] um2"
 puts "floorplan: scan growth        [format %10.0f $scan_growth] um2 ($flops flops)"
