@@ -124,19 +124,25 @@ set south(0) [trunk_buffer clk_core_south0 clk_core_channel0 sg13g2_buf_8 $spine
   [expr {([$core yMin] + $south_middle) / 2}] $spine]
 set south(1) [trunk_buffer clk_core_south1 clk_core_channel1 sg13g2_buf_8 $spine_x \
   [expr {($south_middle + $bands_bottom) / 2}] $spine]
+set gating(8) [trunk_buffer clk_core_gates8 clk_core_gating8 sg13g2_buf_8 $spine_x \
+  [expr {$south_middle}] $spine]
 for {set pair 0} {$pair < 4} {incr pair} {
   set branch($pair) [trunk_buffer clk_core_branch$pair clk_core_pair$pair sg13g2_buf_16 $spine_x \
     [expr {[$core yMax] - (2 * $pair + 1) * $band_height}] $spine]
   foreach group [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
     set tap($group) [trunk_buffer clk_core_tap$group clk_core_group$group sg13g2_buf_8 $spine_x \
       [expr {[$core yMax] - ($group + 0.5) * $band_height}] $branch($pair)]
+    set gating($group) [trunk_buffer clk_core_gates$group clk_core_gating$group sg13g2_buf_8 $spine_x \
+      [expr {[$core yMax] - ($group + 0.3) * $band_height}] $branch($pair)]
   }
 }
 
 # Ungated registers and the macros hang on the tap of the band that they
-# stand in. A clock gate hangs on the branch of the band that holds most of
-# its registers, wherever the gate itself was placed, and registers that
-# spilled below the bands count for the lowest band.
+# stand in. A clock gate hangs on the gating buffer of the band that holds
+# most of its registers, wherever the gate itself was placed, and the gates
+# of the column end and the queue on a ninth one in the channel. A
+# gating buffer drives a band's seven gates itself, so that the gated trees
+# start one level up; the tree builder spreads only a larger set.
 set gates {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -151,9 +157,9 @@ foreach iterm $sinks {
     }
     set group [lindex [lsort -integer -stride 2 -index 1 -decreasing $votes] 0]
     if {$group < 0} {
-      set group 7
+      set group 8
     }
-    $iterm connect $branch([expr {$group / 2}])
+    $iterm connect $gating($group)
     continue
   }
   set group [band_of [centre_y $inst]]
@@ -180,6 +186,11 @@ lappend leaf_roots clk_core_channel0 clk_core_channel1
 for {set group 0} {$group < 8} {incr group} {
   lappend leaf_roots clk_core_group$group
 }
+foreach group [array names gating] {
+  if {[llength [[$block findNet clk_core_gating$group] getITerms]] > 9} {
+    lappend leaf_roots clk_core_gating$group
+  }
+}
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $leaf_roots \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -204,6 +215,8 @@ proc tree_sinks {net} {
     set inst [$iterm getInst]
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       lappend found {*}[tree_sinks [[$inst findITerm X] getNet]]
+    } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend found {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
     } else {
       lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
     }
@@ -219,23 +232,12 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# A gate's delay goes behind it, on the gated side, where it toggles only
-# while the gate is open. The chain grows in front of the loads that the
-# gate drove after the tree was built.
+# A band's gates are balanced together, in front of the band's gating
+# buffer, with their registers as the entry's. A chain behind each gate
+# would take several hundred buffers, each a trunk net.
 set entries {}
-set chain_loads {}
-foreach gate $gates {
-  set entry "[$gate getName]/CLK"
-  dict set entries $entry [tree_sinks [[$gate findITerm GCLK] getNet]]
-  set loads {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  dict set chain_loads $entry $loads
-}
-foreach net [lrange $leaf_roots [llength $gates] end] {
+foreach net [concat clk_core_channel0 clk_core_channel1 [lmap group {0 1 2 3 4 5 6 7} {string cat clk_core_group $group}] \
+  [lmap group {0 1 2 3 4 5 6 7 8} {string cat clk_core_gating $group}]] {
   set driver [lindex [[$block findNet $net] getITerms] 0]
   foreach iterm [[$block findNet $net] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -245,18 +247,9 @@ foreach net [lrange $leaf_roots [llength $gates] end] {
   dict set entries "[[$driver getInst] getName]/A" [tree_sinks [$block findNet $net]]
 }
 
-proc load_pins {entry} {
-  global chain_loads
-  if {[dict exists $chain_loads $entry]} {
-    return [dict get $chain_loads $entry]
-  }
-  return [list $entry]
-}
-
 proc chain_end {entry} {
   global block
-  set pin [lindex [load_pins $entry] 0]
-  set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+  set net [[[$block findInst [file dirname $entry]] findITerm [file tail $entry]] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match clk_core_delay* [[$iterm getInst] getName]]} {
       return [$iterm getInst]
@@ -278,7 +271,7 @@ proc balance_round {target} {
     set location [list [expr {[[$cell getBBox] xMin] / 1000.0}] [expr {[[$cell getBBox] yMin] / 1000.0}]]
     set arrival [mean_arrival $pins]
     while {$target - $arrival > $step / 2} {
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [load_pins $entry]] -location $location \
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $entry] -location $location \
         -buffer_name clk_core_delay -net_name clk_core_chain
       incr inserted
       estimate_parasitics -placement
@@ -323,7 +316,7 @@ dict for {entry pins} $entries {
 puts "balance: $inserted delay buffers, entries from [format %.3f [tcl::mathfunc::min {*}$arrivals]] to [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns"
 detailed_placement
 
-set trunk_cells [get_cells {clk_core_root clk_core_south* clk_core_branch* clk_core_tap* clk_core_delay*}]
+set trunk_cells [get_cells {clk_core_root clk_core_south* clk_core_branch* clk_core_tap* clk_core_gates* clk_core_delay*}]
 set_dont_touch $trunk_cells
 
 # REPAIR
