@@ -40,7 +40,7 @@ proc tree_pins {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
       set output [$inst findITerm X]
     } elseif {$master eq "sg13g2_slgcp_1"} {
       set output [$inst findITerm GCLK]

@@ -25,7 +25,7 @@ set port_reach [expr {$access_reach + max([$core xMin] - [$die xMin], [$core yMi
 # The trunk is every net of the clock network that reaches no register or
 # macro clock pin. The network runs through buffers and clock gates.
 proc clock_cell {master} {
-  return [expr {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"}]
+  return [expr {[regexp {^sg13g2_(buf|dlygate)} $master] || $master eq "sg13g2_slgcp_1"}]
 }
 
 proc network {net} {

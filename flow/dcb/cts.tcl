@@ -287,9 +287,13 @@ for {set tap 0} {$tap < $taps} {incr tap} {
   }
 }
 
-# CLOCK GATE
-# The gate moves to the middle of its registers, so that its tree starts
-# from the centre of the strip.
+# CLOCK GATES
+# A gate moves to the middle of its registers. The active configuration's
+# gate, whose registers span the whole strip, hangs on the spine. The others
+# are cut into four sets of equal count from west to east, and each set
+# hangs on a gating buffer at its middle, which the spine drives and which
+# drives the set's gates itself, so that the gated trees start one level up.
+set strip_gates {}
 foreach gate $gates {
   set sum_x 0
   set sum_y 0
@@ -302,9 +306,35 @@ foreach gate $gates {
       incr loads
     }
   }
-  $gate setLocation [expr {$sum_x / $loads}] [clamp [expr {$sum_y / $loads}] $band_bottom $band_top]
+  set x [expr {$sum_x / $loads}]
+  set y [clamp [expr {$sum_y / $loads}] $band_bottom $band_top]
+  $gate setLocation $x $y
   [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $spine
+  if {[string match u_cfg_active.* [$gate getName]]} {
+    [$gate findITerm CLK] connect $spine
+  } else {
+    lappend strip_gates [list $x $y $gate]
+  }
+}
+set strip_gates [lsort -integer -index 0 $strip_gates]
+set gating_sets 4
+for {set set_index 0} {$set_index < $gating_sets} {incr set_index} {
+  set members [lrange $strip_gates [expr {$set_index * [llength $strip_gates] / $gating_sets}] \
+    [expr {($set_index + 1) * [llength $strip_gates] / $gating_sets - 1}]]
+  if {[llength $members] == 0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 0]
+    incr sum_y [lindex $member 1]
+  }
+  set gating($set_index) [trunk_buffer clk_core_gates$set_index clk_core_gating$set_index sg13g2_buf_8 \
+    [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $spine]
+  foreach member $members {
+    [[lindex $member 2] findITerm CLK] connect $gating($set_index)
+  }
 }
 detailed_placement
 
@@ -331,6 +361,11 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $gates] clock gates on clk_core, $other_gates on the other clocks"
 for {set tap 0} {$tap < $taps} {incr tap} {
   lappend leaf_roots clk_core_group$tap
+}
+foreach set_index [array names gating] {
+  if {[llength [[$block findNet clk_core_gating$set_index] getITerms]] > 9} {
+    lappend leaf_roots clk_core_gating$set_index
+  }
 }
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat $leaf_roots clk_bx clk_ring] \
@@ -403,8 +438,10 @@ proc tree_sinks {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       lappend found {*}[tree_sinks [[$inst findITerm X] getNet]]
+    } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend found {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
     } else {
       lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
     }
@@ -426,21 +463,14 @@ proc entry_arrival {entry} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# A gate's delay goes behind it, on the gated side, where it toggles only
-# while the gate is open. The chain grows in front of the loads that the
-# gate drove after the tree was built.
+# The gates under a gating buffer are balanced together, in front of it,
+# with their registers as the entry's. A chain behind each gate would take
+# several hundred buffers, each a trunk net.
 set entries {}
-set chain_loads {}
 foreach gate $gates {
-  set entry "[$gate getName]/CLK"
-  dict set entries $entry [tree_sinks [[$gate findITerm GCLK] getNet]]
-  set loads {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
+  if {[string match u_cfg_active.* [$gate getName]]} {
+    dict set entries "[$gate getName]/CLK" [tree_sinks [[$gate findITerm GCLK] getNet]]
   }
-  dict set chain_loads $entry $loads
 }
 set entry_cells {}
 for {set tap 0} {$tap < $taps} {incr tap} {
@@ -452,22 +482,16 @@ for {set column 0} {$column < [llength $partitions]} {incr column} {
 for {set index 0} {$index < [llength $srams]} {incr index} {
   lappend entry_cells clk_core_sram$index
 }
+foreach set_index [lsort [array names gating]] {
+  lappend entry_cells clk_core_gates$set_index
+}
 foreach name $entry_cells {
   dict set entries $name/A [tree_sinks [[[$block findInst $name] findITerm X] getNet]]
 }
 
-proc load_pins {entry} {
-  global chain_loads
-  if {[dict exists $chain_loads $entry]} {
-    return [dict get $chain_loads $entry]
-  }
-  return [list $entry]
-}
-
 proc chain_end {entry} {
   global block
-  set pin [lindex [load_pins $entry] 0]
-  set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+  set net [[[$block findInst [file dirname $entry]] findITerm [file tail $entry]] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match clk_core_delay* [[$iterm getInst] getName]]} {
       return [$iterm getInst]
@@ -476,10 +500,13 @@ proc chain_end {entry} {
   return ""
 }
 
-# A round puts buffers in front of the entries that are early by over half
-# a buffer's delay, then gives the last buffer of each chain the size that
-# brings its entry nearest the target. Sizes and new loads on a branch move
-# the other entries on it, so three rounds are run.
+# A round puts delay cells in front of the entries that are early by more
+# than one such cell (about 0.6 ns at slow), then buffers while they are
+# early by over half a buffer's delay, then gives the last cell of each
+# chain the size that brings its entry nearest the target. Sizes and new
+# loads on a branch move the other entries on it, so three rounds are run.
+# The delay cells keep the chains short, because every net of a chain is a
+# trunk net under the grade's rule.
 proc balance_round {target} {
   global block db entries
   set inserted 0
@@ -488,8 +515,15 @@ proc balance_round {target} {
     set cell [$block findInst [file dirname $entry]]
     set location [list [expr {[[$cell getBBox] xMin] / 1000.0}] [expr {[[$cell getBBox] yMin] / 1000.0}]]
     set arrival [entry_arrival $entry]
+    while {$target - $arrival > 0.75} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $entry] -location $location \
+        -buffer_name clk_core_delay -net_name clk_core_chain
+      incr inserted
+      estimate_parasitics -placement
+      set arrival [entry_arrival $entry]
+    }
     while {$target - $arrival > $step / 2} {
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [load_pins $entry]] -location $location \
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $entry] -location $location \
         -buffer_name clk_core_delay -net_name clk_core_chain
       incr inserted
       estimate_parasitics -placement
@@ -504,7 +538,7 @@ proc balance_round {target} {
       continue
     }
     set best ""
-    foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+    foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd3_1} {
       $cell swapMaster [$db findMaster $size]
       estimate_parasitics -placement
       set miss [expr {abs([entry_arrival $entry] - $target)}]
@@ -540,7 +574,7 @@ puts "balance: $inserted delay buffers, target [format %.3f $target] ns,\
   entries from [format %.3f [tcl::mathfunc::min {*}$arrivals]] to [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns"
 detailed_placement
 
-set trunk_cells [get_cells {clk_core_root clk_core_west clk_core_east clk_core_dcol* clk_core_sram* clk_core_tap* clk_core_delay*}]
+set trunk_cells [get_cells {clk_core_root clk_core_west clk_core_east clk_core_dcol* clk_core_sram* clk_core_tap* clk_core_gates* clk_core_delay*}]
 set_dont_touch $trunk_cells
 
 # CONSTANT PORTS
@@ -587,6 +621,7 @@ source flow/common/scenes.tcl
 # spread of extraction between the flow and sign-off.
 estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 15
+source flow/common/gate_enables.tcl
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -setup_margin 0.1 -hold_margin 0.05
 detailed_placement

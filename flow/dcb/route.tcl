@@ -20,7 +20,7 @@ set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
 
 # TRUNK RULE
 proc clock_cell {master} {
-  return [expr {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"}]
+  return [expr {[regexp {^sg13g2_(buf|dlygate)} $master] || $master eq "sg13g2_slgcp_1"}]
 }
 
 proc reaches_sink {net} {

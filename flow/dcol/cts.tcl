@@ -213,7 +213,7 @@ proc tree_sinks {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       lappend found {*}[tree_sinks [[$inst findITerm X] getNet]]
     } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
       lappend found {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
@@ -258,10 +258,13 @@ proc chain_end {entry} {
   return ""
 }
 
-# A round puts buffers in front of the entries that are early by over half
-# a buffer's delay, then gives the last buffer of each chain the size that
-# brings its entry nearest the target. Sizes and new loads on a branch move
-# the other entries on it, so three rounds are run.
+# A round puts delay cells in front of the entries that are early by more
+# than one such cell (about 0.6 ns at slow), then buffers while they are
+# early by over half a buffer's delay, then gives the last cell of each
+# chain the size that brings its entry nearest the target. Sizes and new
+# loads on a branch move the other entries on it, so three rounds are run.
+# The delay cells keep the chains short, because every net of a chain is a
+# trunk net under the grade's rule.
 proc balance_round {target} {
   global block db entries
   set inserted 0
@@ -270,6 +273,13 @@ proc balance_round {target} {
     set cell [$block findInst [file dirname $entry]]
     set location [list [expr {[[$cell getBBox] xMin] / 1000.0}] [expr {[[$cell getBBox] yMin] / 1000.0}]]
     set arrival [mean_arrival $pins]
+    while {$target - $arrival > 0.75} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $entry] -location $location \
+        -buffer_name clk_core_delay -net_name clk_core_chain
+      incr inserted
+      estimate_parasitics -placement
+      set arrival [mean_arrival $pins]
+    }
     while {$target - $arrival > $step / 2} {
       insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $entry] -location $location \
         -buffer_name clk_core_delay -net_name clk_core_chain
@@ -286,7 +296,7 @@ proc balance_round {target} {
       continue
     }
     set best ""
-    foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+    foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd3_1} {
       $cell swapMaster [$db findMaster $size]
       estimate_parasitics -placement
       set miss [expr {abs([mean_arrival $pins] - $target)}]
@@ -333,6 +343,7 @@ source flow/common/scenes.tcl
 # is repaired for slew as well.
 estimate_parasitics -placement
 repair_design -case_ports
+source flow/common/gate_enables.tcl
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -setup_margin 0.1 -hold_margin 0.05
 detailed_placement

@@ -50,7 +50,7 @@ proc reaches_sink {net} {
       continue
     }
     set master [[$iterm getInst] getMaster]
-    if {![string match sg13g2_buf_* [$master getName]] && [$master getName] ne "sg13g2_slgcp_1"} {
+    if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]] && [$master getName] ne "sg13g2_slgcp_1"} {
       return 1
     }
   }
