@@ -20,7 +20,10 @@ foreach inst [$block getInsts] {
     set driver [$iterm getInst]
     set name [[$driver getMaster] getName]
     if {[regexp {^(sg13g2_(inv|buf))_(1|2)$} $name -> stem]} {
+      set kept [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
       $driver swapMaster [[ord::get_db] findMaster ${stem}_4]
+      $driver setDoNotTouch $kept
       incr raised
     }
   }

@@ -552,6 +552,9 @@ proc balance_round {target} {
   return $inserted
 }
 
+set gating_nets [lmap set_index [lsort [array names gating]] {string cat clk_core_gating $set_index}]
+source flow/common/gate_balance.tcl
+
 set target 0.0
 dict for {entry pins} $entries {
   set target [expr {max($target, [entry_arrival $entry])}]

@@ -310,6 +310,9 @@ proc balance_round {target} {
   return $inserted
 }
 
+set gating_nets [lmap group [lsort [array names gating]] {string cat clk_core_gating $group}]
+source flow/common/gate_balance.tcl
+
 set target 0.0
 dict for {entry pins} $entries {
   set target [expr {max($target, [mean_arrival $pins])}]
