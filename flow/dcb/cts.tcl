@@ -376,6 +376,41 @@ clock_tree_synthesis -clk_nets [concat $leaf_roots clk_bx clk_ring] \
   -no_tree_balance \
   -apply_ndr none
 detailed_placement
+
+# GATED TREES
+# The registers behind one of the top's gates follow their data paths along
+# the strip, up to 780 um apart. Every buffer of a gated tree moves to its
+# gate, so that the nets above the leaf level, which the trunk rule puts on
+# Metal5 and TopMetal1, stay a few rows long and the leaf nets carry the
+# spread. The active configuration's gate keeps its tree, whose registers
+# span the whole strip.
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+      lappend found $inst {*}[tree_buffers [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_cfg_active.* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach buffer [tree_buffers [[$inst findITerm GCLK] getNet]] {
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "cts: $moved buffers of gated trees moved to their gates"
+detailed_placement
 estimate_parasitics -placement
 
 # BALANCE
