@@ -347,18 +347,58 @@ detailed_placement
 # delay whole trees against one another for hold, which the balance below
 # does for clk_core by hand, so it is told not to.
 set_max_fanout 8 [current_design]
+# GATED TREES
+# The registers behind one of the top's gates follow their data paths along
+# the strip, up to 780 um apart, and a tree of the builder's would lay trunk
+# nets, which the rule puts on Metal5 and TopMetal1, all along them. Such a
+# tree is built here one level deep instead: the registers are cut into runs
+# of eight from west to east, and each run gets a leaf buffer beside the gate.
+# The only net above the leaf level then stays a few rows long, and the leaf
+# nets carry the spread. The active configuration's gate keeps a tree of the
+# builder's, whose registers span the whole strip.
 set leaf_roots {}
-foreach gate $gates {
-  lappend leaf_roots [[[$gate findITerm GCLK] getNet] getName]
-}
 set other_gates 0
+set leaf_buffers 0
+set leaf_master [$db findMaster sg13g2_buf_8]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [lsearch -exact $gates $inst] < 0} {
-    lappend leaf_roots [[[$inst findITerm GCLK] getNet] getName]
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  if {[lsearch -exact $gates $inst] < 0} {
     incr other_gates
   }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {[string match u_cfg_active.* [$inst getName]]} {
+    lappend leaf_roots [$gated getName]
+    continue
+  }
+  set registers {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_centre $iterm] x y
+      lappend registers [list $x $y $iterm]
+    }
+  }
+  set registers [lsort -integer -index 0 $registers]
+  set box [$inst getBBox]
+  for {set first 0} {$first < [llength $registers]} {incr first 8} {
+    set name "[$inst getName]_leaf[expr {$first / 8}]"
+    set buffer [odb::dbInst_create $block $leaf_master [string map {. _ \\ {} [ _ ] _} $name]]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block "[$buffer getName]_net"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $leaf
+    foreach register [lrange $registers $first [expr {$first + 7}]] {
+      set iterm [lindex $register 2]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    incr leaf_buffers
+  }
 }
-puts "cts: [llength $gates] clock gates on clk_core, $other_gates on the other clocks"
+puts "cts: [llength $gates] clock gates on clk_core, $other_gates on the other clocks, $leaf_buffers leaf buffers beside them"
 for {set tap 0} {$tap < $taps} {incr tap} {
   lappend leaf_roots clk_core_group$tap
 }
@@ -375,41 +415,6 @@ clock_tree_synthesis -clk_nets [concat $leaf_roots clk_bx clk_ring] \
   -max_skew 0.1 \
   -no_tree_balance \
   -apply_ndr none
-detailed_placement
-
-# GATED TREES
-# The registers behind one of the top's gates follow their data paths along
-# the strip, up to 780 um apart. Every buffer of a gated tree moves to its
-# gate, so that the nets above the leaf level, which the trunk rule puts on
-# Metal5 and TopMetal1, stay a few rows long and the leaf nets carry the
-# spread. The active configuration's gate keeps its tree, whose registers
-# span the whole strip.
-proc tree_buffers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
-      lappend found $inst {*}[tree_buffers [[$inst findITerm X] getNet]]
-    }
-  }
-  return $found
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_cfg_active.* [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach buffer [tree_buffers [[$inst findITerm GCLK] getNet]] {
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    incr moved
-  }
-}
-puts "cts: $moved buffers of gated trees moved to their gates"
 detailed_placement
 estimate_parasitics -placement
 
