@@ -78,7 +78,8 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 # Each disc_i buffer goes into the north band straight under its pin, which
 # stands above the partition pin that it feeds. Neighbouring bits take the
 # band's rows in turn, so that the buffers sit apart for the ways into their
-# pins.
+# pins. They are held there, as release 1.1 placed them, so that the wires
+# from their pins, and the pins' antenna figures, stay the same.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 set partition_top 0
 foreach inst [$block getInsts] {
@@ -111,7 +112,7 @@ foreach port [get_ports disc_i*] {
     if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$inst getMaster] getWidth]) / 2}]
       $inst setLocation $x [lindex $north_rows [expr {$bit % [llength $north_rows]}]]
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus FIRM
       incr disc_buffers
     }
   }
@@ -202,7 +203,7 @@ proc pin_centre {iterm} {
 # TRUNK
 # The root stands above the clock pin. A west and an east branch in the
 # logic band each drive a buffer under each of their two partitions' clock
-# pins, one at the clock pin of their output buffer macro, and four taps for
+# pins, one at the clock pin of their output buffer macro, and two taps for
 # the strip's registers. The root also drives the clock gate of the active
 # configuration, whose registers span the whole strip.
 proc trunk_buffer {name output master x y input} {
@@ -251,8 +252,11 @@ foreach inst $srams {
 }
 
 # TAPS
-# The strip's registers are cut into eight groups of equal count from west to
-# east, and each group's tap stands at the group's centre, inside the band.
+# The strip's ungated registers are cut into four groups of equal count from
+# west to east, and each group's tap stands at the group's centre, inside the
+# band. Most of the strip's registers are behind gates, and four taps leave
+# each branch room under the fanout limit for the diodes that the antenna
+# repair may put on it.
 set registers {}
 set gates {}
 foreach iterm $sinks {
@@ -266,7 +270,7 @@ foreach iterm $sinks {
   }
 }
 set registers [lsort -integer -index 0 $registers]
-set taps 8
+set taps 4
 for {set tap 0} {$tap < $taps} {incr tap} {
   set group [lrange $registers [expr {$tap * [llength $registers] / $taps}] \
     [expr {($tap + 1) * [llength $registers] / $taps - 1}]]
