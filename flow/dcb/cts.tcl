@@ -78,8 +78,9 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 # Each disc_i buffer goes into the north band straight under its pin, which
 # stands above the partition pin that it feeds. Neighbouring bits take the
 # band's rows in turn, so that the buffers sit apart for the ways into their
-# pins. They are held there, as release 1.1 placed them, so that the wires
-# from their pins, and the pins' antenna figures, stay the same.
+# pins. Repair may move them, so they are put back there and held once the
+# repairs are done, as release 1.1 had them, so that the wires from their
+# pins, and the pins' antenna figures, stay the same.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 set partition_top 0
 foreach inst [$block getInsts] {
@@ -103,6 +104,7 @@ if {[llength $north_rows] == 0} {
   error "cts: no row above the partitions for the disc_i buffers"
 }
 set disc_buffers 0
+set disc_places {}
 foreach port [get_ports disc_i*] {
   set bterm [$block findBTerm [get_full_name $port]]
   regexp {\[(\d+)\]} [$bterm getName] -> bit
@@ -112,7 +114,8 @@ foreach port [get_ports disc_i*] {
     if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$inst getMaster] getWidth]) / 2}]
       $inst setLocation $x [lindex $north_rows [expr {$bit % [llength $north_rows]}]]
-      $inst setPlacementStatus FIRM
+      $inst setPlacementStatus PLACED
+      dict set disc_places [$inst getName] [list $x [lindex $north_rows [expr {$bit % [llength $north_rows]}]]]
       incr disc_buffers
     }
   }
@@ -671,6 +674,11 @@ repair_design -slew_margin 15 -cap_margin 15
 source flow/common/gate_enables.tcl
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -setup_margin 0.1 -hold_margin 0.05
+dict for {name place} $disc_places {
+  set inst [$block findInst $name]
+  $inst setLocation {*}$place
+  $inst setPlacementStatus FIRM
+}
 detailed_placement
 check_placement -verbose
 
