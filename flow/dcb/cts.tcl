@@ -78,9 +78,7 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 # Each disc_i buffer goes into the north band straight under its pin, which
 # stands above the partition pin that it feeds. Neighbouring bits take the
 # band's rows in turn, so that the buffers sit apart for the ways into their
-# pins. Repair may move them, so they are put back there and held once the
-# repairs are done, as release 1.1 had them, so that the wires from their
-# pins, and the pins' antenna figures, stay the same.
+# pins.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 set partition_top 0
 foreach inst [$block getInsts] {
@@ -104,7 +102,6 @@ if {[llength $north_rows] == 0} {
   error "cts: no row above the partitions for the disc_i buffers"
 }
 set disc_buffers 0
-set disc_places {}
 foreach port [get_ports disc_i*] {
   set bterm [$block findBTerm [get_full_name $port]]
   regexp {\[(\d+)\]} [$bterm getName] -> bit
@@ -115,39 +112,43 @@ foreach port [get_ports disc_i*] {
       set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$inst getMaster] getWidth]) / 2}]
       $inst setLocation $x [lindex $north_rows [expr {$bit % [llength $north_rows]}]]
       $inst setPlacementStatus PLACED
-      dict set disc_places [$inst getName] [list $x [lindex $north_rows [expr {$bit % [llength $north_rows]}]]]
       incr disc_buffers
     }
   }
 }
 puts "cts: $disc_buffers disc_i buffers in [llength $north_rows] rows of the north band"
 
-# The other ports' buffers stand where release 1.1 placed them, so that the
-# wires from their pins, and with them the pins' antenna figures, stay as the
-# chip has them. flow/dcb/port_cells.py wrote the list from that layout.
+# Every port's buffer then stands where release 1.1 placed it, so that the
+# wires from the pins, and with them the pins' antenna figures, stay as the
+# chip has them. flow/dcb/port_cells.py wrote the list from that layout. The
+# repairs below may move them, so they are put back once more at the end.
 source flow/dcb/port_cells.tcl
-set released 0
-foreach entry $released_port_cells {
-  lassign $entry name master x y orient
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "cts: no port $name for its released buffer"
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      $inst swapMaster [$db findMaster $master]
-      $inst setOrient $orient
-      $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
-      $inst setPlacementStatus FIRM
-      incr released
+proc place_released_ports {} {
+  global block db released_port_cells
+  set released 0
+  foreach entry $released_port_cells {
+    lassign $entry name master x y orient
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "cts: no port $name for its released buffer"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster $master]
+        $inst setOrient $orient
+        $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+        $inst setPlacementStatus FIRM
+        incr released
+      }
     }
   }
+  if {$released != [llength $released_port_cells]} {
+    error "cts: $released of [llength $released_port_cells] released port buffers found"
+  }
+  return $released
 }
-if {$released != [llength $released_port_cells]} {
-  error "cts: $released of [llength $released_port_cells] released port buffers found"
-}
-puts "cts: $released port buffers at release 1.1's places"
+puts "cts: [place_released_ports] port buffers at release 1.1's places"
 detailed_placement
 
 # Repairs would otherwise resize the port buffers away or put hold cells in
@@ -674,11 +675,7 @@ repair_design -slew_margin 15 -cap_margin 15
 source flow/common/gate_enables.tcl
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -setup_margin 0.1 -hold_margin 0.05
-dict for {name place} $disc_places {
-  set inst [$block findInst $name]
-  $inst setLocation {*}$place
-  $inst setPlacementStatus FIRM
-}
+place_released_ports
 detailed_placement
 check_placement -verbose
 

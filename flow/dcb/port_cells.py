@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write where a released layout placed the buffer of each south and ring port, as a Tcl list."""
+"""Write where a released layout placed the buffer of each port, as a Tcl list."""
 
 import argparse
 import re
@@ -21,7 +21,7 @@ nets = text[text.index("\nNETS"):text.index("END NETS")]
 ORIENTS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 entries = []
 for name, body in re.findall(r"^\s+- (\S+)((?:(?!^\s+- ).)*?;)", nets, re.S | re.M):
-    if name.startswith(("disc_i", "clk_", "VDD", "VSS")):
+    if name.startswith(("clk_", "VDD", "VSS")):
         continue
     pins = re.findall(r"\( (\S+) (\S+) \)", body.split("+")[0])
     if not any(cell == "PIN" for cell, _ in pins):
