@@ -135,7 +135,12 @@ proc place_released_ports {} {
     foreach iterm [[$bterm getNet] getITerms] {
       set inst [$iterm getInst]
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        $inst swapMaster [$db findMaster $master]
+        if {[[$inst getMaster] getName] ne $master} {
+          set kept [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          $inst swapMaster [$db findMaster $master]
+          $inst setDoNotTouch $kept
+        }
         $inst setOrient $orient
         $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
         $inst setPlacementStatus FIRM
