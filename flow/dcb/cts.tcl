@@ -360,6 +360,55 @@ detailed_placement
 # delay whole trees against one another for hold, which the balance below
 # does for clk_core by hand, so it is told not to.
 set_max_fanout 8 [current_design]
+# GATE SPACING
+# The entries of one FIFO have their registers at nearly the same middle, so
+# their gates and leaf buffers would pile up in one place, out of which the
+# trunk nets cannot climb to Metal5. Every gate but the active
+# configuration's keeps 20 um from the others, at the nearest free point of a
+# grid of that pitch around its place.
+set spacing [expr {20 * $dbu}]
+set taken {}
+set spread 0
+foreach inst [lsort -command $by_name [$block getInsts]] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_cfg_active.* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set home_x [$box xMin]
+  set home_y [$box yMin]
+  set found ""
+  for {set ring 0} {$ring <= 8 && $found eq ""} {incr ring} {
+    for {set dx -$ring} {$dx <= $ring && $found eq ""} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring && $found eq ""} {incr dy} {
+        if {max(abs($dx), abs($dy)) != $ring} {
+          continue
+        }
+        set x [expr {$home_x + $dx * $spacing}]
+        set y [clamp [expr {$home_y + $dy * $spacing}] $band_bottom $band_top]
+        set free 1
+        foreach point $taken {
+          if {max(abs($x - [lindex $point 0]), abs($y - [lindex $point 1])) < $spacing} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set found [list $x $y]
+        }
+      }
+    }
+  }
+  if {$found eq ""} {
+    error "cts: no free place within 160 um for [$inst getName]"
+  }
+  if {$found ne [list $home_x $home_y]} {
+    incr spread
+  }
+  $inst setLocation {*}$found
+  lappend taken $found
+}
+puts "cts: $spread gates moved to keep 20 um apart"
+
 # GATED TREES
 # The registers behind one of the top's gates follow their data paths along
 # the strip, up to 780 um apart, and a tree of the builder's would lay trunk
