@@ -162,17 +162,16 @@ module dcb (
   trig_fifo #(
     .WIDTH (33)
   ) u_trig_fifo (
-    .clk_bx      (clk_bx),
-    .bx_rst_n    (bx_core_rst_n),
-    .test_mode_i (test_mode_i),
-    .write       (fifo_write),
-    .write_data  (fifo_entry),
-    .room        (fifo_room),
-    .clk_core    (clk_core),
-    .core_rst_n  (core_rst_n),
-    .read        (fifo_read),
-    .not_empty   (fifo_not_empty),
-    .head        (fifo_head)
+    .clk_bx     (clk_bx),
+    .bx_rst_n   (bx_core_rst_n),
+    .write      (fifo_write),
+    .write_data (fifo_entry),
+    .room       (fifo_room),
+    .clk_core   (clk_core),
+    .core_rst_n (core_rst_n),
+    .read       (fifo_read),
+    .not_empty  (fifo_not_empty),
+    .head       (fifo_head)
   );
 
   // TRIGGER CONTROL

@@ -4,7 +4,6 @@ module trig_fifo #(
 ) (
   input  logic             clk_bx,
   input  logic             bx_rst_n,      // core reset seen in clk_bx
-  input  logic             test_mode_i,
   input  logic             write,
   input  logic [WIDTH-1:0] write_data,
   output logic             room,
@@ -15,13 +14,7 @@ module trig_fifo #(
   output logic [WIDTH-1:0] head
 );
 
-  // The entries stay one array, since the crossing constraints select them
-  // by this name, and each entry is written from its own gated clock.
-  /* verilator lint_off MULTIDRIVEN */
   logic [WIDTH-1:0] storage [16];
-  /* verilator lint_on MULTIDRIVEN */
-  logic [15:0]      entry_write;
-  logic [15:0]      entry_clock;
   logic [4:0]       write_pointer;
   logic [4:0]       write_pointer_next;
   logic [4:0]       write_gray;
@@ -44,19 +37,9 @@ module trig_fifo #(
     end
   end
 
-  // Each entry is clocked only at the edge that writes it.
-  for (genvar e = 0; e < 16; e++) begin : g_entry
-    assign entry_write[e] = write && (write_pointer[3:0] == 4'(e));
-
-    cg_cell u_gate (
-      .clk         (clk_bx),
-      .enable      (entry_write[e]),
-      .test_enable (test_mode_i),
-      .gclk        (entry_clock[e])
-    );
-
-    always_ff @(posedge entry_clock[e]) begin
-      storage[e] <= write_data;
+  always_ff @(posedge clk_bx) begin
+    if (write) begin
+      storage[write_pointer[3:0]] <= write_data;
     end
   end
 
