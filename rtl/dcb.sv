@@ -178,7 +178,6 @@ module dcb (
   trig_ctrl u_trig_ctrl (
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
-    .test_mode_i    (test_mode_i),
     .fifo_not_empty (fifo_not_empty),
     .fifo_head      (fifo_head),
     .fifo_read      (fifo_read),
@@ -318,7 +317,6 @@ module dcb (
   evt_merge u_evt_merge (
     .clk_core    (clk_core),
     .rst_n       (core_rst_n),
-    .test_mode_i (test_mode_i),
     .q_data      (q_data),
     .q_valid     (q_valid),
     .q_pop       (q_pop),
@@ -333,7 +331,6 @@ module dcb (
   evt_format u_evt_format (
     .clk_core     (clk_core),
     .rst_n        (core_rst_n),
-    .test_mode_i  (test_mode_i),
     .header_write (header_write),
     .header_data  (header_data),
     .header_room  (header_room),
@@ -348,7 +345,6 @@ module dcb (
   out_buf u_out_buf (
     .clk_core    (clk_core),
     .rst_n       (core_rst_n),
-    .test_mode_i (test_mode_i),
     .in_valid    (beat_valid),
     .in_data     (beat_data),
     .in_ready    (beat_ready),

@@ -2,7 +2,6 @@
 module evt_format (
   input  logic        clk_core,
   input  logic        rst_n,
-  input  logic        test_mode_i,
 
   // HEADERS FROM TRIGGER CONTROL
   input  logic        header_write,
@@ -34,7 +33,6 @@ module evt_format (
   logic [63:0] beat_next;
   logic        hold_valid_next;
   logic [31:0] hold_hit_next;
-  logic        hold_load;
   logic        item_end;
   logic        item_last;
   logic        item_two;
@@ -42,26 +40,19 @@ module evt_format (
   logic [31:0] hit_first;
   logic [31:0] hit_second;
   logic [17:0] trailer;
-  logic        header_clock;
-  logic        header_enable;
-  logic        hold_clock;
-  logic        hold_enable;
-  logic        beat_clock;
-  logic        beat_enable;
 
   // HEADER QUEUE
   flop_fifo #(
     .WIDTH         (43),
     .ADDRESS_WIDTH (2)
   ) u_headers (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .test_mode_i (test_mode_i),
-    .push        (header_write),
-    .push_data   (header_data),
-    .pop         (header_read),
-    .head        (header),
-    .count       (header_count)
+    .clk       (clk_core),
+    .rst_n     (rst_n),
+    .push      (header_write),
+    .push_data (header_data),
+    .pop       (header_read),
+    .head      (header),
+    .count     (header_count)
   );
 
   assign header_valid = (header_count != 3'd0);
@@ -87,7 +78,6 @@ module evt_format (
     item_read = 1'b0;
     hold_valid_next = hold_valid;
     hold_hit_next = hold_hit;
-    hold_load = 1'b0;
     if (advance) begin
       if (!in_event) begin
         if (header_valid) begin
@@ -111,7 +101,6 @@ module evt_format (
           item_read = 1'b1;
           hold_valid_next = item_two;
           hold_hit_next = hit_second;
-          hold_load = 1'b1;
         end else if (item_two) begin
           emit = 1'b1;
           beat_next = {hit_first, hit_second};
@@ -124,87 +113,37 @@ module evt_format (
           item_read = 1'b1;
           hold_valid_next = 1'b1;
           hold_hit_next = hit_first;
-          hold_load = 1'b1;
         end
       end
     end
   end
 
-  // STATE
+  // STATE AND OUTPUT REGISTER
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       in_event <= 1'b0;
+      number <= '0;
+      restart_cover <= 1'b0;
       hold_valid <= 1'b0;
+      hold_hit <= '0;
       beat_valid <= 1'b0;
+      beat_data <= '0;
     end else begin
       hold_valid <= hold_valid_next;
+      hold_hit <= hold_hit_next;
       if (header_read) begin
         in_event <= 1'b1;
+        number <= header[41:26];
+        restart_cover <= header[42];
       end else if (item_read && item_end) begin
         in_event <= 1'b0;
       end
       if (advance) begin
         beat_valid <= emit;
       end
-    end
-  end
-
-  // HEADER FIELDS
-  // Each gate of the formatter also opens during reset, so that a simulator
-  // that starts with the reset already low still applies the reset values at
-  // a clock edge.
-  assign header_enable = !rst_n || header_read;
-
-  cg_cell u_header_gate (
-    .clk         (clk_core),
-    .enable      (header_enable),
-    .test_enable (test_mode_i),
-    .gclk        (header_clock)
-  );
-
-  always_ff @(posedge header_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      number <= '0;
-      restart_cover <= 1'b0;
-    end else if (header_read) begin
-      number <= header[41:26];
-      restart_cover <= header[42];
-    end
-  end
-
-  // HELD HIT
-  assign hold_enable = !rst_n || hold_load;
-
-  cg_cell u_hold_gate (
-    .clk         (clk_core),
-    .enable      (hold_enable),
-    .test_enable (test_mode_i),
-    .gclk        (hold_clock)
-  );
-
-  always_ff @(posedge hold_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_hit <= '0;
-    end else begin
-      hold_hit <= hold_hit_next;
-    end
-  end
-
-  // OUTPUT REGISTER
-  assign beat_enable = !rst_n || emit;
-
-  cg_cell u_beat_gate (
-    .clk         (clk_core),
-    .enable      (beat_enable),
-    .test_enable (test_mode_i),
-    .gclk        (beat_clock)
-  );
-
-  always_ff @(posedge beat_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      beat_data <= '0;
-    end else if (emit) begin
-      beat_data <= beat_next;
+      if (emit) begin
+        beat_data <= beat_next;
+      end
     end
   end
 

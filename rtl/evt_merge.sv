@@ -2,7 +2,6 @@
 module evt_merge (
   input  logic             clk_core,
   input  logic             rst_n,
-  input  logic             test_mode_i,
 
   // COLUMN QUEUES
   input  logic [3:0][37:0] q_data,
@@ -46,7 +45,6 @@ module evt_merge (
   logic [3:0]            count_known;
   logic [3:0]            remain_zero;
   logic [3:0]            remain_one;
-  logic                  early_clear;
 
   // WORD SELECTION
   logic [3:0]            eligible;
@@ -65,14 +63,6 @@ module evt_merge (
   logic [42:0]           item_next;
   logic                  item_room;
   logic [2:0]            item_count;
-
-  // CLOCK GATES
-  logic                  early_enable;
-  logic                  early_clock;
-  logic                  remain_enable;
-  logic                  remain_clock;
-  logic                  record_enable;
-  logic                  record_clock;
 
   // END-OF-EVENT ENTRIES
   always_comb begin
@@ -186,14 +176,13 @@ module evt_merge (
     .WIDTH         (43),
     .ADDRESS_WIDTH (2)
   ) u_items (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .test_mode_i (test_mode_i),
-    .push        (item_push),
-    .push_data   (item_next),
-    .pop         (item_read),
-    .head        (item),
-    .count       (item_count)
+    .clk       (clk_core),
+    .rst_n     (rst_n),
+    .push      (item_push),
+    .push_data (item_next),
+    .pop       (item_read),
+    .head      (item),
+    .count     (item_count)
   );
 
   assign item_valid = (item_count != 3'd0);
@@ -215,21 +204,7 @@ module evt_merge (
   end
 
   // EARLY COUNTS
-  // Each gate of the merge also opens during reset, so that a simulator that
-  // starts with the reset already low still applies the reset values at a
-  // clock edge. The counts change when they are cleared from another value
-  // or stepped by a pop ahead of the entries.
-  assign early_clear = (early == '0) && (early_plus_one == {4{8'd1}});
-  assign early_enable = !rst_n || load || (record0_valid ? !early_clear : pop_words);
-
-  cg_cell u_early_gate (
-    .clk         (clk_core),
-    .enable      (early_enable),
-    .test_enable (test_mode_i),
-    .gclk        (early_clock)
-  );
-
-  always_ff @(posedge early_clock or negedge rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       early <= '0;
       early_plus_one <= {4{8'd1}};
@@ -250,80 +225,41 @@ module evt_merge (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       record0_valid <= 1'b0;
-      record1_valid <= 1'b0;
-    end else begin
-      if (retire) begin
-        record0_valid <= record1_valid || load;
-        record1_valid <= record1_valid && load;
-      end else if (load && !record0_valid) begin
-        record0_valid <= !load_done;
-      end else if (load) begin
-        record1_valid <= 1'b1;
-      end
-    end
-  end
-
-  // Words left of record 0
-  assign remain_enable = !rst_n || retire || load || pop_words;
-
-  cg_cell u_remain_gate (
-    .clk         (clk_core),
-    .enable      (remain_enable),
-    .test_enable (test_mode_i),
-    .gclk        (remain_clock)
-  );
-
-  always_ff @(posedge remain_clock or negedge rst_n) begin
-    if (!rst_n) begin
       record0_remain <= '0;
-    end else begin
-      if (retire) begin
-        if (record1_valid) begin
-          record0_remain <= record1_count;
-        end else begin
-          record0_remain <= end_count;
-        end
-      end else if (load && !record0_valid) begin
-        for (int d = 0; d < 4; d++) begin
-          record0_remain[d] <= end_count[d] - early[d] - popped[d];
-        end
-      end else if (pop_words) begin
-        record0_remain[pick] <= pick_remain - popped[pick];
-      end
-    end
-  end
-
-  // Trailers and counts of record 1
-  assign record_enable = !rst_n || retire || load;
-
-  cg_cell u_record_gate (
-    .clk         (clk_core),
-    .enable      (record_enable),
-    .test_enable (test_mode_i),
-    .gclk        (record_clock)
-  );
-
-  always_ff @(posedge record_clock or negedge rst_n) begin
-    if (!rst_n) begin
       record0_trailer <= '0;
+      record1_valid <= 1'b0;
       record1_count <= '0;
       record1_trailer <= '0;
     end else begin
       if (retire) begin
         if (record1_valid) begin
+          record0_remain <= record1_count;
           record0_trailer <= record1_trailer;
         end else begin
+          record0_remain <= end_count;
           record0_trailer <= end_trailer;
         end
+        record0_valid <= record1_valid || load;
+        record1_valid <= record1_valid && load;
         if (load) begin
           record1_count <= end_count;
           record1_trailer <= end_trailer;
         end
       end else if (load && !record0_valid) begin
+        record0_valid <= !load_done;
+        for (int d = 0; d < 4; d++) begin
+          record0_remain[d] <= end_count[d] - early[d] - popped[d];
+        end
         record0_trailer <= end_trailer;
-      end else if (load) begin
-        record1_count <= end_count;
-        record1_trailer <= end_trailer;
+      end else begin
+        if (load) begin
+          record1_valid <= 1'b1;
+          record1_count <= end_count;
+          record1_trailer <= end_trailer;
+        end
+        if (pop_words) begin
+          record0_remain[pick] <= pick_remain - popped[pick];
+        end
       end
     end
   end

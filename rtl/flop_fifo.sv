@@ -5,7 +5,6 @@ module flop_fifo #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   test_mode_i,
   input  logic                   push,
   input  logic [WIDTH-1:0]       push_data,
   input  logic                   pop,
@@ -15,13 +14,9 @@ module flop_fifo #(
 
   localparam int DEPTH = 1 << ADDRESS_WIDTH;
 
-  /* verilator lint_off MULTIDRIVEN */
   logic [WIDTH-1:0]         storage [DEPTH];
-  /* verilator lint_on MULTIDRIVEN */
   logic [ADDRESS_WIDTH-1:0] write_pointer;
   logic [ADDRESS_WIDTH-1:0] read_pointer;
-  logic [DEPTH-1:0]         entry_write;
-  logic [DEPTH-1:0]         entry_clock;
 
   // POINTERS AND COUNT
   always_ff @(posedge clk or negedge rst_n) begin
@@ -45,19 +40,9 @@ module flop_fifo #(
   end
 
   // STORAGE
-  // Each entry is clocked only at the edge that writes it.
-  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    assign entry_write[e] = push && (write_pointer == ADDRESS_WIDTH'(e));
-
-    cg_cell u_gate (
-      .clk         (clk),
-      .enable      (entry_write[e]),
-      .test_enable (test_mode_i),
-      .gclk        (entry_clock[e])
-    );
-
-    always_ff @(posedge entry_clock[e]) begin
-      storage[e] <= push_data;
+  always_ff @(posedge clk) begin
+    if (push) begin
+      storage[write_pointer] <= push_data;
     end
   end
 

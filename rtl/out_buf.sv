@@ -2,7 +2,6 @@
 module out_buf (
   input  logic        clk_core,
   input  logic        rst_n,
-  input  logic        test_mode_i,
 
   // BEATS FROM THE FORMATTER
   input  logic        in_valid,
@@ -16,9 +15,7 @@ module out_buf (
 );
 
   // WRITE BUFFER
-  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] write_buffer [2];
-  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  write_count;
   logic        write_head;
   logic        write_tail;
@@ -26,8 +23,6 @@ module out_buf (
   logic [63:0] write_beat;
   logic        write_push;
   logic        write_pop;
-  logic [1:0]  write_entry;
-  logic [1:0]  write_clock;
 
   // STORE
   logic [9:0]  stored;
@@ -45,11 +40,7 @@ module out_buf (
   logic [1:0]  bank_read;
   logic [7:0]  bank_address [2];
   logic [63:0] bank_data [2];
-  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] capture [2];
-  /* verilator lint_on MULTIDRIVEN */
-  logic [1:0]  capture_load;
-  logic [1:0]  capture_clock;
 
   // READ QUEUE
   logic [63:0] read_head;
@@ -67,10 +58,6 @@ module out_buf (
   logic        spare_valid;
   logic [63:0] spare_data;
   logic        main_load;
-  logic        output_enable;
-  logic        output_clock;
-  logic        spare_enable;
-  logic        spare_clock;
 
   // WRITE BUFFER
   // in_ready comes from the count register, so no path from the buffer's
@@ -101,19 +88,9 @@ module out_buf (
     end
   end
 
-  // Each entry is clocked only at the edge that writes it.
-  for (genvar e = 0; e < 2; e++) begin : g_write_entry
-    assign write_entry[e] = write_push && (write_tail == 1'(e));
-
-    cg_cell u_gate (
-      .clk         (clk_core),
-      .enable      (write_entry[e]),
-      .test_enable (test_mode_i),
-      .gclk        (write_clock[e])
-    );
-
-    always_ff @(posedge write_clock[e]) begin
-      write_buffer[e] <= in_data;
+  always_ff @(posedge clk_core) begin
+    if (write_push) begin
+      write_buffer[write_tail] <= in_data;
     end
   end
 
@@ -182,17 +159,8 @@ module out_buf (
 
     // The macro's clock-to-output leaves no room for logic in front of
     // this register. The macro holds its output between reads, so the
-    // register is clocked only at the edge after a read of its bank.
-    assign capture_load[b] = read_stage1_valid && (read_stage1_bank == 1'(b));
-
-    cg_cell u_capture_gate (
-      .clk         (clk_core),
-      .enable      (capture_load[b]),
-      .test_enable (test_mode_i),
-      .gclk        (capture_clock[b])
-    );
-
-    always_ff @(posedge capture_clock[b]) begin
+    // register loads every cycle.
+    always_ff @(posedge clk_core) begin
       capture[b] <= bank_data[b];
     end
   end
@@ -202,14 +170,13 @@ module out_buf (
     .WIDTH         (64),
     .ADDRESS_WIDTH (2)
   ) u_read_queue (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .test_mode_i (test_mode_i),
-    .push        (read_stage2_valid),
-    .push_data   (capture[read_stage2_bank]),
-    .pop         (read_pop),
-    .head        (read_head),
-    .count       (read_count)
+    .clk       (clk_core),
+    .rst_n     (rst_n),
+    .push      (read_stage2_valid),
+    .push_data (capture[read_stage2_bank]),
+    .pop       (read_pop),
+    .head      (read_head),
+    .count     (read_count)
   );
 
   assign read_valid = (read_count != 3'd0);
@@ -229,30 +196,15 @@ module out_buf (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       evt_valid_o <= 1'b0;
-    end else if (main_load) begin
-      evt_valid_o <= spare_valid || skid_push;
-    end
-  end
-
-  // The output data and the spare's valid bit change only with a beat in the
-  // spare or at the skid input, so their gate leaves evt_ready_i out. Both
-  // gates also open during reset, so that a simulator that starts with the
-  // reset already low still applies the reset values at a clock edge.
-  assign output_enable = !rst_n || spare_valid || skid_push;
-
-  cg_cell u_output_gate (
-    .clk         (clk_core),
-    .enable      (output_enable),
-    .test_enable (test_mode_i),
-    .gclk        (output_clock)
-  );
-
-  always_ff @(posedge output_clock or negedge rst_n) begin
-    if (!rst_n) begin
       evt_data_o <= '0;
       spare_valid <= 1'b0;
+      spare_data <= '0;
     end else begin
+      if (!spare_valid) begin
+        spare_data <= skid_data;
+      end
       if (main_load) begin
+        evt_valid_o <= spare_valid || skid_push;
         if (spare_valid) begin
           evt_data_o <= spare_data;
         end else if (skid_push) begin
@@ -262,25 +214,6 @@ module out_buf (
       end else if (skid_push) begin
         spare_valid <= 1'b1;
       end
-    end
-  end
-
-  // The free spare follows the skid input, and its gate opens only when the
-  // skid input differs from what the spare holds.
-  assign spare_enable = !rst_n || (!spare_valid && (skid_data != spare_data));
-
-  cg_cell u_spare_gate (
-    .clk         (clk_core),
-    .enable      (spare_enable),
-    .test_enable (test_mode_i),
-    .gclk        (spare_clock)
-  );
-
-  always_ff @(posedge spare_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      spare_data <= '0;
-    end else if (!spare_valid) begin
-      spare_data <= skid_data;
     end
   end
 

@@ -2,7 +2,6 @@
 module trig_ctrl (
   input  logic        clk_core,
   input  logic        rst_n,
-  input  logic        test_mode_i,
 
   // TRIGGER FIFO
   input  logic        fifo_not_empty,
@@ -82,10 +81,6 @@ module trig_ctrl (
   logic        cut_wraps;
   logic        head_expired;
   logic        latency_cut;
-  logic        pop_enable;
-  logic        pop_clock;
-  logic        flush_enable;
-  logic        flush_clock;
 
   // HEAD ENTRY
   assign head_number = fifo_head[32:17];
@@ -125,35 +120,14 @@ module trig_ctrl (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       trig_valid <= 1'b0;
-    end else begin
-      trig_valid <= pop;
-    end
-  end
-
-  // TRIGGER FIELDS
-  // The gates of trigger control also open during reset, so that a simulator
-  // that starts with the reset already low still applies the reset values at
-  // a clock edge.
-  assign pop_enable = !rst_n || pop;
-
-  cg_cell u_pop_gate (
-    .clk         (clk_core),
-    .enable      (pop_enable),
-    .test_enable (test_mode_i),
-    .gclk        (pop_clock)
-  );
-
-  always_ff @(posedge pop_clock or negedge rst_n) begin
-    if (!rst_n) begin
       trig_ts <= '0;
       trig_skip <= 1'b0;
-      service_ts <= '0;
-      service_hold <= 1'b0;
-    end else if (pop) begin
-      trig_ts <= head_ts;
-      trig_skip <= skip;
-      service_ts <= head_ts;
-      service_hold <= !skip;
+    end else begin
+      trig_valid <= pop;
+      if (pop) begin
+        trig_ts <= head_ts;
+        trig_skip <= skip;
+      end
     end
   end
 
@@ -164,9 +138,13 @@ module trig_ctrl (
     if (!rst_n) begin
       in_service <= 1'b0;
       service_guard <= '0;
+      service_ts <= '0;
+      service_hold <= 1'b0;
     end else if (pop) begin
       in_service <= 1'b1;
       service_guard <= 2'd2;
+      service_ts <= head_ts;
+      service_hold <= !skip;
     end else if (in_service) begin
       if (service_guard != 2'd0) begin
         service_guard <= service_guard - 2'd1;
@@ -252,28 +230,12 @@ module trig_ctrl (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       restart_cover <= 1'b1;
-    end else if (flush) begin
-      restart_cover <= 1'b1;
-    end else if (exp_step && exp_ts == restart_ts) begin
-      restart_cover <= 1'b0;
-    end
-  end
-
-  // Crossing of the restart
-  assign flush_enable = !rst_n || flush;
-
-  cg_cell u_flush_gate (
-    .clk         (clk_core),
-    .enable      (flush_enable),
-    .test_enable (test_mode_i),
-    .gclk        (flush_clock)
-  );
-
-  always_ff @(posedge flush_clock or negedge rst_n) begin
-    if (!rst_n) begin
       restart_ts <= '0;
     end else if (flush) begin
+      restart_cover <= 1'b1;
       restart_ts <= bx_count;
+    end else if (exp_step && exp_ts == restart_ts) begin
+      restart_cover <= 1'b0;
     end
   end
 
