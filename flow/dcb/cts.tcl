@@ -212,9 +212,10 @@ proc pin_centre {iterm} {
 # TRUNK
 # The root stands above the clock pin. A west and an east branch in the
 # logic band each drive a buffer under each of their two partitions' clock
-# pins, one at the clock pin of their output buffer macro, and two taps for
-# the strip's registers. The root also drives the clock gate of the active
-# configuration, whose registers span the whole strip.
+# pins and four taps for the strip's registers. The root also drives the
+# buffers at the output buffer macros' clock pins and the clock gate of the
+# active configuration, whose registers span the whole strip, which leaves
+# each branch room under the fanout limit for the antenna repair's diodes.
 proc trunk_buffer {name output master x y input} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -255,17 +256,14 @@ foreach inst $srams {
   lassign [pin_centre $iterm] x y
   set side [expr {$x < [$core xMin] + $core_width / 2 ? 0 : 1}]
   set net [trunk_buffer clk_core_sram$index clk_core_sram${index}_leaf sg13g2_buf_4 $x \
-    [expr {$band_bottom + 2 * $dbu}] $branch($side)]
+    [expr {$band_bottom + 2 * $dbu}] $spine]
   $iterm disconnect
   $iterm connect $net
 }
 
 # TAPS
-# The strip's ungated registers are cut into four groups of equal count from
-# west to east, and each group's tap stands at the group's centre, inside the
-# band. Most of the strip's registers are behind gates, and four taps leave
-# each branch room under the fanout limit for the diodes that the antenna
-# repair may put on it.
+# The strip's registers are cut into eight groups of equal count from west to
+# east, and each group's tap stands at the group's centre, inside the band.
 set registers {}
 set gates {}
 foreach iterm $sinks {
@@ -279,7 +277,7 @@ foreach iterm $sinks {
   }
 }
 set registers [lsort -integer -index 0 $registers]
-set taps 4
+set taps 8
 for {set tap 0} {$tap < $taps} {incr tap} {
   set group [lrange $registers [expr {$tap * [llength $registers] / $taps}] \
     [expr {($tap + 1) * [llength $registers] / $taps - 1}]]
@@ -602,13 +600,12 @@ proc chain_end {entry} {
   return ""
 }
 
-# A round puts delay cells in front of the entries that are early by more
-# than one such cell (about 0.6 ns at slow), then buffers while they are
-# early by over half a buffer's delay, then gives the last cell of each
-# chain the size that brings its entry nearest the target. Sizes and new
-# loads on a branch move the other entries on it, so three rounds are run.
-# The delay cells keep the chains short, because every net of a chain is a
-# trunk net under the grade's rule.
+# A round puts buffers in front of the entries that are early by over half
+# a buffer's delay, then gives the last buffer of each chain the size that
+# brings its entry nearest the target. Sizes and new loads on a branch move
+# the other entries on it, so three rounds are run. The top keeps plain
+# buffers in its chains: with delay cells its trunk rounds did not converge
+# (run B14).
 proc balance_round {target} {
   global block db entries
   set inserted 0
@@ -617,13 +614,6 @@ proc balance_round {target} {
     set cell [$block findInst [file dirname $entry]]
     set location [list [expr {[[$cell getBBox] xMin] / 1000.0}] [expr {[[$cell getBBox] yMin] / 1000.0}]]
     set arrival [entry_arrival $entry]
-    while {$target - $arrival > 0.75} {
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $entry] -location $location \
-        -buffer_name clk_core_delay -net_name clk_core_chain
-      incr inserted
-      estimate_parasitics -placement
-      set arrival [entry_arrival $entry]
-    }
     while {$target - $arrival > $step / 2} {
       insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $entry] -location $location \
         -buffer_name clk_core_delay -net_name clk_core_chain
@@ -640,7 +630,7 @@ proc balance_round {target} {
       continue
     }
     set best ""
-    foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd3_1} {
+    foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
       $cell swapMaster [$db findMaster $size]
       estimate_parasitics -placement
       set miss [expr {abs([entry_arrival $entry] - $target)}]
