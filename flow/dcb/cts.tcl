@@ -600,12 +600,14 @@ proc chain_end {entry} {
   return ""
 }
 
-# A round puts buffers in front of the entries that are early by over half
-# a buffer's delay, then gives the last buffer of each chain the size that
-# brings its entry nearest the target. Sizes and new loads on a branch move
-# the other entries on it, so three rounds are run. The top keeps plain
-# buffers in its chains: with delay cells its trunk rounds did not converge
-# (run B14).
+# A round puts delay cells in front of the entries that are early by more
+# than one such cell (about 0.6 ns at slow), then buffers while they are
+# early by over half a buffer's delay, then gives the last cell of each
+# chain the size that brings its entry nearest the target. Sizes and new
+# loads on a branch move the other entries on it, so three rounds are run.
+# The partitions' insertion delay of about 2.2 ns asks for chains of over a
+# nanosecond, and with buffers alone their trunk nets took the Metal5 tracks
+# around the taps from the branches' own nets (run B15).
 proc balance_round {target} {
   global block db entries
   set inserted 0
@@ -614,6 +616,13 @@ proc balance_round {target} {
     set cell [$block findInst [file dirname $entry]]
     set location [list [expr {[[$cell getBBox] xMin] / 1000.0}] [expr {[[$cell getBBox] yMin] / 1000.0}]]
     set arrival [entry_arrival $entry]
+    while {$target - $arrival > 0.75} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $entry] -location $location \
+        -buffer_name clk_core_delay -net_name clk_core_chain
+      incr inserted
+      estimate_parasitics -placement
+      set arrival [entry_arrival $entry]
+    }
     while {$target - $arrival > $step / 2} {
       insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $entry] -location $location \
         -buffer_name clk_core_delay -net_name clk_core_chain
@@ -630,7 +639,7 @@ proc balance_round {target} {
       continue
     }
     set best ""
-    foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+    foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd3_1} {
       $cell swapMaster [$db findMaster $size]
       estimate_parasitics -placement
       set miss [expr {abs([entry_arrival $entry] - $target)}]
