@@ -317,6 +317,8 @@ own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
 
 # PICTURE
-# The README's layout picture, drawn from the top's GDS and committed.
-layout-picture: $(BUILD)/dcb/final.gds flow/gds_picture.py
+# The README's layout picture, drawn from the top's GDS, and the partition's,
+# both committed.
+layout-picture: $(BUILD)/dcb/final.gds $(BUILD)/dcol/final.gds flow/gds_picture.py
 	$${PYTHON_EXE:-python3} flow/gds_picture.py $(BUILD)/dcb/final.gds runs/dcb_layout.png 700
+	$${PYTHON_EXE:-python3} flow/gds_picture.py $(BUILD)/dcol/final.gds runs/dcol_layout.png 700

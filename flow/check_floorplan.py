@@ -537,7 +537,7 @@ def clock_root(design, lef, component, pin_nets, cache):
             break
         master = design.components[source[0]]["master"]
         through = "CLK" if "CLK" in lef.pins[master] else "A" if "A" in lef.pins[master] else None
-        if not re.match(r"^sg13g2_(buf|inv|slgcp|lgcp)", master) or through is None:
+        if not re.match(r"^sg13g2_(buf|inv|dlygate|slgcp|lgcp)", master) or through is None:
             root = f"logic at {source[0]}"
             break
         net = pin_nets.get((source[0], through))

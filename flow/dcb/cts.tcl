@@ -484,8 +484,11 @@ estimate_parasitics -placement
 # longest clock tree path at the pin's slew. Every entry of the trunk (taps,
 # the gate, the macro's buffers and the partitions' buffers) is brought to
 # the latest one's mean register arrival by chains of buffers in front of it.
-# Derates are left off here, because the model's paths carry none.
-unset_timing_derate
+# The grade's late derate stays on, as in flat timing: with it left off, the
+# top's own registers, behind chains of over a nanosecond, came out 0.27 ns
+# later than the partitions' in flat timing at slow, and an input port's
+# hold budget, counted from a partition register, missed by 0.016 ns (run
+# B16).
 
 foreach lib $::env(MACRO_LIBS_SLOW) {
   if {[file rootname [file tail $lib]] eq "dcol_slow"} {
