@@ -211,11 +211,13 @@ proc pin_centre {iterm} {
 
 # TRUNK
 # The root stands above the clock pin. A west and an east branch in the
-# logic band each drive a buffer under each of their two partitions' clock
-# pins and four taps for the strip's registers. The root also drives the
-# buffers at the output buffer macros' clock pins and the clock gate of the
-# active configuration, whose registers span the whole strip, which leaves
-# each branch room under the fanout limit for the antenna repair's diodes.
+# logic band each drive four taps for the strip's registers, and a west and
+# an east partition branch at the top of the band each drive a buffer under
+# each of their two partitions' clock pins. The root also drives the buffers
+# at the output buffer macros' clock pins and the clock gate of the active
+# configuration, whose registers span the whole strip. Every trunk net thus
+# keeps room under the fanout limit for the antenna repair's diodes, which
+# put three on the west branch of run B17.
 proc trunk_buffer {name output master x y input} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -240,12 +242,16 @@ set branch(0) [trunk_buffer clk_core_west clk_core_west_trunk sg13g2_buf_16 \
   [expr {[$core xMin] + $core_width / 4}] $band_middle $spine]
 set branch(1) [trunk_buffer clk_core_east clk_core_east_trunk sg13g2_buf_16 \
   [expr {[$core xMin] + 3 * $core_width / 4}] $band_middle $spine]
+set partition_branch(0) [trunk_buffer clk_core_west_partitions clk_core_west_columns sg13g2_buf_16 \
+  [expr {[$core xMin] + $core_width / 4}] [expr {$band_top - 5 * $dbu}] $spine]
+set partition_branch(1) [trunk_buffer clk_core_east_partitions clk_core_east_columns sg13g2_buf_16 \
+  [expr {[$core xMin] + 3 * $core_width / 4}] [expr {$band_top - 5 * $dbu}] $spine]
 
 foreach inst $partitions {
   set column [lsearch $partitions $inst]
   lassign [pin_centre [$inst findITerm clk_core]] x y
   set net [trunk_buffer clk_core_dcol$column clk_core_dcol${column}_leaf sg13g2_buf_4 $x \
-    [expr {$band_top + 5 * $dbu}] $branch([expr {$column / 2}])]
+    [expr {$band_top + 5 * $dbu}] $partition_branch([expr {$column / 2}])]
   [$inst findITerm clk_core] disconnect
   [$inst findITerm clk_core] connect $net
 }
@@ -681,7 +687,7 @@ puts "balance: $inserted delay buffers, target [format %.3f $target] ns,\
   entries from [format %.3f [tcl::mathfunc::min {*}$arrivals]] to [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns"
 detailed_placement
 
-set trunk_cells [get_cells {clk_core_root clk_core_west clk_core_east clk_core_dcol* clk_core_sram* clk_core_tap* clk_core_gates* clk_core_delay*}]
+set trunk_cells [get_cells {clk_core_root clk_core_west clk_core_east clk_core_west_partitions clk_core_east_partitions clk_core_dcol* clk_core_sram* clk_core_tap* clk_core_gates* clk_core_delay*}]
 set_dont_touch $trunk_cells
 
 # CONSTANT PORTS
