@@ -212,7 +212,7 @@ dcol-checks-fail: $(BUILD)/dcol/final.def dcol-views-final
 	$(call clock_slew,$(BUILD)/dcol/broken/weak_root.def,slow,func,$(BUILD)/dcol/broken/clock_slew.rpt) \
 	  > $(BUILD)/dcol/broken/clock_slew.log; test $$? -eq 1
 	grep '^FAIL clock slew' $(BUILD)/dcol/broken/clock_slew.log
-	sed '/^    - clk_core_spine (/s/ + NONDEFAULTRULE clock_trunk//' $(BUILD)/dcol/final.def > $(BUILD)/dcol/broken/bare_spine.def
+	sed '/^    - clk_core_spine (/,/;$$/s/ + NONDEFAULTRULE clock_trunk//' $(BUILD)/dcol/final.def > $(BUILD)/dcol/broken/bare_spine.def
 	! cmp -s $(BUILD)/dcol/final.def $(BUILD)/dcol/broken/bare_spine.def
 	$(call trunk_report,$(BUILD)/dcol/broken/bare_spine.def,$(BUILD)/dcol/broken/trunk.rpt) \
 	  > $(BUILD)/dcol/broken/trunk.log; test $$? -eq 1

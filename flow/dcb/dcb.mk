@@ -150,16 +150,18 @@ compare_model = python3 flow/compare_model.py --label "$(1)" --model $(2) --flat
 MODEL_CHECK := $(BUILD)/dcb/reports/model_check
 
 # Each mode is checked at both corners, with the mode's constraints on both sides.
-$(MODEL_CHECK)/flat_%.pins: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES) flow/flat_timing.tcl
-	mkdir -p $(@D)
-	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	  FLAT_PIN_SLACKS=$@ $(call flat_timing,$$corner,$$mode,$(DCB_VIEWS)/dcb_$$corner.spef,$(MODEL_CHECK)/flat_$*) \
+# $(1) mode, $(2) corner
+define model_check_rules
+$(MODEL_CHECK)/flat_$(1)_$(2).pins: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES) flow/flat_timing.tcl
+	mkdir -p $$(@D)
+	FLAT_PIN_SLACKS=$$@ $$(call flat_timing,$(2),$(1),$(DCB_VIEWS)/dcb_$(2).spef,$(MODEL_CHECK)/flat_$(1)_$(2)) \
 	  | grep '^flat timing.*: setup\|^FAIL'
 
-$(MODEL_CHECK)/model_%.pins: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES) flow/model_slacks.tcl
-	mkdir -p $(@D)
-	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	  $(call model_slacks,$$corner,$(DCOL_TIMING)/dcol_$$corner.lib,$@,$$mode) | grep '^model slacks\|^FAIL'
+$(MODEL_CHECK)/model_$(1)_$(2).pins: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES) flow/model_slacks.tcl
+	mkdir -p $$(@D)
+	$$(call model_slacks,$(2),$(DCOL_TIMING)/dcol_$(2).lib,$$@,$(1)) | grep '^model slacks\|^FAIL'
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call model_check_rules,$(mode),$(corner)))))
 
 MODEL_CHECK_PINS := $(foreach mode,func shift,$(foreach corner,slow fast,$(MODEL_CHECK)/flat_$(mode)_$(corner).pins $(MODEL_CHECK)/model_$(mode)_$(corner).pins))
 
@@ -214,7 +216,7 @@ dcb-checks-fail: $(BUILD)/dcb/final.gds $(DCB_SPEFS) $(BUILD)/dcb/final.v $(BUIL
 	$(call flat_timing,slow,func,$(BUILD)/dcb/broken/heavy_slow.spef,$(BUILD)/dcb/broken/flat_func_slow) \
 	  > $(BUILD)/dcb/broken/flat_timing.log; test $$? -eq 1
 	grep '^FAIL flat timing func slow: setup' $(BUILD)/dcb/broken/flat_timing.log
-	sed '/^    - clk_core_spine (/s/ + NONDEFAULTRULE clock_trunk//' $(BUILD)/dcb/final.def > $(BUILD)/dcb/broken/bare_spine.def
+	sed '/^    - clk_core_spine (/,/;$$/s/ + NONDEFAULTRULE clock_trunk//' $(BUILD)/dcb/final.def > $(BUILD)/dcb/broken/bare_spine.def
 	! cmp -s $(BUILD)/dcb/final.def $(BUILD)/dcb/broken/bare_spine.def
 	$(call dcb_trunk_report,$(BUILD)/dcb/broken/bare_spine.def,clk_core,$(BUILD)/dcb/broken/trunk.rpt) \
 	  > $(BUILD)/dcb/broken/trunk.log; test $$? -eq 1
