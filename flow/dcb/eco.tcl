@@ -97,12 +97,13 @@ proc partition_diodes {names} {
 }
 
 # MARGINS
-# Timing margins as in the route stage. Sign-off's extraction reads about a
-# fifth more slew than this stage's on routed nets, so slew and load are
-# repaired wherever they come within a quarter of their limits.
+# Timing margins as in the route stage. Sign-off's extraction reads up to a
+# third more slew than this stage's on routed nets (run R30 saw 0.98 ns
+# where this stage saw under 0.68), so slew and load are repaired wherever
+# they come within 35% of their limits.
 set setup_margin 0.05
 set hold_margin 0.05
-set eco_limit_margin 25
+set eco_limit_margin 35
 
 # BEFORE
 set before [eco_before $reports {clk_core clk_bx clk_ring} $trunk_net_names]

@@ -91,6 +91,24 @@ proc place_diode {net inst} {
   incr diodes
 }
 
+# A broadcast into several partitions runs long on the top's layers, and the
+# partitions' own wires behind their pins add to it (run R27 saw ratios of
+# 300 on Metal3 at flush_i and hit_block_i), so each of its partition pins
+# also gets a diode just below it.
+proc place_pin_diode {net iterm} {
+  global block diode_master diodes
+  set box [$iterm getBBox]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set diode [odb::dbInst_create $block $diode_master partition_antenna_$diodes]
+  $diode setLocation [$box xMin] [expr {[$box yMin] - 2 * $row_height}]
+  $diode setPlacementStatus PLACED
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
+  incr diodes
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "dcol"} {
     continue
@@ -105,6 +123,15 @@ foreach inst [$block getInsts] {
         if {[$other isOutputSignal]} {
           place_diode $net [$other getInst]
         }
+      }
+      set partitions_reached 0
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq "dcol"} {
+          incr partitions_reached
+        }
+      }
+      if {$partitions_reached > 1} {
+        place_pin_diode $net $iterm
       }
     } else {
       foreach other [$net getITerms] {
