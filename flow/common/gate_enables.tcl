@@ -1,44 +1,31 @@
-# TEST AND SCAN ENABLES
-# The clock gates' test enables and the flops' scan enables are constant in
-# both modes, so repair sees no slew on their nets, while sign-off reads it.
-# Every buffer and inverter that drives one of them, back through their
-# trees to the port, is raised to the fourth strength, which meets the slew
-# limit for the eight loads that a tree net reaches at most. The caller has
-# the block in block.
-proc raise_driver {net seen_name} {
-  upvar $seen_name seen
-  if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-    return 0
+# TEST ENABLES
+# The clock gates' test enables are constant in both modes, so repair sees no
+# slew on their nets, and synthesis drives each group of them from a single
+# small inverter. Each driver of a test enable is raised to the fourth
+# strength, which meets the slew limit for the nine gates that a net reaches
+# at most. The caller has the block in block.
+set raised 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
   }
-  dict set seen [$net getName] 1
-  set raised 0
+  set net [[$inst findITerm SCE] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
     }
     set driver [$iterm getInst]
     set name [[$driver getMaster] getName]
-    if {![regexp {^(sg13g2_(inv|buf))_(\d+)$} $name -> stem kind strength]} {
-      continue
-    }
-    if {$strength < 4} {
+    if {[regexp {^(sg13g2_(inv|buf))_(1|2)$} $name -> stem]} {
       set kept [$driver isDoNotTouch]
       $driver setDoNotTouch 0
       $driver swapMaster [[ord::get_db] findMaster ${stem}_4]
       $driver setDoNotTouch $kept
       incr raised
     }
-    incr raised [raise_driver [[$driver findITerm A] getNet] seen]
-  }
-  return $raised
-}
-
-set seen {}
-set raised 0
-foreach inst [$block getInsts] {
-  set enable [$inst findITerm SCE]
-  if {$enable ne "NULL"} {
-    incr raised [raise_driver [$enable getNet] seen]
   }
 }
-puts "gate enables: $raised drivers of test and scan enables raised to the fourth strength"
+puts "gate enables: $raised test enable drivers raised to the fourth strength"
