@@ -735,6 +735,7 @@ source flow/common/scenes.tcl
 estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 15
 source flow/common/gate_enables.tcl
+source flow/dcb/scan_enables.tcl
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -setup_margin 0.1 -hold_margin 0.05
 place_released_ports

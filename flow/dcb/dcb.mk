@@ -264,7 +264,7 @@ RELEASE_1_1_LEF := $(RELEASE_1_1_TREE)/build/handoff/dcb/dcb.lef
 DCB_KEEPOUT = $(shell python3 -c "w, h = 2478.72, 2143.26; print(w - w / 8, 0, w, h / 10)")
 
 $(BUILD)/dcb/floorplan.odb: flow/dcb/south_pins.tcl
-$(BUILD)/dcb/cts.odb: flow/dcb/port_cells.tcl
+$(BUILD)/dcb/cts.odb: flow/dcb/port_cells.tcl flow/dcb/scan_enables.tcl
 
 .PHONY: release-1-1-abstract south-pins dcb-abstract-check
 
