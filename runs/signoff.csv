@@ -1,19 +1,20 @@
 name,figure,value
 dcb,bench_hits_per_kcycle,1896
 dcb,bench_trigger_to_hit_cycles,14
-dcb,cell_area_um2,344228
+dcb,cell_area_um2,349635
 dcb,core_area_um2,5.2733e+06
 dcb,die_area_um2,5.31254e+06
-dcb,excepted_endpoints,8390
+dcb,energy_per_hit_nj,0.502412
+dcb,excepted_endpoints,8406
 dcb,exceptions,20
-dcb,hold_slack_ns,0.077159
+dcb,hold_slack_ns,0.106326
 dcb,max_delays_ns,7
 dcb,period_ns,7.272
-dcb,power_mw,68.3572
-dcb,setup_slack_ns,0.465951
-dcb,synth_cells,12340
+dcb,power_mw,52.8227
+dcb,setup_slack_ns,0.364314
+dcb,synth_cells,12566
 dcb,timed_endpoints,17696
-dcb,wire_length_um,1.28307e+06
+dcb,wire_length_um,1.30278e+06
 dcb_eco,bench_hits_per_kcycle,1896
 dcb_eco,bench_trigger_to_hit_cycles,14
 dcb_eco,cell_area_um2,347664
@@ -31,16 +32,16 @@ dcb_eco,timed_endpoints,17696
 dcb_eco,wire_length_um,1.31315e+06
 dcol,bench_hits_per_kcycle,1896
 dcol,bench_trigger_to_hit_cycles,14
-dcol,cell_area_um2,363426
+dcol,cell_area_um2,382202
 dcol,core_area_um2,1.05319e+06
 dcol,die_area_um2,1.07464e+06
 dcol,excepted_endpoints,512
 dcol,exceptions,8
-dcol,hold_slack_ns,0.10774
+dcol,hold_slack_ns,0.100113
 dcol,max_delays_ns,5.5
 dcol,period_ns,7.272
-dcol,power_mw,12.6968
-dcol,setup_slack_ns,0.550274
-dcol,synth_cells,17471
-dcol,timed_endpoints,18802
-dcol,wire_length_um,1.11735e+06
+dcol,power_mw,8.84138
+dcol,setup_slack_ns,0.688085
+dcol,synth_cells,17950
+dcol,timed_endpoints,18920
+dcol,wire_length_um,1.17727e+06
