@@ -306,3 +306,20 @@ sign-off bench check, in Verilator, and in the four-state simulator.
        then core reset), ``reset_bx`` (rise copied during a flush), the
        model's latency-cut tests, the release 1.2 sign-off run
      - fixed in release 1.2
+   * - P1
+     - Release 1.2 used 68.40 mW on the workload at typical, 74% of it in the
+       four partitions. In each partition 1,039 of 3,087 flip-flops saw every
+       clock edge, among them the groups' broadcast copies (1.30 mW), which
+       change once a crossing, and the edge flip-flops (0.75 mW), which
+       change only with a discriminator. Between bursts a partition still
+       used 70% of its burst power.
+     - medium
+     - Release 1.3 gates the partition's slot timestamps, edge flip-flops,
+       broadcast copies, drain data, column end and queue registers through
+       ``cg_cell`` (65 gates), each open only in cycles in which a register
+       behind it changes, and lays both levels out again on release 1.1's
+       outline and pins. The top's own gates were tried and taken out again,
+       because their trunk nets did not route under the grade's rule.
+     - the power budget before and after (``runs/power_budget.rst``), runs
+       R26 and R27, the bench's twelve runs on RTL and netlists
+     - fixed in release 1.3

@@ -483,3 +483,32 @@ For the chip:
   and +2.004 to +1.865 ns (shift); hold from +0.077 to +0.078 ns at fast.
 * Events are flagged as the interface gives, so an aggregator that reads the
   cell-overflow bits needs no change.
+
+Release 1.3
+-----------
+
+Release 1.3 cuts the block's power by clock gating inside the partition and
+lays both levels out again; ``make handoff`` builds its views. Function and
+port behaviour are release 1.2's. For the chip:
+
+* Outline, pins, pin shapes, pin order, keep-out and supply straps are
+  release 1.1's, checked by ``make dcb-abstract-check`` against release
+  1.1's abstract, which make builds from that release's commit. The port
+  budgets and port exceptions of the hand-off summary are unchanged.
+* The LEF abstract is the layout's own. Its obstructions differ from
+  release 1.1's, as a new layout's do, so a chip that routes over the block
+  takes the new abstract. 593 of 617 pins carry release 1.1's antenna
+  figures; the other 24 (``clk_core``, ``clk_bx``, ``clk_ring``,
+  ``test_mode_i``, ``scan_en_i`` and nineteen single-buffer ports) differ by
+  the block's own wires to their first cells, which the check lists.
+* GDS, netlist, Liberty, SPEF and the plain SDC are new files.
+* Power on the workload at typical is 52.96 mW (release 1.2: 68.40 mW),
+  0.504 nJ per delivered hit. The top's IR drop is 0.286% (VDD) and 0.297%
+  (VSS), which leaves the chip 2.70% per rail.
+* The clock insertion delay of ``clk_core`` rises by about 0.6 ns at slow,
+  because the partition's gated trees are deeper and the top balances its
+  own registers to them. The hand-off summary gives the new figures
+  (table "Insertion delay"), and the Liberty view carries them.
+* The block's setup slack at slow is +0.372 ns (func) and +2.022 ns
+  (shift), hold at fast +0.129 ns, and flat timing across both levels
+  +0.282 ns (func) and +0.094 ns (shift) at slow.

@@ -329,8 +329,12 @@ group 0 at the north. Each ``dcol_group`` registers its own copy of every
 signal that reaches its cells (trigger timestamp and match strobe, count and
 tick, expiry, block, flush and column enable). It computes the one-hot of its
 first set match bit over its 16 slots and holds a ``cg_cell`` that clocks its
-slots only in cycles in which a slot can change. The gate's test enable is
-``test_mode_i``.
+slots only in cycles in which a slot can change. From release 1.3 six more
+gates clock the group's slot timestamps (when a cell takes a hit), edge
+flip-flops (when a synchronised discriminator differs from its edge
+flip-flop), count copy, expiry copy, trigger and control copies (when an
+input differs from its copy) and drain data (when the any flag is set). Every
+gate's test enable is ``test_mode_i``.
 
 The group's any flag is a register kept equal to the OR of its match bits, so
 the grant-and-clear loop starts at a flop. ``dcol_arb`` grants the first group
@@ -919,7 +923,8 @@ Between bursts the top used 95% and a partition 70% of its power in a
 burst.
 
 Release 1.3 holds the block to at most 58.0 mW, 15% below release 1.2, and
-each partition to at most 10.7 mW. The budget by unit, in mW, is:
+each partition to at most 10.7 mW. The budget by unit, in mW, with release
+1.3's figures (partition run R29, top run R31), is:
 
 .. list-table::
    :header-rows: 1
@@ -927,68 +932,90 @@ each partition to at most 10.7 mW. The budget by unit, in mW, is:
    * - unit
      - release 1.2
      - budget
+     - release 1.3
    * - cells: synchronisers (clocked every cycle)
      - 1.51
      - 1.55
+     - 1.52
    * - cells: edge flip-flops
      - 0.75
      - 0.30
+     - 0.02
    * - cells: slot timestamps
      - 0.93
      - 0.35
+     - 0.09
    * - cells: slot state and ToT
      - 0.99
+     - 1.00
      - 1.00
    * - groups: broadcast copies
      - 1.30
      - 0.70
+     - 0.48
    * - groups: cell and drain logic, gates
      - 0.71
      - 0.80
+     - 0.62
    * - column end
      - 0.64
      - 0.45
+     - 0.19
    * - queue, with its macros
      - 1.24
      - 0.80
+     - 0.72
    * - partition clock tree
      - 4.22
      - 3.60
+     - 3.73
    * - partition repair buffers and logic
      - 0.40
      - 0.45
+     - 0.48
    * - **one partition**
      - **12.70**
      - **10.0 (goal 10.7)**
+     - **8.84**
    * - output buffer, with its macros
      - 4.24
      - 1.50
+     - 4.24
    * - merge
      - 1.97
      - 0.80
+     - 1.98
    * - formatter
      - 1.67
      - 0.70
+     - 1.68
    * - trigger path
      - 1.45
      - 0.80
+     - 1.45
    * - crossing counter, ring and reset synchronisers
      - 0.57
      - 0.60
+     - 0.57
    * - top clock tree (clk_core, clk_bx, clk_ring)
      - 6.71
      - 5.00
+     - 6.55
    * - top repair buffers and logic
      - 1.00
      - 1.00
+     - 1.13
    * - **top's own cells**
      - **17.61**
      - **10.4**
+     - **17.60**
    * - **block**
      - **68.40**
      - **50.4 (goal 58.0)**
+     - **52.96**
 
-The budget is met by clock gating, in the order of the lines above. Every
+The block's goal is met by clock gating in the partition, in the order of
+its lines above; the top's lines are release 1.2's, as below. Every
 gate is a ``cg_cell`` with its test enable on ``test_mode_i``, so in scan
 shift every gated flip-flop is clocked and stays on its chain. A gate's
 enable is high in every cycle in which a register behind it would take a new
@@ -1003,10 +1030,13 @@ exists, the enable compares the register's input with its output.
   in any cycle.
 * Each group's broadcast copies are behind a gate that opens when an input
   differs from its copy.
-* In the top, each entry of the small register FIFOs (merge items, headers,
-  output read queue) and of the trigger FIFO is behind a gate open only when
-  that entry is written, and the output buffer's, merge's and formatter's
-  wide registers are behind gates on their load conditions.
+* The top's own registers stay ungated. Gates for each entry of its register
+  FIFOs and of the trigger FIFO and for the output buffer's, merge's and
+  formatter's wide registers were built and laid out, but the registers
+  behind one gate follow their data paths along the strip, and the strip's
+  trunk nets could not be routed under the grade's rule with them. The top's
+  budget lines were therefore not met, and the partition's gating carries
+  the block's goal alone.
 
 The SRAM macros are a small line in the command's figures, because the
 activity it uses gives each pin a duty and takes the macro's access
@@ -1228,7 +1258,20 @@ Clock structure
 * Clock slew is at most 0.4 ns at every pin of every tree. The tree is built to
   meet it at the slow corner.
 * Clock gates (``sg13g2_slgcp_1`` behind ``cg_cell``, with test enable) gate
-  each group's slots and the active configuration registers.
+  each group's slots and the active configuration registers, and from
+  release 1.3 most other registers (65 gates in each partition, 43 in the
+  top, section "Power").
+* In the partition each band's seven gates hang on a gating buffer of the
+  band, beside its tap, and the column end's and queue's gates on a ninth in
+  the channel. In the top the active configuration's gate hangs on the
+  spine, and the other gates on four gating buffers, one for each quarter of
+  them from west to east. A gate of the top drives a tree one level deep,
+  with leaf buffers beside it for runs of eight registers, so that the only
+  net above the leaf level behind it stays a few rows long under the trunk
+  rule.
+* The trees are balanced by chains of delay cells (about 0.6 ns each at
+  slow) and buffers, in front of the taps and gating buffers and, within a
+  set of gates, behind the earlier gates.
 
 Grade
 -----

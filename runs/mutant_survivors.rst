@@ -123,6 +123,43 @@ AND, as the kit's cell behaves.
 The top's recorded run R2 gives the same 25 of 30 and 20 of 20, with the
 pending row taking the miss (``SIGNOFF OPEN``).
 
+Release 1.3
+-----------
+
+The partition's clock gates draw new mutants. Runs R26 and R29 catch 29 of
+30 and 20 of 20 in control logic, with one more proved equivalent, and one
+survivor:
+
+* ``bx_count_copy`` never reset (``dcol_group.sv:84``). The copy now loads
+  only when it differs from ``bx_count``, and at the first edge after the
+  release the gate opens for any copy that the reset left different, so the
+  stale value lasts that one cycle. In that cycle no cell can take a hit,
+  since its discriminator synchroniser is reset by the same partition reset,
+  so no slot timestamp is written from it. The mutant changes no output. It
+  was a register loaded in every cycle before release 1.3, where the same
+  mutant gave the same one-cycle difference.
+
+The top's runs R30 and R32 draw the same mutants and catch 24 of 30 (bar
+26) and 19 of 20 in control logic (bar 14). Four survivors are release 1.1's
+unobservable ones above (``dcol_end.sv`` third status entry, ``full`` in the
+queue bypass, ``bx_count`` never reset, an open slot counted as closed), and
+``block_copy`` was not drawn. Two are new:
+
+* The clock inverted at the pin of a group's stamp gate (``cg_cell.sv:9``).
+  The stamps then load at the falling edge, with the values that the rising
+  edge set up, so a simulation without delays sees the same outputs. Only a
+  timed netlist simulation or a clock check could see it; sign-off's proof
+  leaves clock gates aside.
+* ``enable_copy`` stuck at 1 in group 4 of column 2 (``dcol_group.sv:100``).
+  The bench disables column 2 in its ``masks`` run, but the hits that it
+  sends there land in other groups, so group 4 of a disabled column never
+  receives one. A hit in rows 32 to 39 of a disabled column would catch it;
+  the bench is locked for this release, so the survivor stays, with the row
+  ``dcb:mutants:all``.
+
+The control survivor (``dcol_end.sv:46``, ``trig_ready`` set to 1 in reset)
+lies within the control bar and was not read further for this release.
+
 Figures
 -------
 

@@ -546,3 +546,608 @@ Bursts and idle time: the same run's power in a window of the workload (mW):
      - 9.94
      - 0.22
      - 50.79
+
+Release 1.3
+-----------
+
+The partition's figures come from run R29 and the top's from run R32, of
+commits ``147d78a`` and ``b78058c`` (the partition's layout is the same in
+both), and the window runs W5 to W8 are ``--only power`` runs of the same
+builds. Against release 1.2, each partition has 65
+clock gates instead of 8, and 380 of its 3,088 flip-flops behind none
+(1,039 before). The edge flip-flops (0.75 to 0.02 mW), slot timestamps
+(0.93 to 0.09 mW), broadcast copies (1.30 to 0.48 mW), column end (0.64 to
+0.19 mW) and queue (1.10 to 0.57 mW) fell most; the gates themselves take
+0.18 mW, and the clock tree 3.73 mW (4.22 before), of which 0.59 mW are the
+300 delay cells that balance the gated trees and 0.22 mW the nine gating
+buffers. Between bursts a
+partition now uses 6.42 mW against 10.07 mW in a burst (10.09 and 14.42
+before). The top's own cells are as in release 1.2 (17.60 mW against 17.61
+mW), and between bursts it still uses 94% of its burst power.
+
+dcol, release 1.3
+~~~~~~~~~~~~~~~~~
+
+The sign-off command's figures (mW unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - power
+     - internal
+     - switching
+     - leakage
+     - clock
+     - sequential
+     - combinational
+     - macro
+     - workload ns
+     - energy nJ
+   * - 8.84
+     - 6.73
+     - 2.10
+     - 0.005
+     - 3.93
+     - 4.02
+     - 0.74
+     - 0.15
+     - 19479
+     - 172.2
+
+Lines by unit, from the run's instance table (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - cells
+     - internal
+     - switching
+     - leakage
+     - total
+     - share
+   * - cells: synchronisers
+     - 256
+     - 1.514
+     - 0.002
+     - 0.0002
+     - 1.516
+     - 17.1%
+   * - cells: edge flops
+     - 128
+     - 0.023
+     - 0.000
+     - 0.0001
+     - 0.023
+     - 0.3%
+   * - cells: slot timestamps
+     - 1024
+     - 0.087
+     - 0.002
+     - 0.0007
+     - 0.089
+     - 1.0%
+   * - cells: slot state and ToT
+     - 1024
+     - 0.995
+     - 0.005
+     - 0.0007
+     - 1.001
+     - 11.3%
+   * - groups: clock gates
+     - 56
+     - 0.169
+     - 0.008
+     - 0.0000
+     - 0.177
+     - 2.0%
+   * - groups: broadcast copies
+     - 240
+     - 0.436
+     - 0.046
+     - 0.0002
+     - 0.482
+     - 5.5%
+   * - groups: cell and drain logic
+     - 13331
+     - 0.290
+     - 0.155
+     - 0.0016
+     - 0.447
+     - 5.1%
+   * - column end
+     - 121
+     - 0.182
+     - 0.005
+     - 0.0001
+     - 0.187
+     - 2.1%
+   * - queue macros
+     - 2
+     - 0.147
+     - 0.001
+     - 0.0003
+     - 0.148
+     - 1.7%
+   * - queue
+     - 750
+     - 0.554
+     - 0.015
+     - 0.0002
+     - 0.569
+     - 6.4%
+   * - clock tree
+     - 910
+     - 2.232
+     - 1.494
+     - 0.0005
+     - 3.726
+     - 42.1%
+   * - repair buffers
+     - 3207
+     - 0.076
+     - 0.306
+     - 0.0004
+     - 0.383
+     - 4.3%
+   * - partition logic
+     - 1216
+     - 0.029
+     - 0.065
+     - 0.0001
+     - 0.094
+     - 1.1%
+   * - other
+     - 1
+     - 0.000
+     - 0.000
+     - 0.0000
+     - 0.000
+     - 0.0%
+
+Instances in the line "other": rebufferN_N (1).
+
+Clock trees by domain (buffers and their power, mW), and flip-flops behind no clock gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - tree cells
+     - tree mW
+     - flip-flops
+     - behind no gate
+   * - clk_core
+     - 910
+     - 3.726
+     - 3088
+     - 380 (12.3%)
+
+Clock gates (open share: gated clock edges over clock edges on the workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - count
+     - flip-flops behind
+     - open share, mean
+     - min
+     - max
+   * - ``g_group[*].u_group.u_control_gate.u_gate``
+     - 8
+     - 88
+     - 5.8%
+     - 5.8%
+     - 5.8%
+   * - ``g_group[*].u_group.u_count_gate.u_gate``
+     - 8
+     - 64
+     - 28.1%
+     - 28.1%
+     - 28.1%
+   * - ``g_group[*].u_group.u_data_gate.u_gate``
+     - 8
+     - 64
+     - 10.8%
+     - 2.4%
+     - 19.1%
+   * - ``g_group[*].u_group.u_edge_gate.u_gate``
+     - 8
+     - 128
+     - 2.3%
+     - 2.3%
+     - 2.5%
+   * - ``g_group[*].u_group.u_expiry_gate.u_gate``
+     - 8
+     - 64
+     - 27.9%
+     - 27.9%
+     - 27.9%
+   * - ``g_group[*].u_group.u_slot_gate.u_gate``
+     - 8
+     - 1024
+     - 16.7%
+     - 8.2%
+     - 25.3%
+   * - ``g_group[*].u_group.u_stamp_gate.u_gate``
+     - 8
+     - 1024
+     - 1.2%
+     - 1.2%
+     - 1.2%
+   * - ``u_end.u_count_gate.u_gate``
+     - 1
+     - 9
+     - 20.3%
+     - 20.3%
+     - 20.3%
+   * - ``u_end.u_delay_gate.u_gate``
+     - 1
+     - 8
+     - 28.1%
+     - 28.1%
+     - 28.1%
+   * - ``u_end.u_lost_gate.u_gate``
+     - 1
+     - 8
+     - 0.0%
+     - 0.0%
+     - 0.0%
+   * - ``u_end.u_stamp_gate.u_gate``
+     - 1
+     - 8
+     - 28.0%
+     - 28.0%
+     - 28.0%
+   * - ``u_end.u_status_gate.u_gate``
+     - 1
+     - 40
+     - 2.4%
+     - 2.4%
+     - 2.4%
+   * - ``u_end.u_trigger_gate.u_gate``
+     - 1
+     - 8
+     - 1.2%
+     - 1.2%
+     - 1.2%
+   * - ``u_end.u_word_gate.u_gate``
+     - 1
+     - 19
+     - 19.1%
+     - 19.1%
+     - 19.1%
+   * - ``u_queue.u_buffer_gate.u_gate``
+     - 1
+     - 114
+     - 28.5%
+     - 28.5%
+     - 28.5%
+   * - ``u_queue.u_capture_gate.u_gate``
+     - 1
+     - 38
+     - 12.0%
+     - 12.0%
+     - 12.0%
+
+SRAM macros: accesses per cycle on the workload by port and kind, from the duty of the port's
+enables (the wrappers raise write and read enables only with the macro enable, never both), the
+cycles enabled with neither, the typical Liberty energy of each access, the power that those
+accesses give at the signed-off period, and the macro's power in the command's instance table
+(both ports, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - port
+     - writes per cycle
+     - reads per cycle
+     - enabled idle
+     - pJ write / read
+     - from Liberty
+     - in the run
+   * - ``u_queue.u_bank0.u_macro``
+     - A
+     - 0.0803
+     - 0.0000
+     - 0.0000
+     - 33.4 / 26.0
+     - 0.369
+     - 0.074
+   * - ``u_queue.u_bank0.u_macro``
+     - B
+     - 0.0000
+     - 0.0803
+     - 0.0000
+     - 33.4 / 26.0
+     - 0.287
+     -
+   * - ``u_queue.u_bank1.u_macro``
+     - A
+     - 0.0803
+     - 0.0000
+     - 0.0000
+     - 33.4 / 26.0
+     - 0.369
+     - 0.074
+   * - ``u_queue.u_bank1.u_macro``
+     - B
+     - 0.0000
+     - 0.0803
+     - 0.0000
+     - 33.4 / 26.0
+     - 0.287
+     -
+
+Bursts and idle time: the same run's power in a window of the workload (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - from ns
+     - to ns
+     - power
+     - clock
+     - sequential
+     - combinational
+     - macro
+   * - burst
+     - 3247
+     - 4900
+     - 10.07
+     - 4.22
+     - 4.72
+     - 0.85
+     - 0.28
+   * - idle
+     - 16000
+     - 18800
+     - 6.42
+     - 3.20
+     - 2.67
+     - 0.55
+     - 0.00
+
+dcb, release 1.3
+~~~~~~~~~~~~~~~~
+
+The sign-off command's figures (mW unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - power
+     - internal
+     - switching
+     - leakage
+     - clock
+     - sequential
+     - combinational
+     - macro
+     - workload ns
+     - energy nJ
+   * - 52.96
+     - 14.01
+     - 3.58
+     - 0.005
+     - 6.55
+     - 9.71
+     - 1.13
+     - 35.57
+     - 19479
+     - 1031.6
+
+Lines by unit, from the run's instance table (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - cells
+     - internal
+     - switching
+     - leakage
+     - total
+     - share
+   * - partitions
+     - 4
+     - 35.366
+     - 0.000
+     - 0.0000
+     - 35.366
+     - 66.8%
+   * - output buffer macros
+     - 414
+     - 0.206
+     - 0.000
+     - 0.0004
+     - 0.206
+     - 0.4%
+   * - output buffer
+     - 1197
+     - 4.002
+     - 0.028
+     - 0.0005
+     - 4.031
+     - 7.6%
+   * - merge
+     - 528
+     - 1.958
+     - 0.022
+     - 0.0003
+     - 1.980
+     - 3.7%
+   * - formatter
+     - 467
+     - 1.667
+     - 0.013
+     - 0.0002
+     - 1.681
+     - 3.2%
+   * - trigger path
+     - 1195
+     - 1.443
+     - 0.004
+     - 0.0005
+     - 1.448
+     - 2.7%
+   * - crossing counter and tracking
+     - 43
+     - 0.164
+     - 0.007
+     - 0.0000
+     - 0.171
+     - 0.3%
+   * - configuration ring
+     - 1583
+     - 0.351
+     - 0.000
+     - 0.0007
+     - 0.352
+     - 0.7%
+   * - reset synchronisers
+     - 24
+     - 0.049
+     - 0.000
+     - 0.0000
+     - 0.049
+     - 0.1%
+   * - clock tree
+     - 711
+     - 3.828
+     - 2.722
+     - 0.0005
+     - 6.550
+     - 12.4%
+   * - repair buffers
+     - 4954
+     - 0.192
+     - 0.504
+     - 0.0009
+     - 0.697
+     - 1.3%
+   * - antenna diodes
+     - 924
+     - -0.000
+     - 0.000
+     - 0.0000
+     - 0.000
+     - 0.0%
+   * - top logic
+     - 8472
+     - 0.148
+     - 0.282
+     - 0.0010
+     - 0.431
+     - 0.8%
+
+Clock trees by domain (buffers and their power, mW), and flip-flops behind no clock gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - tree cells
+     - tree mW
+     - flip-flops
+     - behind no gate
+   * - clk_core
+     - 455
+     - 5.702
+     - 1988
+     - 1464 (73.6%)
+   * - clk_bx
+     - 116
+     - 0.692
+     - 596
+     - 596 (100.0%)
+   * - clk_ring
+     - 140
+     - 0.157
+     - 535
+     - 535 (100.0%)
+
+Clock gates (open share: gated clock edges over clock edges on the workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - count
+     - flip-flops behind
+     - open share, mean
+     - min
+     - max
+   * - ``u_cfg_active.u_gate.u_gate``
+     - 1
+     - 524
+     - 3.3%
+     - 3.3%
+     - 3.3%
+
+SRAM macros: accesses per cycle on the workload by port and kind, from the duty of the port's
+enables (the wrappers raise write and read enables only with the macro enable, never both), the
+cycles enabled with neither, the typical Liberty energy of each access, the power that those
+accesses give at the signed-off period, and the macro's power in the command's instance table
+(both ports, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - port
+     - writes per cycle
+     - reads per cycle
+     - enabled idle
+     - pJ write / read
+     - from Liberty
+     - in the run
+   * - ``u_out_buf.g_bank[0].u_sram.u_macro``
+     - A
+     - 0.0000
+     - 0.0000
+     - 0.0000
+     - 63.4 / 49.6
+     - 0.000
+     - 0.103
+   * - ``u_out_buf.g_bank[1].u_sram.u_macro``
+     - A
+     - 0.0000
+     - 0.0000
+     - 0.0000
+     - 63.4 / 49.6
+     - 0.000
+     - 0.103
+
+Bursts and idle time: the same run's power in a window of the workload (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - from ns
+     - to ns
+     - power
+     - clock
+     - sequential
+     - combinational
+     - macro
+   * - burst
+     - 3247
+     - 4900
+     - 53.66
+     - 6.47
+     - 9.93
+     - 1.59
+     - 35.67
+   * - idle
+     - 16000
+     - 18800
+     - 51.98
+     - 6.47
+     - 9.95
+     - 0.19
+     - 35.37

@@ -638,3 +638,201 @@ record says so.
      - n/a
      - ``316668a``
      - ``power_budget.rst``
+   * - B2
+     - both
+     - release 1.3 layout with per-cell stamp gates and the top gated: partition outline grew to 614.40 x 1,776.60 um, 1,033 delay buffers, branch fanout 29
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``eda12ba``
+     - ``release_1_3.rst``
+   * - B3
+     - dcb
+     - top with 43 gates on the spine, chains behind each gate: 12,000 router markers, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``afa1928``
+     - ``release_1_3.rst``
+   * - B5
+     - both
+     - gating buffers (partition per band, top four on the spine): partition 8.61 mW; top trunk rounds diverging, stopped
+     - +1.013 (dcol flow)
+     - 0
+     - +0.079
+     - n/a
+     - 0 (dcol)
+     - n/a
+     - ``fda9a8b``
+     - ``release_1_3.rst``
+   * - R25
+     - dcol
+     - whole sign-off --record on B5: SIGNOFF FAIL (stale GDS in drc and lvs, 1.45 ns slew on the gates' test enables, 0.658 ns port skew)
+     - +1.075
+     - 0
+     - +0.100
+     - 0
+     - n/a
+     - 380,930
+     - ``fda9a8b``
+     - ``release_1_3.rst``
+   * - B8
+     - dcb
+     - top gated trees one level deep beside each gate: clean after the ECO stage, but nine loads on a branch and 512 pins' antenna figures moved
+     - +0.265 (flow)
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - n/a
+     - ``b74c9af``
+     - ``release_1_3.rst``
+   * - B12
+     - dcb
+     - as B8 with the gates 20 um apart: trunk rounds diverging around the trigger FIFO, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``a6895bc``
+     - ``release_1_3.rst``
+   * - B13
+     - dcb
+     - without the trigger FIFO's gates: 143 runs off the trunk layers in round 1, stopped; the top's gates taken out
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``66c8b0e``
+     - ``release_1_3.rst``
+   * - B15
+     - dcb
+     - top ungated, plain buffer chains: the east branch net found no Metal5 track (222 wires off)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``9c00388``
+     - ``release_1_3.rst``
+   * - R26
+     - dcol
+     - whole sign-off --record: SIGNOFF PASS (29 passed), 8.841 mW; later overtaken by the top's RTL change
+     - +0.688
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 382,202
+     - ``fd76049``
+     - ``release_1_3.rst``
+   * - B16
+     - dcb
+     - delay cells in the chains, eight taps: routed clean; flat hold -0.016 ns at slow
+     - +0.330 (flow)
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - n/a
+     - ``4bbb7d7``
+     - ``release_1_3.rst``
+   * - R27
+     - dcb
+     - whole sign-off --record on B16: SIGNOFF FAIL (levels: the partition's run older than the top's RTL change; mutants 24 of 30), 52.843 mW
+     - +0.365
+     - 0
+     - n/a
+     - 0
+     - 0
+     - 353,850
+     - ``4bbb7d7``
+     - ``release_1_3.rst``
+   * - B18
+     - dcb
+     - balance with the late derate, partition branches: routed clean, flat timing positive
+     - +0.350 (flow)
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - n/a
+     - ``147d78a``
+     - ``release_1_3.rst``
+   * - R29
+     - dcol
+     - whole sign-off --record: SIGNOFF PASS (29 passed), 8.841 mW, mutants 29 of 30
+     - +0.688
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 382,202
+     - ``147d78a``
+     - ``release_1_3.rst``
+   * - R30
+     - dcb
+     - whole sign-off --record on B18: SIGNOFF FAIL (antenna at three partition pins, slew 0.98 ns on seven pins), 52.823 mW
+     - +0.364
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 349,635
+     - ``147d78a``
+     - ``release_1_3.rst``
+   * - R31
+     - dcb
+     - whole sign-off on B19 (diodes at broadcast pins): antenna passes, five scan enable pins at 0.98 ns; stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - ``6fb2b11``
+     - ``release_1_3.rst``
+   * - R32
+     - dcb
+     - whole sign-off --record on B20 (scan enable trees raised): SIGNOFF OPEN (29 passed; open: mutants), 52.961 mW
+     - +0.372
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 359,899
+     - ``b78058c``
+     - ``release_1_3.rst``
+   * - W5-W8
+     - both
+     - power check alone in the burst and idle windows: dcol 10.07 and 6.42 mW, dcb 53.66 and 51.98 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``b78058c``
+     - ``release_1_3.rst``
+   * - CI
+     - all
+     - .ci/run on a clean clone with an empty HOME: passed in 979 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``64559ac``
+     - ``release_1_3.rst``

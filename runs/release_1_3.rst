@@ -1,0 +1,273 @@
+Release 1.3: power
+==================
+
+Release 1.3 cuts the block's power on the bench's workload at typical from
+68.40 mW (release 1.2, run R24) to 52.96 mW (run R31), with release 1.2's
+function, bench, clock, grade, outline and pins. Most of the cut comes from
+clock gating inside the partition, which the block holds four times. Both
+levels were laid out again from the sources, in which release 1.2's patches
+are now folded.
+
+Before the changes
+------------------
+
+Release 1.2's top was signed off with ``--release`` first (run R24,
+``runs/release_1_2.rst``). The power budget (``runs/power_budget.rst``,
+section "Release 1.2") was measured on that top and on the partition's last
+whole run, before any RTL change: 74% of the block's power was in the four
+partitions, and in each partition 1,039 of 3,087 flip-flops were clocked
+every cycle, the groups' broadcast copies and the edge flip-flops among
+them. Between bursts a partition still used 70% of its burst power and the
+top 95%.
+
+Changes and their lines
+-----------------------
+
+Each change names the budget line that it cuts. "Expected" is the estimate
+made before the layout, from the per-flip-flop figures of the budget;
+"measured" is the line in the partition's sign-off run R29 against release
+1.2, from the instance table (mW per partition, four in the block).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - line
+     - release 1.2
+     - expected
+     - measured (R29)
+   * - a gate per group for the slot timestamps, open when a cell takes a hit
+     - cells: slot timestamps
+     - 0.93
+     - about 0.1
+     - 0.09
+   * - a gate per group for the edge flip-flops, open when a synchronised bit differs from its edge flip-flop
+     - cells: edge flip-flops
+     - 0.75
+     - about 0.15
+     - 0.02
+   * - three gates per group for the broadcast copies, open when an input differs from its copy
+     - groups: broadcast copies
+     - 1.30
+     - about 0.5
+     - 0.48
+   * - a gate per group for the drain data, open with the any flag
+     - groups: cell and drain logic
+     - 0.69
+     - about 0.45
+     - 0.45
+   * - gates on the column end's registers by their load conditions
+     - column end
+     - 0.64
+     - about 0.2
+     - 0.19
+   * - gates on the queue's buffer and capture registers
+     - queue
+     - 1.10
+     - about 0.6
+     - 0.57
+   * - the same clock tree scheme with its gates (gating buffers, balance)
+     - clock tree
+     - 4.22
+     - about 3.2
+     - 3.73
+
+The synchronisers (1.51 mW) stay clocked every cycle, since a discriminator
+can change in any cycle, and nothing reads the first stage but the second.
+The slot state and ToT line (0.99 mW) keeps its slot gate. The first form
+gave each cell its own timestamp gate (121 gates per partition): the bench's
+twelve runs then took 65 s together, over the 40 s that the sign-off's gate
+and mutant runs allow for, and one gate a group is open only 1.2% of cycles
+against about 0.3% for one a cell. Every gate's enable is high in every cycle
+in which a register behind it would change, so no port differs in any cycle.
+The bench's twelve runs pass on the RTL and on both levels' netlists; a
+miter of each gated unit against its ungated form was also run while the
+change was made, outside the project, and is not kept.
+
+The top's own registers were gated as well (43 gates: each entry of the
+register FIFOs and of the trigger FIFO, the output buffer's, merge's,
+formatter's and trigger control's wide registers), expected to save about
+6.8 mW of flip-flop power and a share of the top's 6.7 mW clock tree. Its
+layout did not close the trunk rule, which puts every clock net above the
+leaf level on Metal5 and TopMetal1 at twice the minimum width. The registers
+behind one gate of the top follow their data paths along the 2,469 um strip,
+up to 780 um apart, so each gate brings long trunk nets, and the strip's
+routing left trunk nets on Metal2 to Metal4 in every attempt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - top's clock tree for the gates
+     - result after routing
+   * - B3
+     - every gate on the spine, chains behind each gate (687 buffers)
+     - 12,000 router markers, trunk rounds not converging, stopped
+   * - B4, B5
+     - gates on two, then four gating buffers, chains in front of them
+     - about 100 trunk nets off their layers per round, violations rising, stopped
+   * - B7
+     - the builder's gated trees moved to their gates
+     - 10 trunk nets off their rule left after 20 rounds
+   * - B8
+     - trees one level deep, leaf buffers beside each gate
+     - 0 after the ECO stage, but nine loads on a branch (fanout limit 8) and all 512 ``disc_i`` pins' antenna figures moved
+   * - B11, B12
+     - as B8, with four taps, the port buffers held, the gates 20 um apart (B12)
+     - 9 trunk nets off their rule around the trigger FIFO (B11), diverging rounds (B12)
+   * - B13
+     - as B12, without the trigger FIFO's gates
+     - 143 runs off the trunk's layers in the first round, stopped
+
+The top's gates were then taken out again (commits ``66c8b0e`` and
+``33eb81e``), with the top's RTL back as release 1.2 has it. The clock tree
+scripts keep the schemes above, which the partition uses and which the top
+applies to its one gate, the active configuration's. The partition's gating
+alone meets the block's goal, because the block holds four partitions.
+
+Layout
+------
+
+Both levels keep release 1.1's outline, which the chip has placed: the
+floorplans still size the core and print the planned utilization, then take
+release 1.1's 1,251 sites by 464 rows for the partition and 565 rows for the
+block. Without that the partition's outline had grown to 614.40 x 1,776.60 um
+with its new cells (run B2). The partition's gates hang on a gating buffer of
+their band, beside its tap, which keeps the branches at eight loads (B2 and
+B3 had 12 to 29). The gates of a band are balanced first against the latest
+of them, behind the earlier ones, which keeps the queue's capture registers,
+port registers, within the port skew limit (run R25 had 0.658 ns against
+0.5 ns), and then together in front of the gating buffer. Balance chains
+start with delay cells of about 0.6 ns at slow. The gates' test enables are
+constant in both modes, so repair never sized their drivers, and run R25 saw
+1.45 ns of slew on them; their drivers are now raised to the fourth strength.
+
+The top's south pins and every port buffer (610) stand at release 1.1's
+places, from lists that ``make south-pins`` writes from release 1.1's build,
+made from its commit in the build folder (7 min, same LEF and DEF bytes as
+release 1.1's working build). The layout's own abstract then has release 1.1's outline, pin order, pin
+shapes and keep-out, and 593 of 617 pins carry release 1.1's antenna
+figures (``make dcb-abstract-check`` on layout B20). Of the 24 others, five
+pins reach trees or repaired fanout nets whose first cells the flow builds
+anew (``clk_core``, ``clk_bx``, ``clk_ring``, ``test_mode_i``,
+``scan_en_i``), and nineteen single-buffer ports have their buffers at
+release 1.1's places and wires that the router laid a few tracks apart.
+Before the port buffers were held (layout B1, the folded design), 98 pins
+differed.
+
+Sign-off
+--------
+
+* R25 (``dcol``, ``--record``, commit ``fda9a8b``): ``SIGNOFF FAIL dcol: 25
+  passed; failed: drc, lvs, clocks, electrical``. The GDS had not been
+  streamed again after the layout (the top's build had been stopped before
+  it), the gates' test enables showed 1.45 ns of slew, and the queue's
+  capture registers, port registers behind a gate, arrived 0.658 ns after
+  the mean (limit 0.5 ns). The stage now raises the test enables' drivers
+  and balances the gates of a set behind them.
+* R26 (``dcol``, commit ``fd76049``): ``SIGNOFF PASS dcol: 29 passed``,
+  8.841 mW. The top's RTL then went back to release 1.2's, which the
+  partition's run lists among its inputs, so the top's levels check needed
+  the partition's run again.
+* R27 (``dcb``, layout B16): ``SIGNOFF FAIL dcb: 28 passed; failed: levels;
+  open: mutants``, 52.843 mW; flat timing showed a hold miss of 0.016 ns at
+  slow, which led to the derate in the balance and to layout B18.
+* R29 (``dcol``, commit ``147d78a``, the same layout as R26): ``SIGNOFF PASS
+  dcol: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+  record``. Mutants 29 of 30 (one more proved equivalent) and 20 of 20;
+  coverage 100% of lines and 95.9% of branches.
+* R30 (``dcb``, layout B18): ``SIGNOFF FAIL dcb: 27 passed; failed: antenna,
+  electrical; open: mutants``. Three broadcasts into several partitions
+  broke the antenna ratio on Metal3 at the partition pins (ratios 298 to 316
+  against 200), and seven pins had up to 0.98 ns of slew at slow. Layout B19
+  adds a diode below each pin of a broadcast and repairs slew within 35% of
+  the limit.
+* R31 (``dcb``, layout B19): antenna passes; five pins of the scan enable
+  trees still read 0.98 ns at slow, because repair sees no slew on those
+  constant nets. Layout B20 raises every driver of the scan enable trees to
+  the fourth strength. R31 was stopped before its mutant and DRC checks.
+* R32 (``dcb``, layout B20, ``--record``): ``SIGNOFF OPEN dcb (not signed off): 29 passed; open:
+  mutants``, 52.961 mW with each partition at 8.841 mW, 0.504 nJ per hit.
+  The mutant check caught 24 of 30 (19 of 20 in control logic); the
+  survivors are read in ``runs/mutant_survivors.rst``.
+
+Run R33 is ``make signoff`` in a clean clone of commit ``3c5a226``; it had not
+finished at the commit that adds this record.
+
+Power before and after
+----------------------
+
+.. list-table:: Power on the workload at typical (mW)
+   :header-rows: 1
+
+   * - kind
+     - dcol 1.2
+     - dcol 1.3
+     - dcb 1.2
+     - dcb 1.3
+   * - total
+     - 12.70
+     - 8.84
+     - 68.40
+     - 52.96
+   * - internal
+     - 10.14
+     - 6.73
+     - 14.02
+     - 14.01
+   * - switching
+     - 2.55
+     - 2.10
+     - 3.58
+     - 3.58
+   * - clock
+     - 4.27
+     - 3.93
+     - 6.71
+     - 6.55
+   * - sequential
+     - 7.68
+     - 4.02
+     - 9.69
+     - 9.71
+   * - combinational
+     - 0.60
+     - 0.74
+     - 1.00
+     - 1.13
+   * - macro
+     - 0.15
+     - 0.15
+     - 50.99
+     - 35.57
+   * - workload energy (nJ)
+     - 247.3
+     - 172.2
+     - 1,332.3
+     - 1,031.6
+
+The block uses 22.6% less, against a goal of 15%, and 0.504 nJ per
+delivered hit against 0.651 nJ. The budget by line, before and after, is in
+``runs/power_budget.rst``.
+
+Timing
+------
+
+Setup at slow, func: partition +0.688 ns (+0.550), top +0.372 ns (+0.399);
+hold at fast: +0.100 ns (+0.108) and +0.129 ns (+0.078); shift setup at
+slow +4.365 and +2.022 ns (release 1.2 in brackets; all corners in the
+README). Flat timing across both levels at slow: setup +0.282 ns in func
+(from the merge's pop register into a partition's queue) and +0.094 ns in
+shift (from ``rst_core_n`` into a partition's synchroniser reset), hold
++0.175 ns; at fast hold +0.083 ns. The model check in shift mode reads the
+partitions' reset pins 1.913 ns better than flat timing; in func and for
+hold the models agree within the tolerances.
+
+Still open
+----------
+
+* The top's mutant bar: 24 of 30 against 26 (``signoff/pending``).
+* The routed utilization over the half-point bands on release 1.1's outline.
+* 24 pins' antenna figures, and the models' shift setup at the reset pins.
+* The top's own registers stay ungated, and the command counts the SRAMs'
+  access energy at about a tenth of the Liberty's.

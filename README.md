@@ -13,89 +13,189 @@ hardened once and placed four times.
 
 ![dcb layout](runs/dcb_layout.png)
 
-The partition `dcol` is signed off at the specification's grade on the
-outline fixed at RTL freeze: its whole sign-off run ends in **SIGNOFF PASS**
-(runs R3 and R10, recorded). The top `dcb` meets every check and goal of its
-run but one: the mutant check catches 25 of 30 against a bar of 26, because the
-command no longer decides within its fixed time limit that one surviving
-mutant is equivalent. That row stands in `signoff/pending` as a fault of the
-command, `make mutant-proof` proves the mutant equivalent in its place, and
-the top's run therefore ends in **SIGNOFF OPEN** (run R12, recorded), so the
-block as a whole is not signed off. The partition's figures come from run R10
-(commit `4754ea8`, layout of commit `3ebbed8`), the top's from run R12 (commit
-`63104b6`), whose layout was built again after the partition's timing models
-were made to count the grade's derates on their setup and hold arcs. Both runs
-feed the IR drop at the block's real supply points. Records are in `runs/`,
-and the RTL is frozen. Release 1.1 (below) rebuilt all of it from a clean
-clone of commit `caa2c77` with the same results.
+Release 1.3 (commit `b78058c`, section "Release 1.3" below) cuts
+the block's power on the bench's workload at typical from 68.40 mW to
+52.96 mW (22.6% lower; goal at most 58.0 mW), with release 1.2's
+function, bench, clock, grade, outline and pins. The partition gates most
+of its registers, which the block holds four times; both levels were laid
+out again from the sources, in which release 1.2's patches are now folded.
+Its whole sign-off runs end in **SIGNOFF PASS** for `dcol` (run R29) and
+**SIGNOFF OPEN** for `dcb` (run R32), open only on its mutant row, both recorded. The block is therefore not signed off: the top catches 24 of 30 mutants against a bar of 26, with two new survivors that the locked bench cannot reach (`signoff/pending`). `--release` was not run on release 1.3's top, whose pending row the release bars do not allow.
 
-Release 1.2 (below, built from commit `55a32fd`) flags the events that a
-latency rise can cut short, as a patch to the RTL in `eco/` and an ECO on
-release 1.1's routed top; the partition does not change. Its top ends in
-**SIGNOFF PASS** on the working build (run R22, recorded), and it hands over
-release 1.1's LEF abstract unchanged, checked to hold the changed layout.
+Release 1.1 (commit `caa2c77`) and release 1.2 (commit `55a32fd`) are
+described below; both rebuild from their own commits. Release 1.2's top was
+signed off with `--release` (run R24).
 
-**Closed:** both levels routed to GDS on the frozen outline at 137.5 MHz with
-the grade derate, both modes, slow and fast corners, with an ECO stage after
-routing; the block's routed utilization is 52.14% (target 52%, within half a
-point) and both die areas meet their goals; DRC and LVS clean at both levels
-with the partitions merged; the core reset reaches each partition from a
-release register at its pin (flat recovery margin +1.364 ns, from +0.085);
-the testbench covers trigger numbers across 65,535 and ring shifts during a
-pending load, and checks the merge's round-robin column order; the project's
-own checks (scan flush through all 13 chains, four-state reset check, flat
-timing in both modes at slow and fast, clock-tree slew at every corner and
-mode, trunk reports of both levels, TopMetal2 spacing, floorplan, pin,
+**Closed:** both levels routed to GDS on release 1.1's outline at 137.5 MHz
+with the grade derate, both modes, slow and fast corners, with an ECO stage
+after routing; DRC and LVS clean at both levels with the partitions merged;
+the partition's power at 8.84 mW against its goal of 10.7 mW and the block's
+at 52.96 mW against 58.0 mW; the project's own checks (scan flush through
+all 13 chains, 11 at the top and 2 in the partition, four-state reset check,
+flat timing in both modes at slow and fast, clock-tree slew at every corner
+and mode, trunk reports of both levels, TopMetal2 spacing, floorplan, pin,
 keep-out and macro checks, the mutant proof, the supply feed points, the
-partitions' timing models against flat timing), each seen to fail once on a
-bad input.
+partitions' timing models against flat timing in both modes, the latency
+window proof), each seen to fail once on a bad input.
 
 **Open:**
 
-- The top's mutant bar (`signoff/pending`, row `dcb:mutants:all`, a fault of
-  the command): 25 of 30 caught, the fifth survivor proved equivalent by
-  `make mutant-proof`. Tried again with the installed command (1.6d) and
-  `patience = 3`: the proof's CPU limits stayed at 20 s and 44 s; and again
-  after the command's help was corrected (run R20), with the same result.
+- The top's mutant bar (`signoff/pending`, row `dcb:mutants:all`): 24 of 30
+  caught against 26 (runs R30 and R32), with two new survivors of the
+  partition's gates that the locked bench cannot reach; so the block is not
+  signed off.
+- The routed utilization on release 1.1's outline (53.86% for the block,
+  54.57% for the partition) lies over the half-point bands (row
+  `utilization`).
+- 24 of 617 pins have other antenna figures than release 1.1's abstract (row
+  `abstract_pins`); outline, pin order, pin shapes and keep-out are equal.
+- The partitions' timing models read shift-mode setup at their reset pins
+  1.9 ns better than flat timing (row `model_check`); flat timing passes.
 - The IR figures assume the chip's grid at the supply where it meets the
   block's TopMetal2 straps, at the block's west and east edges. The chip's own
-  drop up to those points must fit in what is left of the 3% (2.67%).
-- The partitions' timing models are checked against flat timing in the
-  functional mode only; in `shift` the top's paths into the partitions rest
-  on flat timing, which passes with +0.662 ns at slow.
+  drop up to those points must fit in what is left of the 3% (2.70%).
 - The locked cell figures (24,000 for `dcb`, 36,000 for `dcol`) are twice the
   specification's estimates of each level's own cells; sign-off reads them as
   ceilings, so nothing is pending for them.
 
 ## Targets and results
 
-| target | limit | measured | run |
+| target | limit | measured (release 1.3) | run |
 | --- | --- | --- | --- |
-| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.550 ns, dcb +0.466 ns | R10, R12 |
-| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.108 ns, dcb +0.077 ns | R10, R12 |
-| scan shift at 25 MHz, setup at slow | >= 0 | dcol +4.493 ns, dcb +2.004 ns | R10, R12 |
-| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.378 ns (func slow), +0.662 ns (shift slow); hold +0.055 ns (fast) | `make dcb-flat-timing` on the R12 build |
-| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (R12) |
-| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R12) |
-| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.335 ns (dcol), 0.197 ns (dcb) at slow | R10, R12, `make dcol-clock-slew dcb-clock-slew` |
-| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.047%, dcb 0.287% (fed at the straps' ends and the partitions' TopVia2 landings) | R10, R12 |
-| DRC, LVS | clean, no waiver | clean at both levels | R10, R12 |
-| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R12 build |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass (no TopMetal2 line wider than 5 um) | `make dcb-tm2-spacing` on the R12 build |
-| utilization after routing | 52% | block 52.14%, partition 52.79% (planned 53%) | `make dcb-check-floorplan dcol-check-floorplan-routed` on the R12 build |
-| block outline | about 1.2 by 1, die <= 5,340,000 um2 | core 2,469.12 x 2,135.70 um (1.16 by 1), die 2,478.72 x 2,143.26 um (5,312,541 um2) | R12 |
-| partition outline, channels | about 1 by 3, die <= 1,095,000 um2, channels <= 30 um | core 600.48 x 1,753.92 um (1 by 2.92), die 610.08 x 1,761.48 um (1,074,644 um2), channels 9.6 um | R10, R12 |
+| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.688 ns, dcb +0.372 ns | R29, R31 |
+| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.100 ns, dcb +0.129 ns | R29, R31 |
+| scan shift at 25 MHz, setup at slow | >= 0 | dcol +4.365 ns, dcb +2.022 ns | R29, R31 |
+| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.282 ns (func slow), +0.094 ns (shift slow); hold +0.175 ns (slow), +0.083 ns (fast) | `make dcb-flat-timing` on the R31 build |
+| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (R31) |
+| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R31) |
+| power on the workload, typical | dcb <= 58.0 mW, dcol <= 10.7 mW | dcol 8.84 mW, dcb 52.96 mW (each partition at its own run's 8.84 mW); 0.504 nJ (0.651 nJ in release 1.2) per hit | R29, R31 |
+| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.307 ns (dcol), 0.241 ns (dcb) at slow | R29, R31, `make dcol-clock-slew dcb-clock-slew` |
+| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.037%, dcb 0.297% | R29, R31 |
+| DRC, LVS | clean, no waiver | clean at both levels | R29, R31 |
+| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R31 build |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | `make dcb-tm2-spacing` on the R31 build |
+| utilization after routing | 52% | block 53.67%, partition 54.57% (open, explained below) | `make dcb-check-floorplan dcol-check-floorplan-routed` on the R31 build |
+| block outline | about 1.2 by 1, die <= 5,340,000 um2 | release 1.1's: core 2,469.12 x 2,135.70 um, die 2,478.72 x 2,143.26 um (5,312,541 um2) | R31 |
+| partition outline, channels | about 1 by 3, die <= 1,095,000 um2, channels <= 30 um | release 1.1's: core 600.48 x 1,753.92 um, die 610.08 x 1,761.48 um (1,074,644 um2), channels 9.6 um | R29 |
 | keep-out (southeast, 1/8 x 1/10) | empty on every layer | empty, 310.08 x 215.46 um | `make dcb-check-floorplan` |
-| cells | about 84,000 placed, 18,000 per partition | dcol 17,471 synthesized, 16,546 logic cells placed; dcb own 12,340 synthesized, 11,657 logic cells; 77,841 logic cells over all levels | R10, R12 |
-| testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 30/30, 18/20; dcb 25/30 (open, tool), 20/20 | R10, R12 |
-| coverage, lines and branches | 90% | dcol 100%, 100%; dcb 100%, 98.3% | R10, R12 |
-| power on the workload, typical | (recorded) | dcol 12.70 mW; dcb 68.36 mW (all five layouts, each partition at its own run's 12.7 mW) | R10, R12 |
+| cells | about 84,000 placed, 18,000 per partition | dcol 17,950 synthesized, 16,915 logic cells placed; dcb own 12,566 synthesized | R29, R31 |
+| testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 29/30, 20/20; dcb 24/30, 19/20 (open) | R29, R31 |
+| coverage, lines and branches | 90% | dcol 100%, 95.9%; dcb 100%, 96.9% | R29, R31 |
 
-Run R3 is recorded in `runs/dcol_signoff_5.rst` with the first recorded pass
-R1 of the same layout; R4 in `runs/dcb_signoff_5.rst`; R10 and R11 in
-`runs/supply_feed.rst`; R12 and the new timing models in
-`runs/partition_models.rst`. The closure from the first pass's outline is in
+Runs R29 and R31 are recorded in `runs/release_1_3.rst`, release 1.2's
+figures in the sections below and in `runs/release_1_2.rst`. Earlier
+records: R3 in `runs/dcol_signoff_5.rst`, R4 in `runs/dcb_signoff_5.rst`,
+R10 and R11 in `runs/supply_feed.rst`, R12 and the timing models in
+`runs/partition_models.rst`, the closure from the first pass's outline in
 `runs/outline_closure.rst`.
+
+## Release 1.3
+
+Release 1.3 is built from commit `b78058c` (runs R29 and R32 on the
+working build, run R33 a clean clone of commit `3c5a226`, which adds the
+runs' records; later commits hold records and documents). It has
+release 1.2's function, bench (as locked), run list, model and test cases,
+and it lays both levels out again with the partition's registers behind
+clock gates. The record is `runs/release_1_3.rst`, the budget before and
+after `runs/power_budget.rst`.
+
+Power on the workload at typical (mW, the sign-off command's figures; the
+top counts each partition at its own run):
+
+| | dcol 1.2 | dcol 1.3 | dcb 1.2 | dcb 1.3 |
+| --- | --- | --- | --- | --- |
+| total | 12.70 | 8.84 | 68.40 | 52.96 |
+| internal | 10.14 | 6.73 | 14.02 | 14.01 |
+| switching | 2.55 | 2.10 | 3.58 | 3.58 |
+| leakage | 0.005 | 0.005 | 0.005 | 0.005 |
+| clock | 4.27 | 3.93 | 6.71 | 6.55 |
+| sequential | 7.68 | 4.02 | 9.69 | 9.71 |
+| combinational | 0.60 | 0.74 | 1.00 | 1.13 |
+| macro (partitions and SRAMs) | 0.15 | 0.15 | 50.99 | 35.57 |
+| workload energy, nJ | 247.3 | 172.2 | 1,332.3 | 1,031.6 |
+
+By the budget's lines, in each partition: edge flip-flops 0.75 to 0.02,
+slot timestamps 0.93 to 0.09, broadcast copies 1.30 to 0.48, column end 0.64
+to 0.19, queue 1.10 to 0.57, clock tree 4.22 to 3.73 mW, with the
+synchronisers (1.52 mW) and slot state (1.00 mW) as they were. The top's own
+cells stay at 17.60 mW (17.61 before). Between bursts a partition uses 6.42
+mW against 10.07 mW in a burst (10.09 and 14.42 before).
+
+Energy per delivered hit (`workload_energy_nj` over the workload's 2,048
+hits): 0.504 nJ (0.651 nJ in release 1.2).
+
+The cut is in the partition, where 65 clock gates (8 before) leave 380 of
+3,088 flip-flops on the plain clock (1,039 before): the slot timestamps,
+edge flip-flops, broadcast copies, drain data, column end and queue each
+have gates that open only in cycles in which a register behind them changes.
+The top's own registers were gated too, and taken out again, because the
+strip's trunk nets did not route under the grade's rule with them (runs B3
+to B13). The SRAM macros are a small line in the command's figures (0.6 mW
+for the block), which weigh their access conditions from independent pin
+duties; at the Liberty energies the queue banks' accesses would cost about
+5.2 mW, and no access can be removed.
+
+Slack before (release 1.2, R24 for the top and R10 for the partition) and
+after (R29, R30), in ns:
+
+| mode | corner | dcol setup 1.2 | dcol setup 1.3 | dcb setup 1.2 | dcb setup 1.3 | dcol hold 1.2 | dcol hold 1.3 | dcb hold 1.2 | dcb hold 1.3 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| func | slow | +0.550 | +0.688 | +0.399 | +0.372 | +0.243 | +0.274 | +0.138 | +0.256 |
+| func | typical | +2.040 | +1.921 | +1.866 | +2.114 | +0.188 | +0.199 | +0.144 | +0.225 |
+| func | fast | +2.227 | +2.164 | +2.439 | +2.599 | +0.108 | +0.100 | +0.078 | +0.129 |
+| shift | slow | +4.493 | +4.365 | +1.865 | +2.022 | +0.243 | +0.274 | +0.138 | +0.256 |
+| shift | typical | +4.941 | +4.863 | +4.098 | +4.266 | +0.187 | +0.199 | +0.144 | +0.225 |
+| shift | fast | +5.158 | +5.116 | +5.141 | +5.283 | +0.108 | +0.100 | +0.078 | +0.129 |
+
+Flat timing across both levels (`make dcb-flat-timing`): setup +0.282 ns
+(func) and +0.094 ns (shift) at slow, hold +0.175 ns at slow and +0.083 ns
+at fast (release 1.2: +0.063 and +0.622 ns setup). The latency cut's logic
+is now placed with the registers that it joins and is no longer among the
+worst paths: at slow the worst flat setup path in func runs from the
+merge's pop register into a partition's queue count (+0.282 ns), and in
+shift from `rst_core_n` to a partition's synchroniser reset (+0.094 ns).
+The partitions' timing models are now checked against flat timing in both
+modes (`make dcb-model-check`): in func they read setup and hold within the
+tolerances (+0.001 ns setup at slow, +0.054 ns hold at fast), and in shift
+hold as well, but shift setup reads 1.913 ns better than flat timing at each
+partition's `rst_core_n`, because the models are written with the
+functional constraints, while in shift `test_mode_i` bypasses the reset
+synchroniser. Flat timing in shift passes, and the tester holds the resets
+high while it shifts; the row `model_check` stays open.
+
+The outline is release 1.1's, which the chip has placed. On it the routed
+utilization is 53.86% for the block and 54.57% for the partition, against
+52% and 53% within half a point: the partition gained its gates, their
+gating and delay cells and hold buffers (cell area 382,202 um2, 363,426 um2
+before), and the top's scan enable trees were raised in strength, so the
+floorplan check's utilization rule fails at both levels. It is listed in
+`signoff/pending` with that reason; the die areas meet their goals.
+
+`make dcb-abstract-check` compares the layout's own abstract with release
+1.1's, which make builds from that release's commit (7 min): outline, pin
+order, pin shapes and keep-out are equal, with the south pins and every port
+buffer at release 1.1's places, and 596 of 617 pins carry release 1.1's
+antenna figures. The other 21 (`clk_bx`, `clk_ring`, `test_mode_i`,
+`scan_en_i` and seventeen single-buffer ports whose wires the router laid a
+few tracks apart) stay open in `signoff/pending`. The obstructions differ,
+as a new layout's do, and the integration notes say so.
+
+Still open at release 1.3:
+
+- `dcb:mutants:all`: 24 of 30 mutants caught against 26. Four survivors
+  are release 1.1's unobservable ones, two are new with the gates: the
+  clock inverted at a gate's pin, which no simulation without delays can
+  see, and a column enable copy stuck at 1 in a group that the locked bench
+  does not reach while the column is disabled.
+- `utilization`: 53.86% (block) and 54.57% (partition) on release 1.1's
+  outline, over the half-point bands, explained above.
+- `abstract_pins`: 24 of 617 pins with other antenna figures than release
+  1.1's.
+- `model_check`: the models' shift setup at the partitions' reset pins.
+- The top's own registers stay ungated (runs B3 to B13 did not route them
+  under the trunk rule), and the SRAM macros' access energy is counted at
+  about a tenth of the Liberty's by the command's power figures.
+- From earlier releases: the chip-side IR budget (2.70% left per rail).
 
 ## Release 1.1
 
@@ -215,11 +315,14 @@ every level. `build/` holds every generated file.
 | `make ci` | the test command of continuous integration: lock, design, bench, coverage and mutants; the model's tests; dcol through placement with its floorplan check, guards, equivalence and early sign-off; early sign-off of dcb; the latency window proof |
 | `make dcol-signoff` | dcol from RTL to GDS (floorplan, grid, placement, clock tree, routing, ECO, fill) and its views, then a whole sign-off run |
 | `make dcb-signoff` | dcb from RTL to GDS with the partitions merged, then a whole sign-off run |
-| `make signoff` | both levels from a clean checkout, both sign-off runs and the project's own checks |
+| `make signoff` | both levels from a clean checkout, both sign-off runs and the project's own checks, the abstract check against release 1.1 included |
 | `make own-checks` | the project's own checks on the current build |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, after both sign-off runs |
 | `make dcol-timing-summary dcb-timing-summary` | worst paths by mode and corner, clock trees, the grant-and-clear loop and flat margins |
 | `make mutant-proof` | the proof that stands in for the sign-off command's undecided equivalent mutant |
+| `make power-budget` | the power budget of both levels by unit and kind, with a burst and an idle window, after both sign-off runs |
+| `make dcb-abstract-check` | the top's own abstract against release 1.1's, which `make release-1-1-abstract` builds from that release's commit |
+| `make south-pins` | the lists of release 1.1's south pins and port buffer places that the top's floorplan and clock tree stage read |
 | `make window-check window-check-fails` | the latency cut's window form against the subtraction form, and a window one crossing off that must fail |
 | `make sim SEED=N` | the testbench in the four-state simulator |
 
@@ -242,5 +345,6 @@ the sources are release 1.2's design and no make target patches them again.
 - `doc/interface.rst`: ports, event format, configuration and the outcome where requests meet
 - `doc/integration.rst`: notes for chip integration, with the hand-off views
 - `doc/design_review.rst`: the review table and what covers each finding
-- `runs/`: the run table and a record of each run that decided something
+- `runs/`: the run table and a record of each run that decided something,
+  with the power budget (`runs/power_budget.rst`) and the release records
 - `tools/README.rst`: the tools, their versions and where their options live
