@@ -103,7 +103,7 @@ delay", level ``dcb``). The Liberty view carries the same delays as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, as a
 function of the transition at the pin.
 
-.. list-table:: Insertion delay (ns)
+.. list-table:: Insertion delay from release 1.3 (ns)
    :header-rows: 1
 
    * - pin
@@ -111,17 +111,17 @@ function of the transition at the pin.
      - typical
      - fast
    * - ``clk_core``
-     - 2.270 to 2.587
-     - 1.395 to 1.589
-     - 0.886 to 1.048
+     - 2.595 to 3.284
+     - 1.595 to 1.987
+     - 1.038 to 1.248
    * - ``clk_bx``
-     - 1.365 to 1.420
-     - 0.846 to 0.881
-     - 0.567 to 0.591
+     - 1.490 to 1.572
+     - 0.920 to 0.966
+     - 0.613 to 0.639
    * - ``clk_ring``
-     - 1.973 to 2.079
-     - 1.218 to 1.282
-     - 0.813 to 0.853
+     - 2.059 to 2.163
+     - 1.265 to 1.333
+     - 0.836 to 0.881
 
 Port budgets
 ------------
@@ -505,10 +505,13 @@ port behaviour are release 1.2's. For the chip:
 * Power on the workload at typical is 52.96 mW (release 1.2: 68.40 mW),
   0.504 nJ per delivered hit. The top's IR drop is 0.286% (VDD) and 0.297%
   (VSS), which leaves the chip 2.70% per rail.
-* The clock insertion delay of ``clk_core`` rises by about 0.6 ns at slow,
-  because the partition's gated trees are deeper and the top balances its
-  own registers to them. The hand-off summary gives the new figures
-  (table "Insertion delay"), and the Liberty view carries them.
+* The clock insertion delay of ``clk_core`` at slow goes from 2.270 to
+  2.587 ns to 2.595 to 3.284 ns, because the partition's gated trees are
+  deeper and the top balances its own registers to them; ``clk_bx`` and
+  ``clk_ring`` move by less than 0.13 ns. The table "Insertion delay" above
+  and the hand-off summary give the new figures, and the Liberty view
+  carries them. ``make handoff`` wrote 50 files for release 1.3 in the
+  working build.
 * The block's setup slack at slow is +0.372 ns (func) and +2.022 ns
   (shift), hold at fast +0.129 ns, and flat timing across both levels
   +0.282 ns (func) and +0.094 ns (shift) at slow.
