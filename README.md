@@ -20,7 +20,11 @@ function, bench, clock, grade, outline and pins. The partition gates most
 of its registers, which the block holds four times; both levels were laid
 out again from the sources, in which release 1.2's patches are now folded.
 Its whole sign-off runs end in **SIGNOFF PASS** for `dcol` (run R29) and
-**SIGNOFF OPEN** for `dcb` (run R32), open only on its mutant row, both recorded. The block is therefore not signed off: the top catches 24 of 30 mutants against a bar of 26, with two new survivors that the locked bench cannot reach (`signoff/pending`). `--release` was not run on release 1.3's top, whose pending row the release bars do not allow.
+**SIGNOFF OPEN** for `dcb` (run R32), open only on its mutant row, both
+recorded. The block is therefore not signed off: the top catches 24 of 30
+mutants against a bar of 26, with two new survivors that the locked bench
+cannot reach (`signoff/pending`). `--release` was not run on release 1.3's
+top, whose pending row the release bars do not allow.
 
 Release 1.1 (commit `caa2c77`) and release 1.2 (commit `55a32fd`) are
 described below; both rebuild from their own commits. Release 1.2's top was
@@ -34,9 +38,10 @@ at 52.96 mW against 58.0 mW; the project's own checks (scan flush through
 all 13 chains, 11 at the top and 2 in the partition, four-state reset check,
 flat timing in both modes at slow and fast, clock-tree slew at every corner
 and mode, trunk reports of both levels, TopMetal2 spacing, floorplan, pin,
-keep-out and macro checks, the mutant proof, the supply feed points, the
-partitions' timing models against flat timing in both modes, the latency
-window proof), each seen to fail once on a bad input.
+keep-out and macro checks but the utilization band, the mutant proof, the
+supply feed points, the partitions' timing models against flat timing in
+func and for hold in shift, the latency window proof), each seen to fail
+once on a bad input.
 
 **Open:**
 
@@ -62,27 +67,27 @@ window proof), each seen to fail once on a bad input.
 
 | target | limit | measured (release 1.3) | run |
 | --- | --- | --- | --- |
-| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.688 ns, dcb +0.372 ns | R29, R31 |
-| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.100 ns, dcb +0.129 ns | R29, R31 |
-| scan shift at 25 MHz, setup at slow | >= 0 | dcol +4.365 ns, dcb +2.022 ns | R29, R31 |
-| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.282 ns (func slow), +0.094 ns (shift slow); hold +0.175 ns (slow), +0.083 ns (fast) | `make dcb-flat-timing` on the R31 build |
-| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (R31) |
-| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R31) |
-| power on the workload, typical | dcb <= 58.0 mW, dcol <= 10.7 mW | dcol 8.84 mW, dcb 52.96 mW (each partition at its own run's 8.84 mW); 0.504 nJ (0.651 nJ in release 1.2) per hit | R29, R31 |
-| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.307 ns (dcol), 0.241 ns (dcb) at slow | R29, R31, `make dcol-clock-slew dcb-clock-slew` |
-| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.037%, dcb 0.297% | R29, R31 |
-| DRC, LVS | clean, no waiver | clean at both levels | R29, R31 |
-| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R31 build |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | `make dcb-tm2-spacing` on the R31 build |
-| utilization after routing | 52% | block 53.67%, partition 54.57% (open, explained below) | `make dcb-check-floorplan dcol-check-floorplan-routed` on the R31 build |
-| block outline | about 1.2 by 1, die <= 5,340,000 um2 | release 1.1's: core 2,469.12 x 2,135.70 um, die 2,478.72 x 2,143.26 um (5,312,541 um2) | R31 |
+| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.688 ns, dcb +0.372 ns | R29, R32 |
+| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.100 ns, dcb +0.129 ns | R29, R32 |
+| scan shift at 25 MHz, setup at slow | >= 0 | dcol +4.365 ns, dcb +2.022 ns | R29, R32 |
+| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.282 ns (func slow), +0.094 ns (shift slow); hold +0.175 ns (slow), +0.083 ns (fast) | `make dcb-flat-timing` on the R32 build |
+| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (R32) |
+| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R32) |
+| power on the workload, typical | dcb <= 58.0 mW, dcol <= 10.7 mW | dcol 8.84 mW, dcb 52.96 mW (each partition at its own run's 8.84 mW); 0.504 nJ (0.651 nJ in release 1.2) per hit | R29, R32 |
+| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.307 ns (dcol), 0.241 ns (dcb) at slow | R29, R32, `make dcol-clock-slew dcb-clock-slew` |
+| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.037%, dcb 0.297% | R29, R32 |
+| DRC, LVS | clean, no waiver | clean at both levels | R29, R32 |
+| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R32 build |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | `make dcb-tm2-spacing` on the R32 build |
+| utilization after routing | 52% | block 53.86%, partition 54.57% (open, explained below) | `make dcb-check-floorplan dcol-check-floorplan-routed` on the R32 build |
+| block outline | about 1.2 by 1, die <= 5,340,000 um2 | release 1.1's: core 2,469.12 x 2,135.70 um, die 2,478.72 x 2,143.26 um (5,312,541 um2) | R32 |
 | partition outline, channels | about 1 by 3, die <= 1,095,000 um2, channels <= 30 um | release 1.1's: core 600.48 x 1,753.92 um, die 610.08 x 1,761.48 um (1,074,644 um2), channels 9.6 um | R29 |
 | keep-out (southeast, 1/8 x 1/10) | empty on every layer | empty, 310.08 x 215.46 um | `make dcb-check-floorplan` |
-| cells | about 84,000 placed, 18,000 per partition | dcol 17,950 synthesized, 16,915 logic cells placed; dcb own 12,566 synthesized | R29, R31 |
-| testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 29/30, 20/20; dcb 24/30, 19/20 (open) | R29, R31 |
-| coverage, lines and branches | 90% | dcol 100%, 95.9%; dcb 100%, 96.9% | R29, R31 |
+| cells | about 84,000 placed, 18,000 per partition | dcol 17,950 synthesized, 16,915 logic cells placed; dcb own 12,566 synthesized | R29, R32 |
+| testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 29/30, 20/20; dcb 24/30, 19/20 (open) | R29, R32 |
+| coverage, lines and branches | 90% | dcol 100%, 95.9%; dcb 100%, 96.9% | R29, R32 |
 
-Runs R29 and R31 are recorded in `runs/release_1_3.rst`, release 1.2's
+Runs R29 and R32 are recorded in `runs/release_1_3.rst`, release 1.2's
 figures in the sections below and in `runs/release_1_2.rst`. Earlier
 records: R3 in `runs/dcol_signoff_5.rst`, R4 in `runs/dcb_signoff_5.rst`,
 R10 and R11 in `runs/supply_feed.rst`, R12 and the timing models in
@@ -130,7 +135,7 @@ edge flip-flops, broadcast copies, drain data, column end and queue each
 have gates that open only in cycles in which a register behind them changes.
 The top's own registers were gated too, and taken out again, because the
 strip's trunk nets did not route under the grade's rule with them (runs B3
-to B13). The SRAM macros are a small line in the command's figures (0.6 mW
+to B13). The SRAM macros are a small line in the command's figures (0.8 mW
 for the block), which weigh their access conditions from independent pin
 duties; at the Liberty energies the queue banks' accesses would cost about
 5.2 mW, and no access can be removed.
