@@ -191,8 +191,18 @@ Sign-off
   The mutant check caught 24 of 30 (19 of 20 in control logic); the
   survivors are read in ``runs/mutant_survivors.rst``.
 
-Run R33 is ``make signoff`` in a clean clone of commit ``3c5a226``; it had not
-finished at the commit that adds this record.
+Run R33 is ``make signoff THREADS=8`` in a clean clone of commit ``3c5a226``
+with an empty ``build/``, started while the working build's last top run
+was still going. Both levels came out byte for byte as in the working build
+(partition DEF ``045791f1...`` and GDS ``65e15508...``, top DEF
+``02bbd813...`` and GDS ``0dca2765...``). ``SIGNOFF PASS dcol: 30 passed``;
+the top's run ended ``SIGNOFF FAIL dcb: 29 passed; failed: record; open:
+mutants``, because that commit still held run R30's record, whose cell area
+(349,635 um2) lies 2.9% below layout B20's (359,899 um2). The own checks
+failed only where the pending list says (both utilization bands, the model
+check's shift setup at the reset pins, the abstract's pin antenna figures).
+Run R34 is ``make dcb-signoff`` in the same clone after pulling the commit
+that records R32; it had not finished at the commit that adds this record.
 
 Power before and after
 ----------------------

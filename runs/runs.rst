@@ -836,3 +836,14 @@ record says so.
      - n/a
      - ``64559ac``
      - ``release_1_3.rst``
+   * - R33
+     - all
+     - clean-clone make signoff of 3c5a226: both levels byte for byte as the working build; dcol SIGNOFF PASS (30 passed); dcb SIGNOFF FAIL on record only (R30's older record), open mutants; own checks fail only on the pending rows
+     - +0.372
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 359,899
+     - ``3c5a226``
+     - ``release_1_3.rst``

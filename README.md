@@ -97,8 +97,13 @@ R10 and R11 in `runs/supply_feed.rst`, R12 and the timing models in
 ## Release 1.3
 
 Release 1.3 is built from commit `b78058c` (runs R29 and R32 on the
-working build, run R33 a clean clone of commit `3c5a226`, which adds the
-runs' records; later commits hold records and documents). It has
+working build; later commits hold records and documents). In a clean clone
+of commit `3c5a226` (run R33, `make signoff`) both levels came out byte for
+byte as in the working build, the partition's run passed, and the top's run
+failed only its record check against run R30's older record (cell area 2.9%
+apart), besides the open mutant row; the own checks failed only where
+`signoff/pending` says. The top's run was repeated in that clone on the
+commit that records R32 (run R34, `runs/release_1_3.rst`). It has
 release 1.2's function, bench (as locked), run list, model and test cases,
 and it lays both levels out again with the partition's registers behind
 clock gates. The record is `runs/release_1_3.rst`, the budget before and
