@@ -202,7 +202,10 @@ mutants``, because that commit still held run R30's record, whose cell area
 failed only where the pending list says (both utilization bands, the model
 check's shift setup at the reset pins, the abstract's pin antenna figures).
 Run R34 is ``make dcb-signoff`` in the same clone after pulling the commit
-that records R32; it had not finished at the commit that adds this record.
+that records R32: ``SIGNOFF OPEN dcb (not signed off): 30 passed; open:
+mutants``, with the record check passing (18 of 18) and the same figures
+as R32 (52.961 mW, setup +0.372 ns). R33 took 62 min 38 s and ended with
+exit code 2 on the failing targets named above; R34 took 20 min 28 s.
 
 Power before and after
 ----------------------

@@ -847,3 +847,14 @@ record says so.
      - 359,899
      - ``3c5a226``
      - ``release_1_3.rst``
+   * - R34
+     - dcb
+     - make dcb-signoff in the same clone after pulling the records: SIGNOFF OPEN (30 passed; open: mutants), record passes
+     - +0.372
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 359,899
+     - ``5bdbf9c``
+     - ``release_1_3.rst``

@@ -103,7 +103,9 @@ byte as in the working build, the partition's run passed, and the top's run
 failed only its record check against run R30's older record (cell area 2.9%
 apart), besides the open mutant row; the own checks failed only where
 `signoff/pending` says. The top's run was repeated in that clone on the
-commit that records R32 (run R34, `runs/release_1_3.rst`). It has
+commit that records R32 (run R34): `SIGNOFF OPEN dcb (not signed off): 30
+passed; open: mutants`, with the record check passing and the same figures
+as R32 (`runs/release_1_3.rst`). It has
 release 1.2's function, bench (as locked), run list, model and test cases,
 and it lays both levels out again with the partition's registers behind
 clock gates. The record is `runs/release_1_3.rst`, the budget before and
