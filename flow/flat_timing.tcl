@@ -47,9 +47,44 @@ file delete $partition_spef
 
 # CONSTRAINTS
 # The top's constraints are read as signed off, with the clock trees built.
+# Its port budgets count from the register nearest the mean clock arrival at
+# the top's own registers, which its sign-off finds with the partitions as
+# models. Here the partitions' registers would move that mean, so a copy of
+# the constraints names the registers that such a session found.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_ROLE) [dict get {slow slow typ typical fast fast} $corner]
-read_sdc $::env(FLAT_SDC)
+set references {}
+set handle [open $::env(FLAT_PORT_REFERENCES)]
+foreach line [split [read $handle] \n] {
+  if {[llength $line] == 2} {
+    dict set references {*}$line
+  } elseif {[string trim $line] ne ""} {
+    puts "FAIL flat timing $label: $::env(FLAT_PORT_REFERENCES) has a line that is not 'clock pin': $line"
+    exit 1
+  }
+}
+close $handle
+set handle [open $::env(FLAT_SDC)]
+set text [read $handle]
+close $handle
+foreach {call clock} [regexp -all -inline {\[at_mean_arrival (\S+)\]} $text] {
+  if {![dict exists $references $clock]} {
+    puts "FAIL flat timing $label: $::env(FLAT_PORT_REFERENCES) names no register for $clock"
+    exit 1
+  }
+  set pattern [string map {[ \\[ ] \\] * \\* ? \\?} [dict get $references $clock]]
+  if {[llength [get_pins -quiet $pattern]] != 1} {
+    puts "FAIL flat timing $label: the reference register [dict get $references $clock] of $clock is not one pin here"
+    exit 1
+  }
+  set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pattern}\]\]"] $text]
+}
+set text [string map [list {[file dirname [info script]]} [file normalize [file dirname $::env(FLAT_SDC)]]] $text]
+set flat_sdc $::env(FLAT_REPORT).sdc
+set handle [open $flat_sdc w]
+puts -nonewline $handle $text
+close $handle
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
 # Every net that a cell drives must have its wires. Outputs that reach no

@@ -14,6 +14,23 @@ set ::env(SIGNOFF_ROLE) [dict get {slow slow typ typical fast fast} $corner]
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 
+# PORT REFERENCES
+# The register nearest the mean arrival of each clock at the top's own
+# registers, as the top's sign-off finds it with the partitions as models.
+# Flat timing counts the ports from the same registers.
+if {[info exists ::env(MODEL_PORT_REFERENCES)]} {
+  set handle [open $::env(MODEL_PORT_REFERENCES) w]
+  foreach clock [all_clocks] {
+    set words [at_mean_arrival [get_name $clock]]
+    if {[lsearch -exact $words -reference_pin] < 0} {
+      puts "FAIL model slacks $corner: no register gives the mean arrival of [get_name $clock]"
+      exit 1
+    }
+    puts $handle "[get_name $clock] [get_full_name [lindex $words [lsearch -exact $words -reference_pin]+1]]"
+  }
+  close $handle
+}
+
 # SLACK AT THE PARTITIONS' INPUTS
 set partitions [lsort [lmap cell [get_cells -filter "ref_name == $::env(MODEL_PARTITION)" *] {get_full_name $cell}]]
 if {[llength $partitions] == 0} {

@@ -121,7 +121,7 @@ flat_timing = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP=dcb FLAT_PARTITION=dcol \
   FLAT_LIBS="$(call corner_libs_dcol,$(1)) $(call sram_libs_dcb,$(1))" \
   FLAT_TOP_NETLIST=$(BUILD)/dcb/final.v FLAT_PARTITION_NETLIST=$(DCOL_TIMING)/dcol.v \
   FLAT_TOP_SPEF=$(3) FLAT_PARTITION_SPEF=$(DCOL_TIMING)/dcol_$(1).spef \
-  FLAT_SDC=constraints/dcb_$(2).sdc FLAT_REPORT=$(4) \
+  FLAT_SDC=constraints/dcb_$(2).sdc FLAT_PORT_REFERENCES=$(MODEL_CHECK)/model_$(2)_$(1).references FLAT_REPORT=$(4) \
   sta -no_splash -exit flow/flat_timing.tcl
 
 dcb-flat-timing: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES)
@@ -131,28 +131,31 @@ dcb-flat-timing: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES)
 	    | grep '^flat timing\|^PASS\|^FAIL' || status=1;)) \
 	exit $$status
 
-# The partitions' timing models against flat timing, in the functional mode:
-# setup at the slow corner and hold at the fast one, at every input pin of
-# every partition. A model may read a pin at most 20 ps better than flat
-# timing for setup and 60 ps for hold, where the hold tables, indexed by the
-# partition's own port transitions, leave up to 53 ps on the scan inputs.
+# The partitions' timing models against flat timing, in both modes: setup at
+# the slow corner and hold at the fast one, at every input pin of every
+# partition. A model may read a pin at most 20 ps better than flat timing.
 # The clock pins are left out, and so are the discriminator inputs, because
 # their exception at the top names the synchronisers inside the partitions,
-# which a model hides.
+# which a model hides. In shift the reset pins are left out too. There the
+# reset ports bypass the synchronisers, and their bound to every register's
+# reset pin ignores clock latency, which a model's recovery arc has taken off
+# already. Flat timing checks that bound.
 # $(1) corner, $(2) partition model, $(3) slack file
 model_slacks = MODEL_CORNER=$(1) MODEL_TOP=dcb MODEL_PARTITION=dcol \
   MODEL_LIBS="$(STD_LIB_$(1)) $(call sram_libs_dcb,$(1)) $(2)" MODEL_TOP_NETLIST=$(BUILD)/dcb/final.v \
   MODEL_TOP_SPEF=$(DCB_VIEWS)/dcb_$(1).spef MODEL_SDC=constraints/dcb_$(4).sdc MODEL_PIN_SLACKS=$(3) \
-  sta -no_splash -exit flow/model_slacks.tcl
+  MODEL_PORT_REFERENCES=$(basename $(3)).references sta -no_splash -exit flow/model_slacks.tcl
 # $(1) label, $(2) model slacks, $(3) flat slacks, $(4) max or min, $(5) tolerance
 compare_model = python3 flow/compare_model.py --label "$(1)" --model $(2) --flat $(3) --side $(4) --tolerance $(5) \
-  --skip '*/disc_i*' '*/clk_core'
+  --skip '*/disc_i*' '*/clk_core' $(model_skip_$(6))
+model_skip_shift := '*/rst_core_n'
 MODEL_CHECK := $(BUILD)/dcb/reports/model_check
 
 # Each mode is checked at both corners, with the mode's constraints on both sides.
 # $(1) mode, $(2) corner
 define model_check_rules
-$(MODEL_CHECK)/flat_$(1)_$(2).pins: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES) flow/flat_timing.tcl
+$(MODEL_CHECK)/flat_$(1)_$(2).pins: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES) flow/flat_timing.tcl \
+  $(MODEL_CHECK)/model_$(1)_$(2).pins
 	mkdir -p $$(@D)
 	FLAT_PIN_SLACKS=$$@ $$(call flat_timing,$(2),$(1),$(DCB_VIEWS)/dcb_$(2).spef,$(MODEL_CHECK)/flat_$(1)_$(2)) \
 	  | grep '^flat timing.*: setup\|^FAIL'
@@ -165,11 +168,14 @@ $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call model_check_r
 
 MODEL_CHECK_PINS := $(foreach mode,func shift,$(foreach corner,slow fast,$(MODEL_CHECK)/flat_$(mode)_$(corner).pins $(MODEL_CHECK)/model_$(mode)_$(corner).pins))
 
+# Flat timing takes its port references from the model sessions.
+dcb-flat-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(MODEL_CHECK)/model_$(mode)_$(corner).pins))
+
 dcb-model-check: $(MODEL_CHECK_PINS)
 	status=0; \
 	$(foreach mode,func shift,\
-	  $(call compare_model,setup slow $(mode),$(MODEL_CHECK)/model_$(mode)_slow.pins,$(MODEL_CHECK)/flat_$(mode)_slow.pins,max,0.020) || status=1; \
-	  $(call compare_model,hold fast $(mode),$(MODEL_CHECK)/model_$(mode)_fast.pins,$(MODEL_CHECK)/flat_$(mode)_fast.pins,min,0.060) || status=1;) \
+	  $(call compare_model,setup slow $(mode),$(MODEL_CHECK)/model_$(mode)_slow.pins,$(MODEL_CHECK)/flat_$(mode)_slow.pins,max,0.020,$(mode)) || status=1; \
+	  $(call compare_model,hold fast $(mode),$(MODEL_CHECK)/model_$(mode)_fast.pins,$(MODEL_CHECK)/flat_$(mode)_fast.pins,min,0.020,$(mode)) || status=1;) \
 	exit $$status
 
 # Clock slew at every pin of the top's trees, at each corner and mode
@@ -202,7 +208,8 @@ dcb-trunk-report: $(BUILD)/dcb/final.def
 # for the flat timing, the clk_core spine without its rule for the trunk, the
 # partition's model without derated setup arcs for the model check, and a top
 # without TopVia2 for the power sources.
-dcb-checks-fail: $(BUILD)/dcb/final.gds $(DCB_SPEFS) $(BUILD)/dcb/final.v $(BUILD)/dcb/final.def
+dcb-checks-fail: $(BUILD)/dcb/final.gds $(DCB_SPEFS) $(BUILD)/dcb/final.v $(BUILD)/dcb/final.def \
+  $(MODEL_CHECK)/model_func_slow.pins
 	mkdir -p $(BUILD)/dcb/broken
 	$(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  metal = layout.top_cell().shapes(layout.layer(134, 0)); \
