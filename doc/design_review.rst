@@ -4,7 +4,7 @@ Ptarmigan-DCB design review
 Before design work started, reviewers who had only the requirements and the
 plan worked concrete cases through it, and the plan was fixed for every fault
 they could show. Cases R1 to R12 come from that review, and C1 to C5 from a
-second review of the revised plan. Cases D1 to D8 are weaknesses found while
+second review of the revised plan. Cases D1 to D9 are weaknesses found while
 closing the layout on the outline fixed at RTL freeze, and E1 is the finding
 that release 1.2 fixes. The specification carries every fix. The test names are runs of the top-level testbench, which
 checks every event against the reference model. All twelve runs pass in the
@@ -286,8 +286,29 @@ sign-off bench check, in Verilator, and in the four-state simulator.
        an input at most 20 ps (setup, slow) or 60 ps (hold, fast) better than
        flat timing.
      - ``make dcb-model-check`` (+0.001 ns setup, +0.053 ns hold on the
-       final layout), flat timing of the routed block
+       final layout; from release 1.3 both modes, +0.001 ns and +0.009 ns
+       with flat timing on the top's port references), flat timing of the
+       routed block
      - passes
+   * - D9
+     - Flat timing took the top's port references from the mean clock
+       arrival over every register, the partitions' included, while the
+       top's sign-off takes the mean over its own registers, with the
+       partitions as models. The two timed the ports from other registers,
+       which showed as 53 ps of hold on the partitions' scan inputs that the
+       model check allowed for. In ``shift`` the model check failed at the
+       reset pins by 1.9 ns, because the reset bound ignores clock latency
+       and a model's recovery arc has it taken off.
+     - low
+     - Flat timing reads a copy of the top's constraints that names the
+       reference registers of the model session of the same mode and corner.
+       The model check runs in both modes at 20 ps for setup and hold, and
+       leaves out the reset pins in ``shift``, whose bound flat timing
+       judges.
+     - ``make dcb-model-check`` (+0.001 ns setup, +0.009 ns hold, both
+       modes), ``make dcb-flat-timing`` (+0.094 ns on the reset bound in
+       ``shift`` at slow), ``runs/partition_models.rst``
+     - fixed in release 1.3
    * - E1
      - A ring controller that raises the latency and resumes triggers at
        once gets events that look complete and are not. With the latency

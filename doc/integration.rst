@@ -431,8 +431,12 @@ stand for paths inside the block that a derate on delays never reaches. The
 chip must therefore not derate check arcs (``set_timing_derate -cell_check``)
 on this cell. The partitions' models are made the same way, and on every
 partition input they read setup within 1 ps of flat timing at the slow corner
-and hold within 53 ps at the fast corner (``make dcb-model-check``). Timing of
-the ``shift`` mode needs the netlists, the SPEF and the ``shift`` constraints.
+and hold within 9 ps at the fast corner, in both modes (``make
+dcb-model-check``). The reset inputs bypass the synchronisers in ``shift``,
+and their 7 ns bound ignores clock latency, which a model's recovery arc has
+taken off. That bound, like every other ``shift`` path across the partitions'
+edges, is judged by flat timing with the netlists, the SPEF and the
+``shift`` constraints.
 
 SPEF. The kit's extraction rules are nominal only, so the slow and fast files
 scale the nominal capacitance by 1.12 and 0.88 through their ``C_UNIT``. The
@@ -500,7 +504,12 @@ port behaviour are release 1.2's. For the chip:
   takes the new abstract. 593 of 617 pins carry release 1.1's antenna
   figures; the other 24 (``clk_core``, ``clk_bx``, ``clk_ring``,
   ``test_mode_i``, ``scan_en_i`` and nineteen single-buffer ports) differ by
-  the block's own wires to their first cells, which the check lists.
+  the block's own wires to their first cells, which the check lists. The
+  chip's antenna check must read the release 1.3 abstract. Its largest
+  changes are ``clk_ring`` (cumulative area ratio 852 to 1,191, gate area
+  0.31 to 0.21 um2), ``scan_en_i`` (64 to 131, gate area 0.24 to 6.05 um2,
+  from the stronger scan enable drivers) and ``test_mode_i`` (225 to 100).
+  The single-buffer ports' partial metal areas moved by at most 2.2 um2.
 * GDS, netlist, Liberty, SPEF and the plain SDC are new files.
 * Power on the workload at typical is 52.96 mW (release 1.2: 68.40 mW),
   0.504 nJ per delivered hit. The top's IR drop is 0.286% (VDD) and 0.297%
@@ -514,4 +523,5 @@ port behaviour are release 1.2's. For the chip:
   working build.
 * The block's setup slack at slow is +0.372 ns (func) and +2.022 ns
   (shift), hold at fast +0.129 ns, and flat timing across both levels
-  +0.282 ns (func) and +0.094 ns (shift) at slow.
+  +0.282 ns (func) and +0.094 ns (shift) at slow, hold +0.097 ns at fast,
+  with the ports timed from the top's own reference registers.

@@ -160,6 +160,58 @@ queue bypass, ``bx_count`` never reset, an open slot counted as closed), and
 The control survivor (``dcol_end.sv:46``, ``trig_ready`` set to 1 in reset)
 lies within the control bar and was not read further for this release.
 
+The column enable bench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench cannot change, so the top's sign-off configuration adds a
+second bench of the same top (``tests/bench/dcb_column_tb.sv``, written from
+the interface's "Configuration ring" and "Column enable" sections). Each of
+its two runs loads the ring with one double column disabled at a time and
+sends, for four triggers per phase, hits on both sides of every fourth row of
+every double column, so that all 512 pixels and all eight groups of every
+column see hits. Every event is checked for its header, each hit's address,
+ToT and order, no hit from the disabled column, every hit of the enabled
+columns exactly once, and its trailer. The runs take about 1 s each
+(``+test=enable_0_1``: all enabled, then columns 0 and 1 disabled;
+``+test=enable_2_3``: columns 2 and 3, then all enabled).
+
+``tests/bench/run_column.sh`` builds the bench on the RTL and on three
+scratch copies in which ``enable_copy`` of one group is stuck at 1, through a
+parameter that only that copy's group gets. The RTL passes both runs, and
+each copy fails the run that disables its column:
+
+.. code-block:: text
+
+   BENCH FAIL 57006.1 ns [enable_2_3] event 0: hit from disabled double column 2 row 32 side 0 ToT 3
+   BENCH FAIL 60118.5 ns [enable_0_1] event 4: hit from disabled double column 0 row 0 side 0 ToT 1
+   BENCH FAIL 113305.9 ns [enable_2_3] event 4: hit from disabled double column 3 row 56 side 0 ToT 4
+
+The locked bench's ``masks`` run passes on the group 4, column 2 copy. With
+the new bench the sign-off command catches the drawn mutant: 25 of 30 and
+19 of 20 in control logic (``--only design,bench,coverage,mutants`` on the
+release's build, then the whole run R35). An extra bench does not count at a
+release, where the top stays at 24 of 30.
+
+The survivor below the bar is then the clock inverted at the stamp gate's
+pin. The command replaces a mutant that a proof shows to change no output,
+and this one changes none: the stamp registers load at the falling edge
+with the values that the rising edge set up (``take`` and the count copy
+come from registers only), and every reader of a stamp (match and expiry)
+requires its slot to be closed, which a slot that is being written never is.
+The command's proof of it, however, reads a network without registers:
+
+.. code-block:: text
+
+   Error: The network is combinational.
+   Warning: The network is combinational.
+   The network has no latches. Running CEC.
+   SATISFIABLE    Time =     0.00 sec
+
+so the mutant is counted as a survivor instead of being replaced. The proofs
+of the four release 1.1 survivors end without an answer within the
+command's CPU limit. The row ``dcb:mutants:all`` is therefore a fault of the
+command in the ordinary run and stays in ``signoff/pending``.
+
 Figures
 -------
 

@@ -145,3 +145,86 @@ which still match the layout. The models are checked in the functional mode
 only: in ``shift`` the partitions' models, written from the functional
 constraints, hold no scan path, and flat timing alone covers the top's
 ``shift`` paths into the partitions.
+
+Release 1.3: both modes
+-----------------------
+
+Release 1.3 runs the model check in ``shift`` as well. On the release's
+routed layout (working build of ``b78058c``, the layout of R32 and R33) it
+first failed there, at each partition's reset pin::
+
+  FAIL model check setup slow shift: 4 pins read over 0.020 ns better by the model, first u_dcol0/rst_core_n (model 2.609714, flat 0.696364)
+
+Two causes were found, and neither is in the models.
+
+* The worst flat path through those pins is the reset bound from
+  ``rst_core_n`` (``set_max_delay 7.0 -ignore_clock_latency``), which in
+  ``shift`` reaches every register's reset pin, because ``test_mode_i``
+  bypasses the synchronisers. Flat timing counts the whole reset tree inside
+  the partition (3.67 ns in ``u_dcol3``), while the model's recovery arc has
+  the partition's clock latency taken off already. A bound that ignores clock
+  latency cannot be carried by a model's check arc, so the check leaves the
+  reset pins out in ``shift`` and flat timing judges that bound (+0.094 ns at
+  slow). A model written from the ``shift`` constraints gave the same arcs at
+  ``rst_core_n``, which showed that the mode was not the cause; it was not
+  kept.
+* The top's port budgets count from the register nearest the mean clock
+  arrival (``at_mean_arrival``). With the partitions as models that mean is
+  the top's own registers'; in flat timing the partitions' 12,368 registers
+  joined it and another reference register was taken. Flat timing now reads
+  a copy of the top's constraints that names the reference registers found
+  in the model session of the same mode and corner, so both sides time the
+  ports as the top's sign-off does. This removed the 53 ps on the
+  partitions' scan inputs that the hold comparison had allowed for above,
+  which came from the reference and not from the hold tables. The hold
+  tolerance is now 20 ps like the setup tolerance.
+
+With both changes (``make dcb-model-check`` on that build)::
+
+  model check setup slow func: 660 pins compared, 516 left out; the model reads at most +0.001 ns against flat timing, at u_dcol1/cfg_mask_i[34] (1.459 against 1.458 ns)
+  model check hold fast func: 660 pins compared, 516 left out; the model reads at most +0.009 ns against flat timing, at u_dcol3/cfg_enable_i (0.545 against 0.536 ns)
+  model check setup slow shift: 656 pins compared, 520 left out; the model reads at most +0.001 ns against flat timing, at u_dcol0/cfg_mask_i[34] (33.235 against 33.235 ns)
+  model check hold fast shift: 656 pins compared, 520 left out; the model reads at most +0.009 ns against flat timing, at u_dcol3/cfg_enable_i (0.545 against 0.536 ns)
+
+A reference file that names no register for ``clk_core`` fails flat timing
+(its folder left out here)::
+
+  FAIL flat timing func slow: missing.references names no register for clk_core
+
+Flat timing on the new references (``make dcb-flat-timing``), against the
+same layout timed from the flat mean before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup before
+     - setup now
+     - hold before
+     - hold now
+   * - func, slow
+     - +0.282
+     - +0.282
+     - +0.175
+     - +0.175
+   * - func, fast
+     - +2.576
+     - +2.536
+     - +0.083
+     - +0.097
+   * - shift, slow
+     - +0.094
+     - +0.094
+     - +0.175
+     - +0.175
+   * - shift, fast
+     - +4.553
+     - +4.553
+     - +0.083
+     - +0.097
+
+The hold path of +0.083 ns ran from ``evt_ready_i`` into the output buffer;
+from the top's reference register it reads more, and the thinnest flat hold
+path at fast is now inside the partitions (``trig_ts_copy[6]`` to a slot's
+``slot_valid``, +0.097 ns). The mean ``clk_core`` arrival of each partition's
+registers lies within 60 ps of the top's at both corners.
