@@ -272,15 +272,60 @@ slow +4.365 and +2.022 ns (release 1.2 in brackets; all corners in the
 README). Flat timing across both levels at slow: setup +0.282 ns in func
 (from the merge's pop register into a partition's queue) and +0.094 ns in
 shift (from ``rst_core_n`` into a partition's synchroniser reset), hold
-+0.175 ns; at fast hold +0.083 ns. The model check in shift mode reads the
-partitions' reset pins 1.913 ns better than flat timing; in func and for
-hold the models agree within the tolerances.
++0.175 ns; at fast hold +0.083 ns, and +0.097 ns once flat timing took the
+top's own port references (closing runs below). The model check in shift
+mode first read the partitions' reset pins 1.913 ns better than flat
+timing, which the closing runs explain; in func and for hold the models
+agree within the tolerances.
+
+Closing runs
+------------
+
+The last session of release 1.3 changed no layout. It added a second bench
+of the top, corrected how flat timing places the top's ports, and ran the
+top's sign-off again, with ``--release``, and in a clean clone.
+
+* Column enable bench (``tests/bench/dcb_column_tb.sv``, listed under
+  ``[[extra_bench]]`` in the top's configuration). It catches the drawn
+  mutant ``enable_copy`` stuck at 1 in group 4 of column 2, and fails on
+  three scratch copies with one group's copy stuck at 1
+  (``tests/bench/run_column.sh``; ``runs/mutant_survivors.rst``).
+* Flat timing now takes the top's port reference registers from the model
+  session of the same mode and corner, as the top's sign-off finds them, and
+  the model check runs in both modes at 20 ps. The shift-mode gap at the
+  partitions' reset pins was the reset bound, which ignores clock latency;
+  only flat timing can judge it (+0.094 ns at slow). The row
+  ``model_check`` left the pending list (``runs/partition_models.rst``).
+* R35 (``dcb``, ``--record``, R32's build, commit ``efa7a50``):
+  ``SIGNOFF OPEN dcb (not signed off): 29 passed; open: mutants``. Mutants
+  25 of 30 (19 of 20 in control logic); every figure equals R32's
+  (52.961 mW, setup +0.372 ns, hold +0.129 ns). The mutant row is now a
+  fault of the command: the one survivor below the bar, the clock inverted
+  at a stamp gate's pin, changes no output, and the command's proof of it
+  reads a network without registers.
+* R36 (``dcb``, ``--release``, the same build): ``SIGNOFF FAIL dcb (not
+  signed off): 30 passed; failed: mutants``. At a release the extra bench
+  does not count, and the top catches 24 of 30 against 26.
+* R37: ``make signoff THREADS=8`` in a clean clone of commit ``8a105a3``
+  with an empty ``build/`` (55 min 19 s, exit code 2 on the failing targets
+  below). Both levels came out byte for byte as in the working build (the
+  same DEF and GDS hashes as R33). ``SIGNOFF PASS dcol: 30 passed``;
+  ``SIGNOFF OPEN dcb (not signed off): 30 passed; open: mutants``, with the
+  record check passing (18 of 18), 25 of 30 mutants and R35's figures. The
+  own checks failed only on the pending rows (both utilization bands and
+  the abstract's pin antenna figures); the model check passed in both modes,
+  flat timing gave the figures above, and the scan flush passed all 13
+  chains.
+* CI (``.ci/run`` in a clean clone of ``8a105a3`` with an empty ``HOME``):
+  passed in 927 s, with the column enable bench in the bench, coverage and
+  mutant checks.
 
 Still open
 ----------
 
-* The top's mutant bar: 24 of 30 against 26 (``signoff/pending``).
+* The top's mutant bar: 25 of 30 against 26 with the column enable bench, a
+  fault of the command's proof (``signoff/pending``); 24 of 30 at a release.
 * The routed utilization over the half-point bands on release 1.1's outline.
-* 24 pins' antenna figures, and the models' shift setup at the reset pins.
+* 24 pins' antenna figures.
 * The top's own registers stay ungated, and the command counts the SRAMs'
   access energy at about a tenth of the Liberty's.

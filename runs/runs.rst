@@ -858,3 +858,47 @@ record says so.
      - 359,899
      - ``5bdbf9c``
      - ``release_1_3.rst``
+   * - R35
+     - dcb
+     - whole sign-off --record on R32's build, with the column enable bench: SIGNOFF OPEN (29 passed; open: mutants, a tool row), 25 of 30 mutants, 52.961 mW
+     - +0.372
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 359,899
+     - ``efa7a50``
+     - ``release_1_3.rst``
+   * - R36
+     - dcb
+     - --release on the same build: SIGNOFF FAIL (30 passed; failed: mutants), 24 of 30, the extra bench not counted
+     - +0.372
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 359,899
+     - ``efa7a50``
+     - ``release_1_3.rst``
+   * - R37
+     - all
+     - clean-clone make signoff of 8a105a3: both levels byte for byte as the working build; dcol SIGNOFF PASS (30 passed); dcb SIGNOFF OPEN (30 passed; open: mutants, a tool row), record passes; own checks fail only on the pending rows
+     - +0.372
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 359,899
+     - ``8a105a3``
+     - ``release_1_3.rst``
+   * - CI
+     - all
+     - .ci/run on a clean clone with an empty HOME, the column enable bench included: passed in 927 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``8a105a3``
+     - ``release_1_3.rst``

@@ -13,7 +13,8 @@ hardened once and placed four times.
 
 ![dcb layout](runs/dcb_layout.png)
 
-Release 1.3 (commit `b78058c`, section "Release 1.3" below) cuts
+Release 1.3 (layouts from commit `b78058c`, checks and records up to
+commit `8a105a3`; section "Release 1.3" below) cuts
 the block's power on the bench's workload at typical from 68.40 mW to
 52.96 mW (22.6% lower; goal at most 58.0 mW), with release 1.2's
 function, bench, clock, grade, outline and pins. The partition gates most
@@ -59,6 +60,9 @@ fail once on a bad input.
   `utilization`).
 - 24 of 617 pins have other antenna figures than release 1.1's abstract (row
   `abstract_pins`); outline, pin order, pin shapes and keep-out are equal.
+  Equal figures need release 1.1's own wires from those pins to their first
+  cells, which the new routing does not reproduce; the chip's antenna check
+  reads release 1.3's abstract (integration notes).
 - The IR figures assume the chip's grid at the supply where it meets the
   block's TopMetal2 straps, at the block's west and east edges. The chip's own
   drop up to those points must fit in what is left of the 3% (2.70%).
@@ -100,17 +104,21 @@ R10 and R11 in `runs/supply_feed.rst`, R12 and the timing models in
 
 ## Release 1.3
 
-Release 1.3 is built from commit `b78058c` (runs R29 and R32 on the
-working build; later commits hold records and documents). In a clean clone
-of commit `3c5a226` (run R33, `make signoff`) both levels came out byte for
-byte as in the working build, the partition's run passed, and the top's run
-failed only its record check against run R30's older record (cell area 2.9%
-apart), besides the open mutant row; the own checks failed only where
-`signoff/pending` says. The top's run was repeated in that clone on the
-commit that records R32 (run R34): `SIGNOFF OPEN dcb (not signed off): 30
-passed; open: mutants`, with the record check passing and the same figures
-as R32 (`runs/release_1_3.rst`). It has
-release 1.2's function, bench (as locked), run list, model and test cases,
+Release 1.3's layouts are built from commit `b78058c` (runs R29 and R32
+on the working build). Commit `8a105a3` adds the column enable bench to the
+top's sign-off and times the top's ports in flat timing from the top's own
+reference registers, and changes neither layout. On R32's build the top's
+run R35 ends `SIGNOFF OPEN dcb (not signed off): 29 passed; open: mutants`
+with R32's figures, and `--release` (run R36) ends `SIGNOFF FAIL dcb (not
+signed off): 30 passed; failed: mutants` (24 of 30). In a clean clone of
+commit `8a105a3` (run R37, `make signoff`, 55 min) both levels came out
+byte for byte as in the working build, `dcol` passed (30 passed) and `dcb`
+ended `SIGNOFF OPEN` (30 passed, the record check among them; open:
+mutants), with R35's figures; the own checks failed only where
+`signoff/pending` says. Earlier clean clone runs of the same layouts are R33
+and R34 (`runs/release_1_3.rst`). It has
+release 1.2's function, bench (as locked, with the column enable bench
+beside it), run list, model and test cases,
 and it lays both levels out again with the partition's registers behind
 clock gates. The record is `runs/release_1_3.rst`, the budget before and
 after `runs/power_budget.rst`.
@@ -347,6 +355,7 @@ every level. `build/` holds every generated file.
 | `make south-pins` | the lists of release 1.1's south pins and port buffer places that the top's floorplan and clock tree stage read |
 | `make window-check window-check-fails` | the latency cut's window form against the subtraction form, and a window one crossing off that must fail |
 | `make sim SEED=N` | the testbench in the four-state simulator |
+| `tests/bench/run_column.sh` | the column enable bench on the RTL and on three copies with one group's enable copy stuck at 1, each of which must fail (Verilator) |
 
 `SIGNOFF_FLAGS=--record` passes to both levels' sign-off runs.
 
