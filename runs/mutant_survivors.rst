@@ -212,6 +212,13 @@ of the four release 1.1 survivors end without an answer within the
 command's CPU limit. The row ``dcb:mutants:all`` is therefore a fault of the
 command in the ordinary run and stays in ``signoff/pending``.
 
+The command's CPU limit was tried once more with ``patience = 3`` in a
+scratch configuration that included the top's (``--only design,mutants``
+on the release's build). The proofs' command lines still read
+``prlimit --cpu=20`` (all 22 written in the first four minutes), so the limit
+still does not follow ``patience``; the run was stopped there and the
+scratch configuration was not kept.
+
 Figures
 -------
 
