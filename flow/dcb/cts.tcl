@@ -690,6 +690,17 @@ detailed_placement
 set trunk_cells [get_cells {clk_core_root clk_core_west clk_core_east clk_core_west_partitions clk_core_east_partitions clk_core_dcol* clk_core_sram* clk_core_tap* clk_core_gates* clk_core_delay*}]
 set_dont_touch $trunk_cells
 
+# RELEASED FIRST CELLS
+# The port nets that do not reach release 1.1's first cells (the first
+# buffers of the bx and ring clock trees, the scan enable's and test mode's
+# first cells) get them back at their places, and keep them.
+source flow/dcb/pin_wires.tcl
+set restored_nets [differing_first_cells]
+set first_cells [restore_first_cells $restored_nets]
+set_dont_touch [get_cells $first_cells]
+detailed_placement
+puts "cts: release 1.1's first cells on [join $restored_nets {, }]: [llength $first_cells] cells"
+
 # CONSTANT PORTS
 # scan_en_i and test_mode_i are held by case analysis in every mode, so the
 # timer sees no edge on the nets behind them and repairs nothing there,
@@ -741,6 +752,10 @@ repair_timing -hold -setup_margin 0.1 -hold_margin 0.05
 place_released_ports
 detailed_placement
 check_placement -verbose
+set differ [differing_first_cells]
+if {[llength $differ] > 0} {
+  error "cts: release 1.1's first cells not in place on [join $differ {, }]"
+}
 
 # REPORTS
 estimate_parasitics -placement

@@ -264,7 +264,9 @@ dcb-signoff: $(BUILD)/dcb/final.gds $(BUILD)/synth/dcb/netlist.v $(foreach corne
 # RELEASED PINS
 # The south pins and the port buffers' places come from release 1.1's
 # abstract and routed layout, which are built from that release's commit in a
-# tree of its own under the build folder (make south-pins writes both lists).
+# tree of its own under the build folder (make south-pins writes the three
+# lists: south pins, port buffers, and port nets with their first cells and
+# wires).
 RELEASE_1_1 := caa2c77
 RELEASE_1_1_TREE := $(BUILD)/release_1_1/tree
 RELEASE_1_1_LEF := $(RELEASE_1_1_TREE)/build/handoff/dcb/dcb.lef
@@ -272,6 +274,7 @@ DCB_KEEPOUT = $(shell python3 -c "w, h = 2478.72, 2143.26; print(w - w / 8, 0, w
 
 $(BUILD)/dcb/floorplan.odb: flow/dcb/south_pins.tcl
 $(BUILD)/dcb/cts.odb: flow/dcb/port_cells.tcl flow/dcb/scan_enables.tcl
+$(BUILD)/dcb/cts.odb $(BUILD)/dcb/route.odb $(BUILD)/dcb/eco.odb: flow/dcb/pin_wires.tcl flow/dcb/released_pin_wires.tcl
 
 .PHONY: release-1-1-abstract south-pins dcb-abstract-check
 
@@ -284,9 +287,10 @@ $(RELEASE_1_1_LEF):
 	$(MAKE) -C $(RELEASE_1_1_TREE) THREADS=$(THREADS) build/handoff/dcb/dcb.lef > $(BUILD)/release_1_1/build.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/release_1_1/build.log; exit 1; }
 
-south-pins: $(RELEASE_1_1_LEF) flow/dcb/south_pins.py flow/dcb/port_cells.py
+south-pins: $(RELEASE_1_1_LEF) flow/dcb/south_pins.py flow/dcb/port_cells.py flow/dcb/pin_wires.py
 	python3 flow/dcb/south_pins.py --lef $(RELEASE_1_1_LEF) --release 1.1 --out flow/dcb/south_pins.tcl
 	python3 flow/dcb/port_cells.py --def $(RELEASE_1_1_TREE)/build/dcb/final.def --release 1.1 --out flow/dcb/port_cells.tcl
+	python3 flow/dcb/pin_wires.py --def $(RELEASE_1_1_TREE)/build/dcb/final.def --release 1.1 --out flow/dcb/released_pin_wires.tcl
 
 # The layout's own abstract against release 1.1's
 dcb-abstract-check: $(RELEASE_1_1_LEF) $(BUILD)/handoff/dcb/dcb.lef flow/handoff/abstract_compare.py

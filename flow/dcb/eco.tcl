@@ -21,6 +21,21 @@ if {[info exists ::env(FLOW_TRUNK_HOOK)]} {
   source $::env(FLOW_TRUNK_HOOK)
 }
 
+# RELEASED PIN WIRES
+# Every port net whose cells stand as in release 1.1 takes release 1.1's
+# wires back as fixed wiring (flow/dcb/pin_wires.tcl), and the router lays
+# the nets that crossed them again. The fixed wires are no trunk runs to mend.
+source flow/dcb/pin_wires.tcl
+lassign [restore_pin_wires] restored_pin_nets differ
+puts "eco: release 1.1's wires on [llength $restored_pin_nets] port nets; cells differ on [llength $differ]: [join $differ {, }]"
+detailed_route -output_drc $reports/pin_wires_drc.rpt -droute_end_iter 64 -verbose 0
+set pin_wire_moves [clear_pin_wire_conflicts $reports/pin_wires_drc.rpt $restored_pin_nets]
+puts "eco: [llength $pin_wire_moves] cells moved from under release 1.1's wires: [join $pin_wire_moves {, }]"
+set trunk_net_names [lmap name $trunk_net_names {
+  if {$name in $restored_pin_nets} continue
+  set name
+}]
+
 # PARTITION ANTENNAS
 # The route stage protects the top's wires into and out of the partitions,
 # whose abstracts carry no antenna areas, by a diode beside the driver of

@@ -155,6 +155,9 @@ foreach clock {clk_core clk_bx clk_ring} {
   }
 }
 puts "route: $diodes diodes at the partitions' edges and the clock ports' first buffers"
+# The clock ports' diodes stand at release 1.1's places (flow/dcb/pin_wires.tcl).
+source flow/dcb/pin_wires.tcl
+puts "route: [restore_first_diodes [released_diode_nets]] diodes at release 1.1's places"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -3,7 +3,8 @@
 # on their nets, while sign-off reads it. Every buffer and inverter of the
 # scan enable trees, back to the port, is raised to the fourth strength,
 # which meets the slew limit for the eight loads that a tree net reaches at
-# most. The caller has the block in block.
+# most, except the cell at the port, which drives one inverter. The caller
+# has the block in block.
 proc raise_driver {net seen_name} {
   upvar $seen_name seen
   if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
@@ -17,6 +18,10 @@ proc raise_driver {net seen_name} {
     }
     set driver [$iterm getInst]
     if {![regexp {^(sg13g2_(inv|buf))_(\d+)$} [[$driver getMaster] getName] -> stem kind strength]} {
+      continue
+    }
+    # The port's own first cell stays release 1.1's (flow/dcb/pin_wires.tcl).
+    if {[llength [[[$driver findITerm A] getNet] getBTerms]] > 0} {
       continue
     }
     if {$strength < 4} {
