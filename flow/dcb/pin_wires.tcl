@@ -123,9 +123,10 @@ proc restore_first_cells {names} {
     set first [odb::dbInst_create $block $lib_cell ${name}_released]
     place_released_cell $first $gateway
     lappend touched [$first getName]
-    set inner [odb::dbNet_create $block ${name}_released]
     move_load [$first findITerm $pin] $net
     set output [expr {[regexp {^sg13g2_inv_} $master] ? "Y" : "X"}]
+    # Net names stay apart from cell names, which share one name space.
+    set inner [odb::dbNet_create $block ${name}_released_$output]
     [$first findITerm $output] connect $inner
     if {$output eq "Y"} {
       set second [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_4] ${name}_polarity]
@@ -133,7 +134,7 @@ proc restore_first_cells {names} {
       $second setPlacementStatus PLACED
       lappend touched [$second getName]
       [$second findITerm A] connect $inner
-      set inner [odb::dbNet_create $block ${name}_polarity]
+      set inner [odb::dbNet_create $block ${name}_polarity_Y]
       [$second findITerm Y] connect $inner
     }
     foreach iterm $others {
