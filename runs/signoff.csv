@@ -1,20 +1,20 @@
 name,figure,value
 dcb,bench_hits_per_kcycle,1896
 dcb,bench_trigger_to_hit_cycles,14
-dcb,cell_area_um2,359899
+dcb,cell_area_um2,361574
 dcb,core_area_um2,5.2733e+06
 dcb,die_area_um2,5.31254e+06
-dcb,energy_per_hit_nj,0.503731
+dcb,energy_per_hit_nj,0.504163
 dcb,excepted_endpoints,8406
 dcb,exceptions,20
-dcb,hold_slack_ns,0.129268
+dcb,hold_slack_ns,0.115748
 dcb,max_delays_ns,7
 dcb,period_ns,7.272
-dcb,power_mw,52.9614
-dcb,setup_slack_ns,0.372243
+dcb,power_mw,53.0069
+dcb,setup_slack_ns,0.376519
 dcb,synth_cells,12566
 dcb,timed_endpoints,17696
-dcb,wire_length_um,1.3077e+06
+dcb,wire_length_um,1.31114e+06
 dcb_eco,bench_hits_per_kcycle,1896
 dcb_eco,bench_trigger_to_hit_cycles,14
 dcb_eco,cell_area_um2,347664
