@@ -4,7 +4,7 @@ Ptarmigan-DCB design review
 Before design work started, reviewers who had only the requirements and the
 plan worked concrete cases through it, and the plan was fixed for every fault
 they could show. Cases R1 to R12 come from that review, and C1 to C5 from a
-second review of the revised plan. Cases D1 to D9 are weaknesses found while
+second review of the revised plan. Cases D1 to D10 are weaknesses found while
 closing the layout on the outline fixed at RTL freeze, and E1 is the finding
 that release 1.2 fixes. The specification carries every fix. The test names are runs of the top-level testbench, which
 checks every event against the reference model. All twelve runs pass in the
@@ -307,7 +307,24 @@ sign-off bench check, in Verilator, and in the four-state simulator.
        judges.
      - ``make dcb-model-check`` (+0.001 ns setup, +0.009 ns hold, both
        modes), ``make dcb-flat-timing`` (+0.094 ns on the reset bound in
-       ``shift`` at slow), ``runs/partition_models.rst``
+       ``shift`` at slow on run R35's build, +0.230 ns on run R38's),
+       ``runs/partition_models.rst``
+     - fixed in release 1.3
+   * - D10
+     - Release 1.3 laid the top out again with the south pins and every port
+       buffer at release 1.1's places, and still 24 of 617 pins' antenna
+       figures in its abstract differed from release 1.1's, which the chip
+       had checked: the clock ports' first buffers and diodes, the scan
+       enable's and test mode's first cells, and nineteen ports whose wires
+       the router laid a few tracks apart (``clk_ring``'s cumulative area
+       ratio 852 to 1,191, ``scan_en_i``'s 64 to 131).
+     - low
+     - The clock tree stage gives every port net release 1.1's first cells
+       at their places, the route stage the clock ports' diodes, and the ECO
+       stage release 1.1's wires as fixed wiring, with the cells that the new
+       placement had put under them moved aside.
+     - ``make dcb-abstract-check`` (all 617 pins equal on run R38's
+       build), ``runs/release_1_3.rst``
      - fixed in release 1.3
    * - E1
      - A ring controller that raises the latency and resumes triggers at

@@ -111,17 +111,17 @@ function of the transition at the pin.
      - typical
      - fast
    * - ``clk_core``
-     - 2.595 to 3.284
-     - 1.595 to 1.987
-     - 1.038 to 1.248
+     - 2.599 to 3.285
+     - 1.597 to 1.988
+     - 1.040 to 1.248
    * - ``clk_bx``
-     - 1.490 to 1.572
-     - 0.920 to 0.966
-     - 0.613 to 0.639
+     - 1.455 to 1.519
+     - 0.900 to 0.937
+     - 0.602 to 0.624
    * - ``clk_ring``
-     - 2.059 to 2.163
-     - 1.265 to 1.333
-     - 0.836 to 0.881
+     - 2.037 to 2.158
+     - 1.256 to 1.330
+     - 0.835 to 0.882
 
 Port budgets
 ------------
@@ -495,33 +495,35 @@ Release 1.3 cuts the block's power by clock gating inside the partition and
 lays both levels out again; ``make handoff`` builds its views. Function and
 port behaviour are release 1.2's. For the chip:
 
-* Outline, pins, pin shapes, pin order, keep-out and supply straps are
-  release 1.1's, checked by ``make dcb-abstract-check`` against release
-  1.1's abstract, which make builds from that release's commit. The port
-  budgets and port exceptions of the hand-off summary are unchanged.
+* Outline, pins, pin shapes, pin order, the pins' antenna figures,
+  keep-out and supply straps are release 1.1's, checked by ``make
+  dcb-abstract-check`` against release 1.1's abstract, which make builds
+  from that release's commit. Every port net reaches release 1.1's first
+  cells at release 1.1's places and carries release 1.1's wires from the
+  pin to them, so a chip antenna check that passed with release 1.1's
+  abstract reads the same figures. The port budgets and port exceptions of
+  the hand-off summary are unchanged.
 * The LEF abstract is the layout's own. Its obstructions differ from
   release 1.1's, as a new layout's do, so a chip that routes over the block
-  takes the new abstract. 593 of 617 pins carry release 1.1's antenna
-  figures; the other 24 (``clk_core``, ``clk_bx``, ``clk_ring``,
-  ``test_mode_i``, ``scan_en_i`` and nineteen single-buffer ports) differ by
-  the block's own wires to their first cells, which the check lists. The
-  chip's antenna check must read the release 1.3 abstract. Its largest
-  changes are ``clk_ring`` (cumulative area ratio 852 to 1,191, gate area
-  0.31 to 0.21 um2), ``scan_en_i`` (64 to 131, gate area 0.24 to 6.05 um2,
-  from the stronger scan enable drivers) and ``test_mode_i`` (225 to 100).
-  The single-buffer ports' partial metal areas moved by at most 2.2 um2.
+  takes the new abstract.
+* ``scan_en_i`` now reaches one ``sg13g2_inv_1``, as in release 1.1, which
+  drives the scan enable tree through a second inverter, and ``test_mode_i``
+  reaches three reset bypass muxes and one buffer, as in release 1.1. Both
+  stay constant in every mode, and their settling rule (section "Resets" of
+  the specification) is unchanged.
 * GDS, netlist, Liberty, SPEF and the plain SDC are new files.
-* Power on the workload at typical is 52.96 mW (release 1.2: 68.40 mW),
-  0.504 nJ per delivered hit. The top's IR drop is 0.286% (VDD) and 0.297%
-  (VSS), which leaves the chip 2.70% per rail.
+* Power on the workload at typical is 53.01 mW (release 1.2: 68.40 mW),
+  0.504 nJ per delivered hit (run R38). The top's IR drop is 0.2865% (VDD)
+  and 0.2974% (VSS), which leaves the chip 2.70% per rail.
 * The clock insertion delay of ``clk_core`` at slow goes from 2.270 to
-  2.587 ns to 2.595 to 3.284 ns, because the partition's gated trees are
+  2.587 ns to 2.599 to 3.285 ns, because the partition's gated trees are
   deeper and the top balances its own registers to them; ``clk_bx`` and
-  ``clk_ring`` move by less than 0.13 ns. The table "Insertion delay" above
-  and the hand-off summary give the new figures, and the Liberty view
-  carries them. ``make handoff`` wrote 50 files for release 1.3 in the
-  working build.
-* The block's setup slack at slow is +0.372 ns (func) and +2.022 ns
-  (shift), hold at fast +0.129 ns, and flat timing across both levels
-  +0.282 ns (func) and +0.094 ns (shift) at slow, hold +0.097 ns at fast,
-  with the ports timed from the top's own reference registers.
+  ``clk_ring`` move by less than 0.10 ns (their first buffers stand at
+  release 1.1's places again). The table "Insertion delay" above and the
+  hand-off summary give the new figures, and the Liberty view carries them.
+  ``make handoff`` wrote 50 files for release 1.3 in the working build, on
+  run R38's report.
+* The block's setup slack at slow is +0.377 ns (func) and +2.175 ns
+  (shift), hold at fast +0.116 ns (run R38), and flat timing across both
+  levels +0.324 ns (func) and +0.230 ns (shift) at slow, hold +0.095 ns at
+  fast, with the ports timed from the top's own reference registers.

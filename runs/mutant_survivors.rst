@@ -219,6 +219,11 @@ on the release's build). The proofs' command lines still read
 still does not follow ``patience``; the run was stopped there and the
 scratch configuration was not kept.
 
+The row was tried again on the top's last layout (release 1.1's pin wires):
+run R38 caught 25 of 30 (19 of 20 in control logic) with the same five
+survivors, and run R39 (``--release``) caught 24; R39's proof of the
+clock-pin mutant (``proof6.log``) again read a network without registers.
+
 Figures
 -------
 

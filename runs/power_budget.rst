@@ -564,6 +564,9 @@ buffers. Between bursts a
 partition now uses 6.42 mW against 10.07 mW in a burst (10.09 and 14.42
 before). The top's own cells are as in release 1.2 (17.60 mW against 17.61
 mW), and between bursts it still uses 94% of its burst power.
+The top's last layout (run R38, release 1.1's pin wires and first cells)
+reads 53.01 mW for the block against R32's 52.96 mW; the budget's lines
+below were not drawn again for it.
 
 dcol, release 1.3
 ~~~~~~~~~~~~~~~~~

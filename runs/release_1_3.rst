@@ -320,12 +320,84 @@ top's sign-off again, with ``--release``, and in a clean clone.
   passed in 927 s, with the column enable bench in the bench, coverage and
   mutant checks.
 
+Release 1.1's pin wires
+-----------------------
+
+The abstract's pin antenna figures follow the metal of each port net and
+the gate and diffusion areas of the cells that it reaches. After the
+closing runs 24 of 617 pins still differed from release 1.1's. A layout
+stage now gives them back by construction (``flow/dcb/pin_wires.tcl``, with
+the list that ``flow/dcb/pin_wires.py`` writes from release 1.1's routed
+DEF, ``flow/dcb/released_pin_wires.tcl``, part of ``make south-pins``):
+
+* Clock tree stage: the port nets whose cells are not release 1.1's get
+  them back at release 1.1's places, kept from repairs. The bx clock's first
+  buffer moves one row up; the ring clock's first buffer goes from
+  ``sg13g2_buf_2`` to release 1.1's ``sg13g2_buf_4``, 43 um west and two
+  rows up;
+  ``scan_en_i`` reaches release 1.1's ``sg13g2_inv_1`` alone, which drives
+  the scan enable tree through an added ``sg13g2_inv_4``; ``test_mode_i``
+  reaches the three reset bypass muxes that release 1.1 selected from the
+  port (told by the synchroniser at their ``A0``; the netlist had two of
+  them behind two inverters) and release 1.1's ``sg13g2_buf_1``, which
+  drives the rest of the test mode tree. Both ports are held constant by
+  case analysis in every mode, so their own nets carry no timed edge; the
+  muxes' moves change the reset paths through them, which sign-off times
+  as before. The scan enable's raising step leaves the cell at the port
+  alone.
+* Route stage: the clock ports' diodes stand at release 1.1's places.
+* ECO stage, before its first measure: every port net whose cells stand as
+  in release 1.1 (master, place, orientation and pin; all 615) takes release
+  1.1's wires back as fixed wiring, which the detailed router keeps and
+  routes around. One short was left, ``test_mode_i``'s Metal2 wire over a
+  tie cell's pin that the new placement had put under it; the stage moves
+  the cells of the other net at such a marker aside (the tie cell and its
+  flip-flop) and routes their nets again, and the marker went. The fixed
+  wires are no trunk runs for the stage to mend.
+
+``make dcb-abstract-check`` then passes: outline, pins, pin shapes, pin order,
+pin antenna figures of all 617 pins and keep-out equal release 1.1's
+abstract, and only the obstructions differ. A first form named the nets
+behind the added cells as the cells themselves, which share one name space
+with nets; flat timing found those nets without parasitics and failed, and
+the nets now take names of their own (commit ``e7684b3``).
+
+* R38 (``dcb``, ``--record``, layout of commit ``e7684b3``):
+  ``SIGNOFF OPEN dcb (not signed off): 29 passed; open: mutants``. Power
+  53.007 mW on the workload at typical (52.961 mW before), 0.504 nJ per hit;
+  setup at slow +0.377 ns (func) and +2.175 ns (shift), hold at fast
+  +0.116 ns (+0.129 ns before); IR drop 0.2865% (VDD) and 0.2974% (VSS);
+  cell area 361,574 um2 (359,899 um2), utilization 53.89% (53.86%);
+  mutants 25 of 30 (19 of 20 in control logic), the same survivors.
+* R39 (``dcb``, ``--release``, the same build): ``SIGNOFF FAIL dcb (not
+  signed off): 30 passed; failed: mutants``, 24 of 30 without the extra
+  bench, the record check passing (18 of 18 against R38).
+* Own checks on the R38 build: flat timing setup +0.324 ns (func) and
+  +0.230 ns (shift) at slow, hold +0.168 ns at slow and +0.095 ns at fast;
+  the model check at most +0.001 ns (setup, slow) and +0.009 ns (hold,
+  fast) in both modes; clock-tree slew, trunk reports, TopMetal2 spacing,
+  power sources and the scan flush of the top's 11 chains pass; the
+  floorplan check fails only on the utilization band.
+
+* R40: ``make signoff THREADS=8`` in a clean clone of commit ``f05968f``
+  with an empty ``build/`` (56 min 24 s, exit code 2 on the two floorplan
+  checks' utilization bands, both pending). Both levels came out byte for
+  byte as in the working build (top DEF ``0ced27af...`` and GDS
+  ``766302d2...``; partition DEF ``045791f1...`` and GDS ``65e15508...``, as
+  before). ``SIGNOFF PASS dcol: 30 passed``; ``SIGNOFF OPEN dcb (not signed
+  off): 30 passed; open: mutants``, the record check passing (18 of 18), 25
+  of 30 mutants and R38's figures. ``make dcb-abstract-check`` passed on
+  release 1.1's abstract built there from its commit, and the list that
+  ``flow/dcb/pin_wires.py`` writes from that build equals the committed one.
+  Flat timing, the model check in both modes, clock-tree slew, trunk
+  reports, TopMetal2 spacing, the scan flush of all 13 chains, the mutant
+  proof and the window proof passed, and each check's broken input failed.
+
 Still open
 ----------
 
 * The top's mutant bar: 25 of 30 against 26 with the column enable bench, a
   fault of the command's proof (``signoff/pending``); 24 of 30 at a release.
 * The routed utilization over the half-point bands on release 1.1's outline.
-* 24 pins' antenna figures.
 * The top's own registers stay ungated, and the command counts the SRAMs'
   access energy at about a tenth of the Liberty's.

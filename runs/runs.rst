@@ -902,3 +902,36 @@ record says so.
      - n/a
      - ``8a105a3``
      - ``release_1_3.rst``
+   * - R38
+     - dcb
+     - whole sign-off --record, release 1.1's pin wires and first cells: SIGNOFF OPEN (29 passed; open: mutants, a tool row), 25 of 30 mutants, 53.007 mW; all 617 pins' antenna figures equal release 1.1's abstract
+     - +0.377
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 361,574
+     - ``e7684b3``
+     - ``release_1_3.rst``
+   * - R39
+     - dcb
+     - --release on the R38 build: SIGNOFF FAIL (30 passed; failed: mutants), 24 of 30, the extra bench not counted; record 18 of 18
+     - +0.377
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 361,574
+     - ``e7684b3``
+     - ``release_1_3.rst``
+   * - R40
+     - all
+     - clean-clone make signoff of f05968f: both levels byte for byte as the working build; dcol SIGNOFF PASS (30 passed); dcb SIGNOFF OPEN (30 passed; open: mutants, a tool row), record passes; abstract check passes; own checks fail only on the utilization bands
+     - +0.377
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 361,574
+     - ``f05968f``
+     - ``release_1_3.rst``

@@ -13,21 +13,22 @@ hardened once and placed four times.
 
 ![dcb layout](runs/dcb_layout.png)
 
-Release 1.3 (layouts from commit `b78058c`, checks and records up to
-commit `8a105a3`; section "Release 1.3" below) cuts
-the block's power on the bench's workload at typical from 68.40 mW to
-52.96 mW (22.6% lower; goal at most 58.0 mW), with release 1.2's
-function, bench, clock, grade, outline and pins. The partition gates most
+Release 1.3 (the partition's layout from commit `b78058c`, the top's from
+commit `e7684b3`, both rebuilt byte for byte from commit `f05968f` in a
+clean clone, run R40; section "Release 1.3" below) cuts the block's power on the bench's workload at typical from
+68.40 mW to 53.01 mW (22.5% lower; goal at most 58.0 mW), with release
+1.2's function, bench, clock, grade, outline and pins, and release 1.1's
+abstract pins with their antenna figures. The partition gates most
 of its registers, which the block holds four times; both levels were laid
 out again from the sources, in which release 1.2's patches are now folded.
 Its whole sign-off runs end in **SIGNOFF PASS** for `dcol` (run R29) and
-**SIGNOFF OPEN** for `dcb` (run R35), open only on its mutant row, which is
+**SIGNOFF OPEN** for `dcb` (run R38), open only on its mutant row, which is
 a fault of the sign-off command (`tool:` in `signoff/pending`), both
 recorded. The block is therefore not signed off. With a second bench that
 checks the column enable in every group, the top catches 25 of 30 mutants
 against a bar of 26, and the one survivor below the bar changes no output
 but is not replaced, because the command's proof reads it as a network
-without registers. With `--release` (run R36), where an extra bench does not
+without registers. With `--release` (run R39), where an extra bench does not
 count, the top ends in **SIGNOFF FAIL** on the mutant check (24 of 30).
 
 Release 1.1 (commit `caa2c77`) and release 1.2 (commit `55a32fd`) are
@@ -38,7 +39,9 @@ signed off with `--release` (run R24).
 with the grade derate, both modes, slow and fast corners, with an ECO stage
 after routing; DRC and LVS clean at both levels with the partitions merged;
 the partition's power at 8.84 mW against its goal of 10.7 mW and the block's
-at 52.96 mW against 58.0 mW; the project's own checks (scan flush through
+at 53.01 mW against 58.0 mW; the block's abstract with release 1.1's
+outline, pins, pin shapes, pin order, pin antenna figures and keep-out;
+the project's own checks (scan flush through
 all 13 chains, 11 at the top and 2 in the partition, four-state reset check,
 flat timing in both modes at slow and fast, clock-tree slew at every corner
 and mode, trunk reports of both levels, TopMetal2 spacing, floorplan, pin,
@@ -51,18 +54,13 @@ fail once on a bad input.
 
 - The top's mutant bar (`signoff/pending`, row `dcb:mutants:all`, a fault
   of the command): 25 of 30 caught against 26 with the column enable bench
-  (run R35). The clock inverted at a stamp gate's pin changes no output, but
+  (run R38). The clock inverted at a stamp gate's pin changes no output, but
   the command's proof of it reads a network without registers and counts it
   as a survivor. At a release the extra bench does not count and the top
-  catches 24 of 30 (run R36, SIGNOFF FAIL), so the block is not signed off.
-- The routed utilization on release 1.1's outline (53.86% for the block,
+  catches 24 of 30 (run R39, SIGNOFF FAIL), so the block is not signed off.
+- The routed utilization on release 1.1's outline (53.89% for the block,
   54.57% for the partition) lies over the half-point bands (row
   `utilization`).
-- 24 of 617 pins have other antenna figures than release 1.1's abstract (row
-  `abstract_pins`); outline, pin order, pin shapes and keep-out are equal.
-  Equal figures need release 1.1's own wires from those pins to their first
-  cells, which the new routing does not reproduce; the chip's antenna check
-  reads release 1.3's abstract (integration notes).
 - The IR figures assume the chip's grid at the supply where it meets the
   block's TopMetal2 straps, at the block's west and east edges. The chip's own
   drop up to those points must fit in what is left of the 3% (2.70%).
@@ -74,28 +72,30 @@ fail once on a bad input.
 
 | target | limit | measured (release 1.3) | run |
 | --- | --- | --- | --- |
-| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.688 ns, dcb +0.372 ns | R29, R35 |
-| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.100 ns, dcb +0.129 ns | R29, R35 |
-| scan shift at 25 MHz, setup at slow | >= 0 | dcol +4.365 ns, dcb +2.022 ns | R29, R35 |
-| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.282 ns (func slow), +0.094 ns (shift slow); hold +0.175 ns (slow), +0.097 ns (fast) | `make dcb-flat-timing` on the R35 build |
-| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (R35) |
-| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R35) |
-| power on the workload, typical | dcb <= 58.0 mW, dcol <= 10.7 mW | dcol 8.84 mW, dcb 52.96 mW (each partition at its own run's 8.84 mW); 0.504 nJ (0.651 nJ in release 1.2) per hit | R29, R35 |
-| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.307 ns (dcol), 0.241 ns (dcb) at slow | R29, R35, `make dcol-clock-slew dcb-clock-slew` |
-| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.037%, dcb 0.297% | R29, R35 |
-| DRC, LVS | clean, no waiver | clean at both levels | R29, R35 |
-| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R35 build |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | `make dcb-tm2-spacing` on the R35 build |
-| utilization after routing | 52% | block 53.86%, partition 54.57% (open, explained below) | `make dcb-check-floorplan dcol-check-floorplan-routed` on the R35 build |
-| block outline | about 1.2 by 1, die <= 5,340,000 um2 | release 1.1's: core 2,469.12 x 2,135.70 um, die 2,478.72 x 2,143.26 um (5,312,541 um2) | R35 |
+| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.688 ns, dcb +0.377 ns | R29, R38 |
+| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.100 ns, dcb +0.116 ns | R29, R38 |
+| scan shift at 25 MHz, setup at slow | >= 0 | dcol +4.365 ns, dcb +2.175 ns | R29, R38 |
+| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.324 ns (func slow), +0.230 ns (shift slow); hold +0.168 ns (slow), +0.095 ns (fast) | `make dcb-flat-timing` on the R38 build |
+| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (R38) |
+| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R38) |
+| power on the workload, typical | dcb <= 58.0 mW, dcol <= 10.7 mW | dcol 8.84 mW, dcb 53.01 mW (each partition at its own run's 8.84 mW); 0.504 nJ (0.651 nJ in release 1.2) per hit | R29, R38 |
+| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.307 ns (dcol), 0.239 ns (dcb) at slow | R29, R38, `make dcol-clock-slew dcb-clock-slew` |
+| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.037%, dcb 0.297% | R29, R38 |
+| DRC, LVS | clean, no waiver | clean at both levels | R29, R38 |
+| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R38 build |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | `make dcb-tm2-spacing` on the R38 build |
+| utilization after routing | 52% | block 53.89%, partition 54.57% (open, explained below) | `make dcb-check-floorplan dcol-check-floorplan-routed` on the R38 build |
+| block outline | about 1.2 by 1, die <= 5,340,000 um2 | release 1.1's: core 2,469.12 x 2,135.70 um, die 2,478.72 x 2,143.26 um (5,312,541 um2) | R38 |
+| block abstract | release 1.1's outline, pins, pin shapes, pin order, pin antenna figures and keep-out | equal (617 pins) | `make dcb-abstract-check` on the R38 build |
 | partition outline, channels | about 1 by 3, die <= 1,095,000 um2, channels <= 30 um | release 1.1's: core 600.48 x 1,753.92 um, die 610.08 x 1,761.48 um (1,074,644 um2), channels 9.6 um | R29 |
 | keep-out (southeast, 1/8 x 1/10) | empty on every layer | empty, 310.08 x 215.46 um | `make dcb-check-floorplan` |
-| cells | about 84,000 placed, 18,000 per partition | dcol 17,950 synthesized, 16,915 logic cells placed; dcb own 12,566 synthesized | R29, R35 |
-| testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 29/30, 20/20; dcb 25/30 with the column enable bench, 24/30 at a release, 19/20 (open) | R29, R35, R36 |
-| coverage, lines and branches | 90% | dcol 100%, 95.9%; dcb 100%, 96.9% | R29, R35 |
+| cells | about 84,000 placed, 18,000 per partition | dcol 17,950 synthesized, 16,915 logic cells placed; dcb own 12,566 synthesized | R29, R38 |
+| testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 29/30, 20/20; dcb 25/30 with the column enable bench, 24/30 at a release, 19/20 (open) | R29, R38, R39 |
+| coverage, lines and branches | 90% | dcol 100%, 95.9%; dcb 100%, 96.9% | R29, R38 |
 
-Runs R29, R32 and R35 (R32's layout and figures, with the column enable
-bench) are recorded in `runs/release_1_3.rst`, release 1.2's
+Runs R29, R32, R35 (R32's layout and figures, with the column enable
+bench) and R38 (the top with release 1.1's pin wires) are recorded in
+`runs/release_1_3.rst`, release 1.2's
 figures in the sections below and in `runs/release_1_2.rst`. Earlier
 records: R3 in `runs/dcol_signoff_5.rst`, R4 in `runs/dcb_signoff_5.rst`,
 R10 and R11 in `runs/supply_feed.rst`, R12 and the timing models in
@@ -104,19 +104,21 @@ R10 and R11 in `runs/supply_feed.rst`, R12 and the timing models in
 
 ## Release 1.3
 
-Release 1.3's layouts are built from commit `b78058c` (runs R29 and R32
-on the working build). Commit `8a105a3` adds the column enable bench to the
-top's sign-off and times the top's ports in flat timing from the top's own
-reference registers, and changes neither layout. On R32's build the top's
-run R35 ends `SIGNOFF OPEN dcb (not signed off): 29 passed; open: mutants`
-with R32's figures, and `--release` (run R36) ends `SIGNOFF FAIL dcb (not
-signed off): 30 passed; failed: mutants` (24 of 30). In a clean clone of
-commit `8a105a3` (run R37, `make signoff`, 55 min) both levels came out
+Release 1.3's partition layout is built from commit `b78058c` (run R29),
+and its top layout from commit `e7684b3`, which gives every port net
+release 1.1's first cells and wires back, so that the abstract's pin
+antenna figures equal release 1.1's (below). On that build the top's run
+R38 ends `SIGNOFF OPEN dcb (not signed off): 29 passed; open: mutants`, and
+`--release` (run R39) ends `SIGNOFF FAIL dcb (not signed off): 30 passed;
+failed: mutants` (24 of 30), with the record check passing against R38. In a clean clone of
+commit `f05968f` (run R40, `make signoff`, 56 min) both levels came out
 byte for byte as in the working build, `dcol` passed (30 passed) and `dcb`
 ended `SIGNOFF OPEN` (30 passed, the record check among them; open:
-mutants), with R35's figures; the own checks failed only where
-`signoff/pending` says. Earlier clean clone runs of the same layouts are R33
-and R34 (`runs/release_1_3.rst`). It has
+mutants), with R38's figures; the own checks failed only where
+`signoff/pending` says (the two utilization bands), and the abstract check
+passed there too. Earlier layouts of the top, from
+commit `b78058c` with 24 pins' antenna figures apart, are runs R32 to R37
+(`runs/release_1_3.rst`). It has
 release 1.2's function, bench (as locked, with the column enable bench
 beside it), run list, model and test cases,
 and it lays both levels out again with the partition's registers behind
@@ -128,21 +130,23 @@ top counts each partition at its own run):
 
 | | dcol 1.2 | dcol 1.3 | dcb 1.2 | dcb 1.3 |
 | --- | --- | --- | --- | --- |
-| total | 12.70 | 8.84 | 68.40 | 52.96 |
-| internal | 10.14 | 6.73 | 14.02 | 14.01 |
-| switching | 2.55 | 2.10 | 3.58 | 3.58 |
+| total | 12.70 | 8.84 | 68.40 | 53.01 |
+| internal | 10.14 | 6.73 | 14.02 | 14.03 |
+| switching | 2.55 | 2.10 | 3.58 | 3.60 |
 | leakage | 0.005 | 0.005 | 0.005 | 0.005 |
 | clock | 4.27 | 3.93 | 6.71 | 6.55 |
 | sequential | 7.68 | 4.02 | 9.69 | 9.71 |
-| combinational | 0.60 | 0.74 | 1.00 | 1.13 |
+| combinational | 0.60 | 0.74 | 1.00 | 1.17 |
 | macro (partitions and SRAMs) | 0.15 | 0.15 | 50.99 | 35.57 |
-| workload energy, nJ | 247.3 | 172.2 | 1,332.3 | 1,031.6 |
+| workload energy, nJ | 247.3 | 172.2 | 1,332.3 | 1,032.5 |
 
 By the budget's lines, in each partition: edge flip-flops 0.75 to 0.02,
 slot timestamps 0.93 to 0.09, broadcast copies 1.30 to 0.48, column end 0.64
 to 0.19, queue 1.10 to 0.57, clock tree 4.22 to 3.73 mW, with the
 synchronisers (1.52 mW) and slot state (1.00 mW) as they were. The top's own
-cells stay at 17.60 mW (17.61 before). Between bursts a partition uses 6.42
+cells stay at 17.60 mW (17.61 before) in run R32's budget; run R38's
+layout reads 0.05 mW more in all, and the budget's lines were not drawn
+again for it. Between bursts a partition uses 6.42
 mW against 10.07 mW in a burst (10.09 and 14.42 before).
 
 Energy per delivered hit (`workload_energy_nj` over the workload's 2,048
@@ -160,24 +164,28 @@ duties; at the Liberty energies the queue banks' accesses would cost about
 5.2 mW, and no access can be removed.
 
 Slack before (release 1.2, R24 for the top and R10 for the partition) and
-after (R29, R30), in ns:
+after (R29 for the partition, R38 for the top), in ns:
 
 | mode | corner | dcol setup 1.2 | dcol setup 1.3 | dcb setup 1.2 | dcb setup 1.3 | dcol hold 1.2 | dcol hold 1.3 | dcb hold 1.2 | dcb hold 1.3 |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| func | slow | +0.550 | +0.688 | +0.399 | +0.372 | +0.243 | +0.274 | +0.138 | +0.256 |
-| func | typical | +2.040 | +1.921 | +1.866 | +2.114 | +0.188 | +0.199 | +0.144 | +0.225 |
-| func | fast | +2.227 | +2.164 | +2.439 | +2.599 | +0.108 | +0.100 | +0.078 | +0.129 |
-| shift | slow | +4.493 | +4.365 | +1.865 | +2.022 | +0.243 | +0.274 | +0.138 | +0.256 |
-| shift | typical | +4.941 | +4.863 | +4.098 | +4.266 | +0.187 | +0.199 | +0.144 | +0.225 |
-| shift | fast | +5.158 | +5.116 | +5.141 | +5.283 | +0.108 | +0.100 | +0.078 | +0.129 |
+| func | slow | +0.550 | +0.688 | +0.399 | +0.377 | +0.243 | +0.274 | +0.138 | +0.236 |
+| func | typical | +2.040 | +1.921 | +1.866 | +2.123 | +0.188 | +0.199 | +0.144 | +0.220 |
+| func | fast | +2.227 | +2.164 | +2.439 | +2.607 | +0.108 | +0.100 | +0.078 | +0.116 |
+| shift | slow | +4.493 | +4.365 | +1.865 | +2.175 | +0.243 | +0.274 | +0.138 | +0.236 |
+| shift | typical | +4.941 | +4.863 | +4.098 | +4.346 | +0.187 | +0.199 | +0.144 | +0.220 |
+| shift | fast | +5.158 | +5.116 | +5.141 | +5.322 | +0.108 | +0.100 | +0.078 | +0.116 |
 
-Flat timing across both levels (`make dcb-flat-timing`): setup +0.282 ns
-(func) and +0.094 ns (shift) at slow, hold +0.175 ns at slow and +0.097 ns
-at fast (release 1.2: +0.063 and +0.622 ns setup). The latency cut's logic
-is now placed with the registers that it joins and is no longer among the
-worst paths: at slow the worst flat setup path in func runs from the
-merge's pop register into a partition's queue count (+0.282 ns), and in
-shift from `rst_core_n` to a partition's synchroniser reset (+0.094 ns).
+Flat timing across both levels (`make dcb-flat-timing` on the R38 build):
+setup +0.324 ns (func) and +0.230 ns (shift) at slow, hold +0.168 ns at slow
+and +0.095 ns at fast (release 1.2: +0.063 and +0.622 ns setup). The latency
+cut's logic is now placed with the registers that it joins and is no longer
+among the worst paths: at slow the worst flat setup path in func is the
+top's own output buffer read (an SRAM's data into its capture register,
++0.324 ns), and in shift from `rst_core_n` to a partition's synchroniser
+reset (+0.230 ns); the thinnest hold path at fast runs from a
+configuration mask register to the output buffer (+0.095 ns). On the
+earlier top layout (R35's build) these were +0.282, +0.094, +0.175 and
++0.097 ns.
 The partitions' timing models are now checked against flat timing in both
 modes (`make dcb-model-check`, `runs/partition_models.rst`): they read no
 input more than +0.001 ns (setup at slow) or +0.009 ns (hold at fast) better
@@ -185,13 +193,13 @@ than flat timing, against a tolerance of 20 ps for both. Flat timing now
 times the top's ports from the reference registers that the top's sign-off
 finds with the partitions as models, where it took the mean over the
 partitions' registers too before; this moved the thinnest flat hold path
-from `evt_ready_i` (+0.083 ns) to a path inside the partitions (+0.097 ns).
-In shift the reset pins are left out of the model check, because the reset
+from `evt_ready_i` (+0.083 ns) to a path inside the partitions (+0.097 ns)
+on that build. In shift the reset pins are left out of the model check, because the reset
 bound ignores clock latency, which a model's recovery arc has taken off;
-flat timing judges that bound (+0.094 ns).
+flat timing judges that bound (+0.230 ns).
 
 The outline is release 1.1's, which the chip has placed. On it the routed
-utilization is 53.86% for the block and 54.57% for the partition, against
+utilization is 53.89% for the block and 54.57% for the partition, against
 52% and 53% within half a point: the partition gained its gates, their
 gating and delay cells and hold buffers (cell area 382,202 um2, 363,426 um2
 before), and the top's scan enable trees were raised in strength, so the
@@ -199,14 +207,17 @@ floorplan check's utilization rule fails at both levels. It is listed in
 `signoff/pending` with that reason; the die areas meet their goals.
 
 `make dcb-abstract-check` compares the layout's own abstract with release
-1.1's, which make builds from that release's commit (7 min): outline, pin
-order, pin shapes and keep-out are equal, with the south pins and every port
-buffer at release 1.1's places, and 593 of 617 pins carry release 1.1's
-antenna figures. The other 24 (`clk_core`, `clk_bx`, `clk_ring`,
-`test_mode_i`, `scan_en_i` and nineteen single-buffer ports whose wires the
-router laid a few tracks apart) stay open in `signoff/pending`; the
-integration notes give the largest changes. The obstructions differ,
-as a new layout's do, and the integration notes say so.
+1.1's, which make builds from that release's commit (7 min): outline, pins,
+pin shapes, pin order, the antenna figures of all 617 pins and keep-out are
+equal. The south pins and every port buffer stand at release 1.1's places,
+the port nets reach release 1.1's first cells (the bx and ring clocks' first
+buffers, the scan enable's first inverter, test mode's three reset bypass
+muxes and first buffer, the clock ports' diodes), and every port net carries
+release 1.1's wires as fixed wiring, which the router routes around
+(`flow/dcb/pin_wires.tcl`, from a list that `make south-pins` writes from
+release 1.1's routed layout). On the earlier top layout 24 pins differed.
+The obstructions differ, as a new layout's do, and the integration notes
+say so.
 
 Still open at release 1.3:
 
@@ -217,11 +228,9 @@ Still open at release 1.3:
   inverted at a stamp gate's pin, changes no output, but the command's
   proof reads it as a network without registers and does not replace it
   (`runs/mutant_survivors.rst`). At a release the extra bench does not
-  count (24 of 30, run R36).
-- `utilization`: 53.86% (block) and 54.57% (partition) on release 1.1's
+  count (24 of 30, run R39).
+- `utilization`: 53.89% (block) and 54.57% (partition) on release 1.1's
   outline, over the half-point bands, explained above.
-- `abstract_pins`: 24 of 617 pins with other antenna figures than release
-  1.1's.
 - The top's own registers stay ungated (runs B3 to B13 did not route them
   under the trunk rule), and the SRAM macros' access energy is counted at
   about a tenth of the Liberty's by the command's power figures.
@@ -352,7 +361,7 @@ every level. `build/` holds every generated file.
 | `make mutant-proof` | the proof that stands in for the sign-off command's undecided equivalent mutant |
 | `make power-budget` | the power budget of both levels by unit and kind, with a burst and an idle window, after both sign-off runs |
 | `make dcb-abstract-check` | the top's own abstract against release 1.1's, which `make release-1-1-abstract` builds from that release's commit |
-| `make south-pins` | the lists of release 1.1's south pins and port buffer places that the top's floorplan and clock tree stage read |
+| `make south-pins` | the lists of release 1.1's south pins, port buffer places, and port nets with their first cells and wires, that the top's floorplan, clock tree, route and ECO stages read (`flow/dcb/south_pins.tcl`, `port_cells.tcl`, `released_pin_wires.tcl`) |
 | `make window-check window-check-fails` | the latency cut's window form against the subtraction form, and a window one crossing off that must fail |
 | `make sim SEED=N` | the testbench in the four-state simulator |
 | `tests/bench/run_column.sh` | the column enable bench on the RTL and on three copies with one group's enable copy stuck at 1, each of which must fail (Verilator) |
