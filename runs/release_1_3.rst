@@ -393,6 +393,9 @@ the nets now take names of their own (commit ``e7684b3``).
   reports, TopMetal2 spacing, the scan flush of all 13 chains, the mutant
   proof and the window proof passed, and each check's broken input failed.
 
+* CI (``.ci/run`` in a clean clone of ``49568a5`` with an empty ``HOME``):
+  passed in 985 s.
+
 Still open
 ----------
 

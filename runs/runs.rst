@@ -935,3 +935,14 @@ record says so.
      - 361,574
      - ``f05968f``
      - ``release_1_3.rst``
+   * - CI
+     - all
+     - .ci/run on a clean clone of 49568a5 with an empty HOME: passed in 985 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``49568a5``
+     - ``release_1_3.rst``
