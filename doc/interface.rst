@@ -493,7 +493,7 @@ from the pins.
      - a trigger for the column. The top raises ``trig_valid_i`` for one cycle only when ``trig_ready_o`` is high. With ``trig_skip_i`` the column matches nothing and only writes the end-of-event entry
    * - ``trig_ready_o``
      - out
-     - the column has ended its previous trigger and takes a new one
+     - the column has ended its previous trigger and takes a new one. Low while ``rst_core_n`` is low and up to the first ``clk_core`` edge after its release
    * - ``q_data_o[37:0]``
      - out
      - the two oldest hit words, word 0 in ``[18:0]``

@@ -351,8 +351,11 @@ Column end and queue
 
 ``dcol_end`` registers the trigger from the top (``trig_valid_i``,
 ``trig_ts_i``, ``trig_skip_i``) and sends it to the eight group copies.
-``trig_ready_o`` is high after reset and falls at the edge that takes a
-trigger. The column end forms the 19-bit hit word from the granted row, side
+``trig_ready_o`` is low while ``rst_core_n`` is low and in the first cycle
+after its release, rises at the first ``clk_core`` edge after the release, and
+falls at the edge that takes a trigger. The port therefore never shows ready
+while the column's registers are held in reset, where a trigger taken would be
+lost. The column end forms the 19-bit hit word from the granted row, side
 and ToT and the timestamp in its trigger register, which equals the slot's by
 the match rule. It counts the words written for the event, and ends the event
 once no match bit is left and the drain pipeline is empty. It then writes the
