@@ -27,6 +27,7 @@ module dcol_end (
   // TRIGGER REGISTER
 
   logic       accept;
+  logic       released;     // first edge after the reset release taken
   logic [2:0] settle;       // trigger accepted one, two and three edges ago
   logic       column_any_q;
   logic       draining;
@@ -36,15 +37,19 @@ module dcol_end (
 
   assign accept = trig_valid & trig_ready;
 
+  // Ready rises only at the first edge after the release, so the port never
+  // shows ready while the reset holds the column and would drop the trigger.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trig_ready   <= 1'b1;
+      trig_ready   <= 1'b0;
+      released     <= 1'b0;
       match_strobe <= 1'b0;
       settle       <= '0;
     end else begin
+      released <= 1'b1;
       if (accept) begin
         trig_ready <= 1'b0;
-      end else if (push) begin
+      end else if (push | ~released) begin
         trig_ready <= 1'b1;
       end
       match_strobe <= accept & ~trig_skip;
