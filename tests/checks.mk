@@ -103,6 +103,24 @@ mutant-proof-fails: $(FORMAL_SOURCES)
 	test -s $(FORMAL)/broken_outputs/engine_0/trace.vcd
 	grep -h "failed assertion\|DONE" $(FORMAL)/broken/logfile.txt $(FORMAL)/broken_outputs/logfile.txt
 
+# STAMP CLOCK PROOF
+# The group whose stamp gate sees the inverted clock at its CLK pin is proved equal at its
+# outputs to the unchanged group, once after a reset edge and once from a start of zeros.
+# The mask changes only at a rising edge or in reset, as the top's active configuration
+# registers drive it.
+.PHONY: stamp-clock-proof
+
+# $(1) task
+stamp_run = mkdir -p $(FORMAL) && timeout -k 10 600 sby -f -j 2 -d $(FORMAL)/stamp_$(1) tests/formal/stamp_clock_proof.sby $(1) \
+  > $(FORMAL)/stamp_$(1).log 2>&1
+
+stamp-clock-proof: $(FORMAL_SOURCES)
+	$(call stamp_run,proof) || { tail -n 20 $(FORMAL)/stamp_proof.log; exit 1; }
+	$(call stamp_run,proof_zero) || { tail -n 20 $(FORMAL)/stamp_proof_zero.log; exit 1; }
+	grep -q "successful proof by k-induction" $(FORMAL)/stamp_proof/logfile.txt
+	grep -q "successful proof by k-induction" $(FORMAL)/stamp_proof_zero/logfile.txt
+	grep -h "Elapsed clock time\|DONE" $(FORMAL)/stamp_proof/logfile.txt $(FORMAL)/stamp_proof_zero/logfile.txt
+
 # LATENCY WINDOW
 # trig_ctrl's window form of the latency cut equals the subtraction form in
 # every state where the lag is exact, and a lower bound one crossing off must

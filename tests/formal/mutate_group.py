@@ -4,6 +4,7 @@ import sys
 
 RESET_LINE = "block_copy    <= 1'b0;"
 LOAD_LINE = "block_copy    <= block;"
+STAMP_GATE_CLOCK = "  cg_cell u_stamp_gate (\n    .clk         (clk),\n"
 
 
 def replace_once(text, old, new):
@@ -36,9 +37,15 @@ def stuck_high(text):
     return replace_once(text, LOAD_LINE, "block_copy    <= 1'b1;")
 
 
+# Only the stamp gate's cell sees the inverted clock at its CLK pin.
+def stamp_clock_inverted(text):
+    return replace_once(text, STAMP_GATE_CLOCK, STAMP_GATE_CLOCK.replace("(clk)", "(~clk)"))
+
+
 MUTATIONS = {
     "never-reset": never_reset,
     "stuck-high": stuck_high,
+    "stamp-clock-inverted": stamp_clock_inverted,
 }
 
 
