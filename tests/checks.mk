@@ -108,7 +108,7 @@ mutant-proof-fails: $(FORMAL_SOURCES)
 # outputs to the unchanged group, once after a reset edge and once from a start of zeros.
 # The mask changes only at a rising edge or in reset, as the top's active configuration
 # registers drive it.
-.PHONY: stamp-clock-proof
+.PHONY: stamp-clock-proof stamp-clock-proof-fails
 
 # $(1) task
 stamp_run = mkdir -p $(FORMAL) && timeout -k 10 600 sby -f -j 2 -d $(FORMAL)/stamp_$(1) tests/formal/stamp_clock_proof.sby $(1) \
@@ -120,6 +120,20 @@ stamp-clock-proof: $(FORMAL_SOURCES)
 	grep -q "successful proof by k-induction" $(FORMAL)/stamp_proof/logfile.txt
 	grep -q "successful proof by k-induction" $(FORMAL)/stamp_proof_zero/logfile.txt
 	grep -h "Elapsed clock time\|DONE" $(FORMAL)/stamp_proof/logfile.txt $(FORMAL)/stamp_proof_zero/logfile.txt
+
+# With a match that reads a slot's stamp before the slot is closed, in both copies, the
+# inverted stamp clock must change an output. So must it with the mask free to change
+# between edges, which shows that the proof needs the mask held.
+stamp-clock-proof-fails: $(FORMAL_SOURCES)
+	$(call stamp_run,open_match); test $$? -eq 2
+	grep -Eq "failed assertion stamp_clock_miter\.(any|hit_valid|hit_data|overflow)_equal" $(FORMAL)/stamp_open_match/logfile.txt \
+	  || { echo "the open slot match changed no output"; exit 1; }
+	test -s $(FORMAL)/stamp_open_match/engine_0/trace.vcd
+	$(call stamp_run,free_mask); test $$? -eq 2
+	grep -Eq "failed assertion stamp_clock_miter\.(any|hit_valid|hit_data|overflow)_equal" $(FORMAL)/stamp_free_mask/logfile.txt \
+	  || { echo "the free mask changed no output"; exit 1; }
+	test -s $(FORMAL)/stamp_free_mask/engine_0/trace.vcd
+	grep -h "failed assertion\|DONE" $(FORMAL)/stamp_open_match/logfile.txt $(FORMAL)/stamp_free_mask/logfile.txt
 
 # LATENCY WINDOW
 # trig_ctrl's window form of the latency cut equals the subtraction form in
