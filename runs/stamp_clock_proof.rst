@@ -131,4 +131,4 @@ Left out
 - The sign-off command still counts the mutant as a survivor. The row
   ``dcb:mutants:all`` stays open, and this proof stands beside it as the
   block copy proof does.
-- Neither target is part of ``make own-checks`` yet.
+- Both targets are part of ``make own-checks`` and ``make signoff``.
