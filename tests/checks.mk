@@ -149,3 +149,34 @@ window-check-fails: tests/formal/latency_window.sv tests/formal/latency_window.s
 	mkdir -p $(FORMAL)
 	timeout 600 sby -f -d $(FORMAL)/window_broken tests/formal/latency_window.sby broken > $(FORMAL)/window_broken.log 2>&1; test $$? -eq 2
 	grep -q "failed assertion latency_window" $(FORMAL)/window_broken.log
+
+# PARTITION RESET
+# A trigger offered in each cycle of a core reset of the partition, and in the
+# first cycle after its release, must leave no trace.
+PARTITION_RESET := $(CHECKS)/partition_reset
+PARTITION_RESET_SOURCES := $(RTL_dcol) tests/partition/dcol_reset_tb.sv tests/partition/files.f tests/cases/trigger_in_reset.txt
+
+.PHONY: partition-reset partition-reset-fails
+
+partition-reset: $(PARTITION_RESET_SOURCES)
+	mkdir -p $(PARTITION_RESET)
+	$(call check_simulate,tests/partition/files.f,dcol_reset_tb,$(SEED),$(CHECK_THREADS),$(PARTITION_RESET)/sim.log)
+	tail -n 1 $(PARTITION_RESET)/sim.log | grep -q "^PARTITION RESET PASS: [1-9][0-9]* cases$$" \
+	  || { echo "the partition reset test did not end with its pass line"; exit 1; }
+
+# A copy of the column end resets trig_ready to 1, so that the port shows
+# ready while the reset holds the column. The first check must fail.
+READY_IN_RESET := $(PARTITION_RESET)/ready_in_reset
+
+partition-reset-fails: $(PARTITION_RESET_SOURCES)
+	mkdir -p $(READY_IN_RESET)
+	test "$$(grep -cxF "      trig_ready   <= 1'b0;" rtl/dcol_end.sv)" -eq 1 \
+	  || { echo "the column end's reset branch no longer holds trig_ready <= 1'b0 exactly once"; exit 1; }
+	sed "s/^      trig_ready   <= 1'b0;$$/      trig_ready   <= 1'b1;/" rtl/dcol_end.sv > $(READY_IN_RESET)/dcol_end.sv
+	test "$$(grep -cxF "      trig_ready   <= 1'b1;" $(READY_IN_RESET)/dcol_end.sv)" -eq 1
+	sed 's|^rtl/dcol_end.sv$$|$(READY_IN_RESET)/dcol_end.sv|' tests/partition/files.f > $(READY_IN_RESET)/files.f
+	grep -qx "$(READY_IN_RESET)/dcol_end.sv" $(READY_IN_RESET)/files.f || { echo "the file list no longer names rtl/dcol_end.sv"; exit 1; }
+	$(call check_simulate,$(READY_IN_RESET)/files.f,dcol_reset_tb,$(SEED),$(CHECK_THREADS),$(READY_IN_RESET)/sim.log); test $$? -eq 1
+	grep -m 1 "partition reset: case " $(READY_IN_RESET)/sim.log | grep -q ", cycle 0: trig_ready_o is 1 in the core reset$$" \
+	  || { echo "the copy with trig_ready reset to 1 did not fail the first check"; exit 1; }
+	grep -m 1 "partition reset: case " $(READY_IN_RESET)/sim.log
