@@ -624,7 +624,7 @@ def report(args):
         first, second = before["levels"][level]["buffers"], after["levels"][level]["buffers"]
         rows = [[f"``{key.split()[0]}``" if key.split()[0] in UNITS[level] else key.split()[0], f"``{key.split()[1]}``",
                  number(first.get(key, 0.0)), number(second.get(key, 0.0)), change(second.get(key, 0.0) - first.get(key, 0.0))]
-                for key in sorted(set(first) | set(second), key=lambda key: -abs(second.get(key, 0.0) - first.get(key, 0.0)))
+                for key in sorted(set(first) | set(second), key=lambda key: (-abs(second.get(key, 0.0) - first.get(key, 0.0)), key))
                 if abs(second.get(key, 0.0) - first.get(key, 0.0)) >= args.least]
         lines += table(f"{title} hold and repair buffers by unit and name, changes of {args.least:.0f} um2 and more",
                        ["unit", "name", f"um2 {labels[0]}", f"um2 {labels[1]}", "change"], rows)
