@@ -44,6 +44,7 @@ include tests/checks.mk
 include flow/summary.mk
 include flow/handoff.mk
 include flow/power.mk
+include flow/area_budget.mk
 
 .PHONY: ci ci-function model-test dcol-guards guards-fail all grade synth-dcol synth-dcb equiv-dcol equiv-dcb equiv-dcol-place sim ci-layout \
   dcol-floorplan dcol-pdn dcol-place dcol-groute dcol-route-trial dcol-picture dcol-check-floorplan dcol-check-floorplan-routed dcol-early \
@@ -306,7 +307,7 @@ model-test:
 OWN_CHECKS := dcol-clock-slew dcol-trunk-report dcol-checks-fail scan-flush-dcol \
   dcol-check-floorplan-routed dcb-check-floorplan dcb-tm2-spacing dcb-flat-timing dcb-clock-slew dcb-trunk-report dcb-checks-fail \
   dcb-power-sources dcb-model-check dcb-abstract-check scan-flush-dcb scan-flush-fails xcheck xcheck-fails check-floorplan-fails guards-fail \
-  mutant-proof mutant-proof-fails stamp-clock-proof stamp-clock-proof-fails
+  mutant-proof mutant-proof-fails stamp-clock-proof stamp-clock-proof-fails partition-reset partition-reset-fails
 
 .PHONY: signoff own-checks layout-picture
 
