@@ -72,7 +72,8 @@ exactly once.
 Before the correction
 ---------------------
 
-On commit ``2e90e35`` the column end still reset ``trig_ready`` to 1. Every
+On the RTL of commit ``9070c6a``, before the correction, the column end
+still reset ``trig_ready`` to 1. Every
 case failed on its first cycle of reset (12 lines of this kind):
 
 .. code-block:: text
@@ -88,7 +89,7 @@ handshake completed and the trigger was lost. For offset 4 the trigger was
 taken at the first edge after the release, and both of those cases then
 failed with ``trig_ready_o is 0 after the first edge after the release``.
 
-The correction (commit ``ef24b38``) resets ``trig_ready`` to 0 and adds a flop
+The correction (commit ``3396761``) resets ``trig_ready`` to 0 and adds a flop
 that is cleared by the reset and set at every edge, so that ready rises at the
 first edge after the release.
 
@@ -132,4 +133,4 @@ Not covered
   ``trig_ready_o`` low.
 - Resets of other lengths, and a reset that falls at another point of the
   cycle than 1 ns after an edge.
-- The targets are not part of ``make ci`` or of the project's own checks.
+- The targets run among the own checks of ``make signoff``, not in ``make ci``.
