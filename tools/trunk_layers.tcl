@@ -4,3 +4,9 @@
 foreach name $::trunk_net_names {
   set_net_routing -layers $::trunk_layer_range $name
 }
+
+# A mending pass routes the trunk nets first and without timing, so that they
+# take the trunk's layers before signal wires fill those tracks.
+proc trunk_first {names} {
+  return [list -first_nets $names -no_timing]
+}
