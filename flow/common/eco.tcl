@@ -254,9 +254,15 @@ proc eco_trunk_runs {} {
 # Trunk nets with such runs are routed again, as in the route stage: runs off
 # the trunk's layers are blocked on those layers for the pass and narrow runs
 # on their own layer, a net that comes back gets its blockages half a micron
-# wider each time, and a plain pass then mends what the blockages left, twenty
+# wider each time, the nets go first in the blocked pass where the router can
+# be told so, and a plain pass then mends what the blockages left, twenty
 # rounds at most.
 set ::eco_trunk_attempts {}
+if {[info commands trunk_first] eq ""} {
+  proc trunk_first {names} {
+    return {}
+  }
+}
 proc eco_mend_trunks {reports} {
   set tech [ord::get_db_tech]
   set off_layers {}
@@ -281,7 +287,8 @@ proc eco_mend_trunks {reports} {
       dict set mended [$net getName] 1
       dict incr ::eco_trunk_attempts [$net getName]
     }
-    detailed_route -output_drc $reports/eco_trunk_drc.rpt -droute_end_iter 64 -verbose 0
+    detailed_route -output_drc $reports/eco_trunk_drc.rpt -droute_end_iter 64 -verbose 0 \
+      {*}[trunk_first [lmap net $nets {$net getName}]]
     foreach blockage $blockages {
       odb::dbObstruction_destroy $blockage
     }

@@ -9,10 +9,18 @@
 # track. A net that comes back gets its blockages half a micron wider each
 # time, because the router otherwise puts the same short jog one track aside.
 # Wide blockages from the first round on made things worse: they cut into pin
-# access and pushed whole trunks down to Metal3 and Metal4. A plain pass then
-# mends what the blockages left. The rounds go on until no such run is left,
+# access and pushed whole trunks down to Metal3 and Metal4. In the blocked
+# pass the trunk nets go first where the router can be told so (trunk_first,
+# from the trunk hook), because with timing it picked their layers by slack
+# and left a long trunk on Metal3 in the strip, whose Metal5 tracks the signal
+# wires had filled. A plain pass then mends what the blockages left. The rounds go on until no such run is left,
 # twenty at most, after which the trunk report names what remains. The caller
 # gives trunk_net_names.
+if {[info commands trunk_first] eq ""} {
+  proc trunk_first {names} {
+    return {}
+  }
+}
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
 set pin_reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -98,7 +106,8 @@ for {set round 1} {1} {incr round} {
   foreach net $nets {
     odb::dbWire_destroy [$net getWire]
   }
-  detailed_route -output_drc $reports/route_trunk_drc.rpt -droute_end_iter 64 -verbose 0
+  detailed_route -output_drc $reports/route_trunk_drc.rpt -droute_end_iter 64 -verbose 0 \
+    {*}[trunk_first [lmap net $nets {$net getName}]]
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
   }
