@@ -62,6 +62,12 @@ scheme = "synchroniser"
 from = ["disc_i"]
 reason = "the discriminators are asynchronous and each enters a two-flop synchroniser in its pixel-pair cell"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in shift test_mode_i takes the top's core reset around its synchronisers and the tester holds it high while it shifts; the pin is bounded by set_max_delay as the partition's share of the top's reset bound"
+
 # SCAN
 [[inserted]]
 hold = { scan_en_i = 0 }
