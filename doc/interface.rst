@@ -138,7 +138,11 @@ cycle and one slot is free, side 0 takes it and side 1 is dropped.
 
 Masking. The active mask is copied from the ring at a load. A masked pixel
 takes no hits, and a hit that was stored before its pixel was masked never
-matches and expires unread.
+matches and expires unread. A masked pixel takes no slot either, so the other
+pixel of its pair and the neighbouring pairs store their hits as if it were
+quiet. When both pixels of a pair rise together with one slot free, the
+unmasked one takes it. The dropped edges of a masked pixel set no cell
+overflow bit.
 
 Trigger and configuration inputs
 --------------------------------
@@ -212,6 +216,10 @@ handshake has completed, the chain ignores ``ring_shift_i`` and a further
 ``ring_load_i`` is ignored. The ring controller must wait 10 ``clk_ring`` cycles
 after ``ring_load_i`` before the next shift or load (the handshake takes at
 most 8). A load during a core reset is ignored, and a pending one is cancelled.
+The copy falls inside the handshake, so the loaded mask and column enable
+apply to every rising edge that arrives, and every trigger served, after the
+handshake. Whether a stored hit matches is decided by the mask and column
+enable in force when its trigger is served.
 
 Latency range. The active latency is the loaded value clamped to 17 to 200
 crossings. 17 ensures that every hit of the trigger's crossing is closed (ToT
@@ -247,7 +255,13 @@ kept its hits. It can miss an event only when its trigger waited more than
 254 crossings after a rise, behind an output held back by ``evt_ready_i``.
 
 Column enable. A disabled double column behaves as if all of its pixels were
-masked. Its events still carry its end-of-event entry, with no hits.
+masked. Its events still carry its end-of-event entry, with no hits. Its
+rising edges are dropped without cell overflow and are counted in no event.
+A hit stored before the load that disables its column keeps its slot until
+it expires, and no trigger served while the column is disabled matches it.
+The load that enables the column again brings none of the dropped edges
+back. A pixel that is high across that load gives a hit only at its next
+rising edge.
 
 Event output
 ------------
