@@ -24,15 +24,6 @@ max = 58.0
 figure = "energy_per_hit_nj"
 value = "workload_energy_nj / 2048"
 
-# COLUMN ENABLE BENCH
-# The locked bench disables a double column only while its hits land in
-# other groups. This bench sends hits to every group of every double column
-# with each column disabled in turn.
-[[extra_bench]]
-top = "dcb_column_tb"
-files = ["tb/dcb_tb_pkg.sv", "tests/bench/dcb_column_tb.sv"]
-plusargs = ["+test=enable_0_1", "+test=enable_2_3"]
-
 # MODES
 [[mode]]
 name = "func"

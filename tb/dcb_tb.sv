@@ -807,6 +807,140 @@ module dcb_tb;
     // latency changes with triggers running
     cut_fall(LATENCY_MAX, LATENCY_RESET);
     cut_rise(LATENCY_RESET, 110);
+
+    // masks in every group, then each double column disabled in turn, at
+    // the latency that the rise left
+    watchdog_ns = $realtime + 500000.0;
+    mask_groups(110);
+    enable_turns(110);
+    chk.check_plans_done();
+    chk.check_absent(ABSENT_MASKED, 1'b1);
+    chk.check_absent(ABSENT_STORED, 1'b0);
+    chk.check_absent(ABSENT_DISABLED, 1'b0);
+    chk.check_absent(ABSENT_ENABLED, 1'b0);
+  endtask
+
+  // PLANNED EVENTS
+  // A pulse of a planned crossing is expected or left out by the mask and
+  // column enable in force when it rises and when its trigger is served.
+  bit [511:0] rise_mask = '0;
+  bit [3:0]   rise_enable = 4'b1111;
+  bit [511:0] served_mask = '0;
+  bit [3:0]   served_enable = 4'b1111;
+
+  function automatic plan_rec new_plan(string name, int hit_edge, int latency);
+    plan_rec plan = new();
+    plan.name = name;
+    plan.hit_edge = hit_edge;
+    plan.latency = latency;
+    return plan;
+  endfunction
+
+  task automatic plan_hit(plan_rec plan, int pixel, int crossings);
+    int column = pixel / 128;
+    hit(pixel, plan.hit_edge, crossings);
+    if (rise_mask[pixel] || served_mask[pixel])
+      plan.absent[pixel] = ABSENT_MASKED;
+    else if (!rise_enable[column])
+      plan.absent[pixel] = served_enable[column] ? ABSENT_ENABLED : ABSENT_DISABLED;
+    else if (!served_enable[column])
+      plan.absent[pixel] = ABSENT_STORED;
+    else
+      plan.length[pixel] = crossings;
+  endtask
+
+  task automatic trigger_plan(plan_rec plan, int trigger_edge);
+    trigger_at(trigger_edge);
+    chk.add_plan(trigger_edge, plan);
+  endtask
+
+  // Two masked pixels in every group of every double column, one on each
+  // side, with the other side of each pair and the pairs above and below
+  // hit in the same crossing. Side 1 of every masked side-0 pixel holds a
+  // hit from two crossings earlier, so that it needs the pair's last slot.
+  task automatic mask_groups(int latency);
+    int first_row[4] = '{0, 2, 3, 1};   // keeps masked rows apart across groups
+    bit [511:0] mask = '0;
+    int masked[$];
+    bit planned[int];
+    plan_rec held;
+    plan_rec plan;
+    int h;
+    for (int column = 0; column < COLUMNS; column++)
+      for (int group = 0; group < GROUPS; group++) begin
+        int row = 8 * group + first_row[(group + column) % 4];
+        masked.push_back(pixel_of(column, row, 0));
+        masked.push_back(pixel_of(column, row + 4, 1));
+      end
+    foreach (masked[i])
+      mask[masked[i]] = 1'b1;
+    configure(mask, latency, 4'b1111);
+    rise_mask = mask;
+    served_mask = mask;
+
+    h = bx_edges + 5;
+    held = new_plan("slots held beside masked pixels", h, latency);
+    plan = new_plan("masked pixels and their neighbours", h + 2, latency);
+    foreach (masked[i]) begin
+      int column = masked[i] / 128;
+      int row = (masked[i] % 128) / 2;
+      if (masked[i] % 2 == 0)
+        plan_hit(held, masked[i] + 1, 1);
+      for (int r = row - 1; r <= row + 1; r++) begin
+        if (r < 0 || r > 63)
+          continue;
+        for (int side = 0; side < 2; side++)
+          if (!planned.exists(pixel_of(column, r, side))) begin
+            planned[pixel_of(column, r, side)] = 1'b1;
+            plan_hit(plan, pixel_of(column, r, side), 1 + (r + side) % 3);
+          end
+      end
+    end
+    trigger_plan(held, h + latency + 1);
+    trigger_plan(plan, h + 2 + latency + 1);
+    wait_edge(h + 2 + latency + 20);
+  endtask
+
+  // Each double column disabled in turn by a load and enabled again by the
+  // next. A crossing before each load has hits on both sides of every
+  // fourth row of every column, with its trigger served after the load,
+  // and a crossing after the load takes the rows two further on. Pulses of
+  // the column that the load enables again last past the load.
+  task automatic enable_turns(int latency);
+    for (int turn = 0; turn <= COLUMNS; turn++) begin
+      bit [3:0] next;
+      int x;
+      plan_rec prior;
+      plan_rec later;
+      next = turn < COLUMNS ? ~(4'b0001 << turn) : 4'b1111;
+      ring_shift_all(make_chain('0, latency, next));
+      x = bx_edges + 5;
+      prior = new_plan($sformatf("enable %b, served after the load of %b", rise_enable, next), x, latency);
+      later = new_plan($sformatf("enable %b", next), x + 60, latency);
+
+      served_mask = '0;
+      served_enable = next;
+      for (int column = 0; column < COLUMNS; column++)
+        for (int row = turn % 4; row < 64; row += 4)
+          for (int side = 0; side < 2; side++)
+            if (!rise_enable[column] && next[column])
+              plan_hit(prior, pixel_of(column, row, side), 55);
+            else
+              plan_hit(prior, pixel_of(column, row, side), 1 + (row + side + column) % 4);
+
+      rise_mask = '0;
+      rise_enable = next;
+      for (int column = 0; column < COLUMNS; column++)
+        for (int row = (turn + 2) % 4; row < 64; row += 4)
+          for (int side = 0; side < 2; side++)
+            plan_hit(later, pixel_of(column, row, side), 1 + (row + side + column) % 4);
+
+      trigger_plan(prior, x + latency + 1);
+      trigger_plan(later, x + 60 + latency + 1);
+      ring_load_at(x + 10);
+      wait_edge(x + 60 + latency + 20);
+    end
+    drain(1000.0);
   endtask
 
   // LATENCY CUT
@@ -1517,6 +1651,44 @@ module dcb_tb;
                          latency_max, LATENCY_PATH));
     if (hits_seen != 2 * 16 + 16)
       chk.fail($sformatf("latency: %0d hits delivered, 48 sent", hits_seen));
+
+    measure_latency = 1'b0;
+    watchdog_ns = $realtime + 60000.0;
+    long_column_turns();
+  endtask
+
+  // A long event in one double column with one hit in each of the others,
+  // and three more triggers captured while it drains, for each column in
+  // turn. A column takes the next trigger only once it has ended its own.
+  task automatic long_column_turns();
+    for (int column = 0; column < COLUMNS; column++) begin
+      int h;
+      plan_rec plans[4];
+      h = bx_edges + 5;
+      for (int j = 0; j < 4; j++) begin
+        plans[j] = new_plan($sformatf("32 hits in column %0d, trigger %0d of 4", column, j + 1), h + j,
+                            LATENCY_RESET);
+        for (int d = 0; d < COLUMNS; d++)
+          if (j == 0 && d == column)
+            for (int row = 0; row < 64; row += 2)
+              plan_hit(plans[j], pixel_of(d, row, (row / 2) % 2), 1 + row % 3);
+          else if (j == 0)
+            plan_hit(plans[j], pixel_of(d, 1, 0), 2);
+          else
+            for (int n = 0; n < 2; n++)
+              plan_hit(plans[j], pixel_of(d, 8 * j + 2 * n + 1, (n + d) % 2), 1 + n);
+        trigger_plan(plans[j], h + j + LATENCY_RESET + 1);
+      end
+      wait_edge(h + LATENCY_RESET + 30);
+      drain(1000.0);
+
+      // the later triggers must have waited in the FIFO behind the long event
+      for (int j = 1; j < 4; j++)
+        if (plans[0].event_index >= 0 && plans[j].event_index >= 0
+            && chk.events[plans[j].event_index].t_capture > chk.events[plans[0].event_index].t_trailer)
+          chk.fail($sformatf("bench: trigger %0d captured after column %0d's long event had ended", j + 1, column));
+    end
+    chk.check_plans_done();
   endtask
 
   // RUN

@@ -40,6 +40,14 @@ package dcb_tb_pkg;
 
   localparam real NEVER = 1.0e18;
 
+  // why a pixel of a planned crossing must stay out of its event
+  localparam int ABSENT_MASKED = 0;      // masked when it rose
+  localparam int ABSENT_DISABLED = 1;    // its column disabled when it rose and when served
+  localparam int ABSENT_STORED = 2;      // stored, then its column disabled before the trigger
+  localparam int ABSENT_ENABLED = 3;     // rose while disabled, its column enabled before the trigger
+  localparam int ABSENT_KINDS = 4;
+  localparam int GROUPS = 8;
+
   function automatic int clamp_latency(int value);
     if (value < LATENCY_MIN)
       return LATENCY_MIN;
@@ -124,6 +132,17 @@ package dcb_tb_pkg;
     int  required_hits;
   endclass
 
+  // A crossing whose hits the bench knows in full, and the event that its
+  // trigger must give.
+  class plan_rec;
+    string name;
+    int  hit_edge;          // clk_bx edge that starts the crossing
+    int  latency;
+    int  length[int];       // pixel to deliver: its pulse in crossings
+    int  absent[int];       // pixel to leave out: ABSENT_*
+    int  event_index = -1;
+  endclass
+
   // CHECKER
   class dcb_checker;
     real core_ns;
@@ -178,6 +197,14 @@ package dcb_tb_pkg;
     int  tally_required;
     longint tally_first_raw;
     longint tally_last_raw;
+
+    // planned events, by the clk_bx edge that samples their trigger
+    plan_rec plans[int];
+    int  plans_made = 0;
+    int  plans_checked = 0;
+    int  plan_hits = 0;
+    int  plan_absent = 0;
+    int  absent_checked[ABSENT_KINDS][COLUMNS][GROUPS][2];
 
     function new(real core_period_ns, real bx_phase);
       core_ns = core_period_ns;
@@ -1043,6 +1070,7 @@ package dcb_tb_pkg;
       e.cov = cov;
       e.cut = cut_expect(e);
       check_hits(e, qov, cov);
+      check_plan(e, count, qov, cov);
       if (e.queued)
         check_merge_order(e);
       if (e.word_columns.size() > 0)
@@ -1415,6 +1443,111 @@ package dcb_tb_pkg;
       else if (e.cut == MAYBE && cov == 4'hf && e.pixel_hits.size() > 0 && explained < COLUMNS)
         fail($sformatf("event %0d ts %0d: flagged by the latency cut with %0d hits delivered",
                        e.number, e.ts8, e.pixel_hits.size()));
+    endfunction
+
+    // PLANNED EVENTS
+    function void add_plan(int trigger_edge, plan_rec plan);
+      if (plans.exists(trigger_edge))
+        fail($sformatf("bench: two planned events for the trigger at edge %0d", trigger_edge));
+      plans[trigger_edge] = plan;
+      plans_made++;
+    endfunction
+
+    function string absent_text(int kind);
+      case (kind)
+        ABSENT_MASKED: return "a masked pixel";
+        ABSENT_DISABLED: return "a disabled double column";
+        ABSENT_STORED: return "a hit stored before its double column was disabled";
+        default: return "a disabled double column, enabled again before the trigger";
+      endcase
+    endfunction
+
+    // Header, each hit's address, ToT and order, every planned hit exactly
+    // once and nothing else, and the trailer, against the plan alone.
+    function void check_plan(event_rec e, int count, bit [3:0] qov, bit [3:0] cov);
+      plan_rec plan;
+      string name;
+      bit  delivered[int];
+      int  last_order[COLUMNS];
+      int  edge_index = trigs[e.trig].edge_index;
+      if (!plans.exists(edge_index))
+        return;
+      plan = plans[edge_index];
+      if (plan.event_index >= 0)
+        fail($sformatf("bench: plan %s checked twice", plan.name));
+      plan.event_index = events.size() - 1;
+      plans_checked++;
+      name = $sformatf("event %0d (%s)", e.number, plan.name);
+
+      // header
+      if (e.ts_abs != longint'(plan.hit_edge) - epoch_offset[e.epoch])
+        fail($sformatf("%s: timestamp %0d, the hits' crossing gives %0d", name, e.ts8,
+                       (longint'(plan.hit_edge) - epoch_offset[e.epoch]) & 8'hff));
+      if (e.refused != 0 || e.timing_reset || e.overrun)
+        fail($sformatf("%s: refused %0d, TR %0d, OV %0d", name, e.refused, e.timing_reset, e.overrun));
+      if (e.latency != plan.latency)
+        fail($sformatf("%s: latency %0d, %0d active", name, e.latency, plan.latency));
+
+      // hits
+      foreach (last_order[d])
+        last_order[d] = -1;
+      foreach (e.pixel_hits[h]) begin
+        int pixel = e.pixel_hits[h];
+        int column = pixel / 128;
+        int order = pixel % 128;
+        string place = $sformatf("column %0d row %0d side %0d", column, order / 2, pixel % 2);
+        if (order <= last_order[column])
+          fail($sformatf("%s: hit %s after row %0d side %0d", name, place, last_order[column] / 2,
+                         last_order[column] % 2));
+        last_order[column] = order;
+        if (plan.absent.exists(pixel))
+          fail($sformatf("%s: hit %s from %s", name, place, absent_text(plan.absent[pixel])));
+        else if (!plan.length.exists(pixel))
+          fail($sformatf("%s: hit %s was not sent in its crossing", name, place));
+        else if (delivered.exists(pixel))
+          fail($sformatf("%s: hit %s delivered twice", name, place));
+        else if (e.tot_hits[h] != plan.length[pixel] && e.tot_hits[h] != plan.length[pixel] - 1)
+          fail($sformatf("%s: hit %s ToT %0d for a pulse of %0d crossings", name, place, e.tot_hits[h],
+                         plan.length[pixel]));
+        delivered[pixel] = 1'b1;
+      end
+      foreach (plan.length[pixel])
+        if (!delivered.exists(pixel))
+          fail($sformatf("%s: missing hit column %0d row %0d side %0d", name, pixel / 128,
+                         (pixel % 128) / 2, pixel % 2));
+      foreach (plan.absent[pixel])
+        if (!delivered.exists(pixel))
+          absent_checked[plan.absent[pixel]][pixel / 128][(pixel % 128) / 16][pixel % 2]++;
+      plan_hits += plan.length.num();
+      plan_absent += plan.absent.num();
+
+      // trailer
+      if (count != plan.length.num())
+        fail($sformatf("%s: trailer counts %0d hits, %0d planned", name, count, plan.length.num()));
+      if (qov != 0 || cov != 0)
+        fail($sformatf("%s: queue overflow %b, cell overflow %b", name, qov, cov));
+    endfunction
+
+    function void check_plans_done();
+      $display("PLANNED EVENTS %0d of %0d checked, %0d hits to deliver, %0d to leave out", plans_checked,
+               plans_made, plan_hits, plan_absent);
+      if (plans_checked != plans_made)
+        fail($sformatf("bench: %0d of %0d planned events checked", plans_checked, plans_made));
+    endfunction
+
+    // Every group of every double column kept out a pixel of the given
+    // kind, on each side if asked.
+    function void check_absent(int kind, bit each_side);
+      for (int column = 0; column < COLUMNS; column++)
+        for (int group = 0; group < GROUPS; group++)
+          if (each_side) begin
+            for (int side = 0; side < 2; side++)
+              if (absent_checked[kind][column][group][side] == 0)
+                fail($sformatf("bench: column %0d group %0d side %0d never left out %s", column, group,
+                               side, absent_text(kind)));
+          end else if (absent_checked[kind][column][group][0] + absent_checked[kind][column][group][1] == 0) begin
+            fail($sformatf("bench: column %0d group %0d never left out %s", column, group, absent_text(kind)));
+          end
     endfunction
 
     // END OF RUN
