@@ -180,3 +180,12 @@ partition-reset-fails: $(PARTITION_RESET_SOURCES)
 	grep -m 1 "partition reset: case " $(READY_IN_RESET)/sim.log | grep -q ", cycle 0: trig_ready_o is 1 in the core reset$$" \
 	  || { echo "the copy with trig_ready reset to 1 did not fail the first check"; exit 1; }
 	grep -m 1 "partition reset: case " $(READY_IN_RESET)/sim.log
+
+# BENCH FAULTS
+# The bench on scratch copies of the RTL, one fault each: a group's enable copy stuck at 1, a
+# masked pixel whose mask is ignored, and a column end that keeps trig_ready high when it takes
+# a trigger. Each copy must fail the run meant for it, and the unchanged RTL must pass all twelve.
+.PHONY: bench-faults
+
+bench-faults:
+	tests/bench/run_faults.sh $(BUILD)/bench_faults
