@@ -830,6 +830,15 @@ for the top's clock to output and wire, and its outputs 4.5 ns for the top's
 wire and setup. ``disc_i`` is bounded by 5.5 ns to the first synchroniser
 stage, which leaves the top's wire room within the 7.0 ns.
 
+In ``shift`` the core reset is not a flop of the top. ``test_mode_i`` takes
+``rst_core_n`` around the synchronisers, and the 7.0 ns bound then runs from
+the block's pin through the top's port buffer, wire and bypass multiplexer
+and through the partition's reset tree to every flop. The partition holds its
+share in its own constraints, 3.8 ns from its ``rst_core_n`` pin including
+recovery, which leaves the top 3.2 ns. The top's part measured 2.5 to 2.8 ns
+on release 1.3's layouts, and the partition's tree had grown to 4.3 ns when
+only flat timing judged it.
+
 Latency
 -------
 
