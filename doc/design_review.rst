@@ -5,8 +5,8 @@ Before design work started, reviewers who had only the requirements and the
 plan worked concrete cases through it, and the plan was fixed for every fault
 they could show. Cases R1 to R12 come from that review, and C1 to C5 from a
 second review of the revised plan. Cases D1 to D10 are weaknesses found while
-closing the layout on the outline fixed at RTL freeze, and E1 is the finding
-that release 1.2 fixes. The specification carries every fix. The test names are runs of the top-level testbench, which
+closing the layout on the outline fixed at RTL freeze, E1 is the finding
+that release 1.2 fixes, P1 release 1.3's, and V1 and E2 release 1.3.1's. The specification carries every fix. The test names are runs of the top-level testbench, which
 checks every event against the reference model. All twelve runs pass in the
 sign-off bench check, in Verilator, and in the four-state simulator.
 
@@ -361,3 +361,41 @@ sign-off bench check, in Verilator, and in the four-state simulator.
      - the power budget before and after (``runs/power_budget.rst``), runs
        R26 and R27, the bench's twelve runs on RTL and netlists
      - fixed in release 1.3
+   * - V1
+     - The bench that counts at a release tested masks on 8 of the 512
+       pixels and a disabled double column with hits in row 7 alone, one
+       group of eight. Release 1.3 gave every group a copy of the column
+       enable for its clock gates, and a copy stuck at 1 in any of groups 1
+       to 7 let a disabled column report hits without a failing run. The
+       drawn mutant of that kind in group 4 of column 2 survived at a
+       release, where the column enable bench did not count.
+     - medium
+     - The bench's ``masks`` run masks one pixel on each side of every
+       group of every double column, with its pair and the neighbouring
+       pairs hit in the same crossing, and disables each double column in
+       turn with hits in every group before and after the disabling load
+       and after the load that enables it again. Every planned event is
+       checked hit by hit. The column enable bench was folded in and
+       removed. The interface states the outcomes that the checks rely on.
+     - ``masks``, ``make bench-faults`` (eight stuck enable copies and two
+       ignored masks fail), ``runs/bench_masks_enables.rst``, the mutant
+       runs of release 1.3.1
+     - fixed in release 1.3.1
+   * - E2
+     - The partition's ``trig_ready_o`` was high while the core reset held
+       the column, because that was its reset value. A trigger offered at
+       the partition's boundary in any cycle of the reset completed the
+       handshake and left no end-of-event entry, so it was lost. Inside the
+       block ``trig_valid_i`` comes from a flop of the same reset and is low
+       then, so the block's own ports never showed it, but the partition's
+       port broke the rule that no port takes a transfer while the logic
+       behind it is in reset.
+     - low
+     - ``trig_ready_o`` resets low and rises at the first ``clk_core`` edge
+       after the release (one flop). Both levels were laid out again on
+       release 1.1's outline and pins, with the top's abstract unchanged.
+     - ``make partition-reset`` (a trigger offered in each cycle of the
+       reset and in the first cycle after it, from
+       ``tests/cases/trigger_in_reset.txt``), ``make
+       partition-reset-fails``, ``runs/partition_reset.rst``
+     - fixed in release 1.3.1
