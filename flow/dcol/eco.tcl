@@ -31,10 +31,35 @@ set eco_limit_margin 25
 # BEFORE
 set before [eco_before $reports clk_core $trunk_net_names]
 
+# CONSTANT ENABLES
+# The scan and test enables are held constant in both modes, so the measure
+# never reads the slew of their nets, which sign-off judges. Their trees are
+# repaired in a round of their own with the case analysis lifted, and it is
+# set again as the constraints give it. One scan enable net (an inv_1 over
+# 718 um) read 0.907 ns at sign-off, against 0.9 ns.
+set enable_ports [get_ports {scan_en_i test_mode_i}]
+set enable_values {func 0 shift 1}
+eco_begin_round
+foreach {mode sdc} $::env(MODE_SDCS) {
+  foreach role {slow fast} {
+    set_mode ${mode}_$role
+    unset_case_analysis $enable_ports
+  }
+}
+repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+eco_step design
+foreach {mode sdc} $::env(MODE_SDCS) {
+  foreach role {slow fast} {
+    set_mode ${mode}_$role
+    set_case_analysis [dict get $enable_values $mode] $enable_ports
+  }
+}
+set enabled [eco_end_round $reports]
+
 # REPAIR
 # A round repairs what the last measure found, routes the touched nets again
 # and measures anew, three rounds at most.
-set now $before
+set now $enabled
 for {set round 1} {$round <= 3} {incr round} {
   set need_design [expr {[eco_limit_count [dict get $now limits] free $eco_limit_margin] > 0}]
   set need_setup [expr {[eco_worst $now setup] < $setup_margin}]
