@@ -946,3 +946,69 @@ record says so.
      - n/a
      - ``49568a5``
      - ``release_1_3.rst``
+   * - L1
+     - all
+     - layout from synthesis with the corrected column end; the top's ECO trunk mending diverged (up to 121,704 markers in its blocked passes), stopped
+     - dcol +0.688
+     - 0
+     - dcol +0.090
+     - 0
+     - n/a
+     - n/a
+     - ``3396761``
+     - ``release_1_3_1.rst``
+   * - L2
+     - all
+     - layout with the trunk nets routed first in mending passes: both levels closed; flat timing shift slow -0.315 ns on the core reset bound
+     - dcb +0.308
+     - 0
+     - dcb +0.089
+     - 0
+     - 0
+     - n/a
+     - ``f26e22c``
+     - ``release_1_3_1.rst``
+   * - L3
+     - all
+     - layout with the partition's 3.8 ns share of the reset bound in shift: flat timing passes (+0.434 func, +0.679 shift at slow); the partition's sign-off failed slew on one scan enable net (0.949 ns)
+     - dcb +0.423
+     - 0
+     - dcb +0.097
+     - 0
+     - 0
+     - n/a
+     - ``e6529ef``
+     - ``release_1_3_1.rst``
+   * - L4
+     - all
+     - layout with a fifth of each limit kept in the partition's enable tree repair: the net still read 0.907 ns
+     - dcb +0.344
+     - 0
+     - dcb +0.091
+     - 0
+     - 0
+     - n/a
+     - ``d1d87f5``
+     - ``release_1_3_1.rst``
+   * - L5
+     - all
+     - layout with the partition's ECO round on the enable trees: electrical passes; flat timing +0.234 func and +0.461 shift at slow, hold +0.076 fast; abstract check passes
+     - dcb +0.331
+     - 0
+     - dcb +0.083
+     - 0
+     - 0
+     - n/a
+     - ``9060afd``
+     - ``release_1_3_1.rst``
+   * - R41
+     - dcol
+     - whole sign-off --record on L5: SIGNOFF PASS (29 passed), 8.773 mW, mutants 29 of 30 and 19 of 20
+     - +0.445 (shift), +0.701 (func)
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 382,570
+     - ``9060afd``
+     - ``release_1_3_1.rst``
