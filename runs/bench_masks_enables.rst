@@ -130,12 +130,20 @@ all twelve runs passed.
 Bench time
 ----------
 
-The times are the sign-off command's figures
-(``--only design,bench,coverage``), before and after the change on the same
-machine. It runs the bench about 2.3 times slower than the machine of the
-earlier figures (16 to 18 s, "Surviving mutants", section "Bench time"), and
-other jobs ran beside it. The ``wrap`` run alone takes 34 to 36 s here, so
-the sum lay over the 40 s limit before the change as well.
+The sign-off command measures the twelve runs together
+(``rtl_simulation_s``). With nothing else running on the machine
+(``--only design,bench -j 1``), release 1.3's bench (commit ``f05968f``)
+took 41.5 s and this bench 43.7 s. The ``wrap`` run is 30.2 and 31.0 s of
+that, and ``masks`` grew from 2.8 to 4.3 s. The bench therefore lay over the
+40 s that it is meant to keep to before this change as well, on this machine,
+where ``wrap`` runs about twice as long as the 13 to 16 s recorded in the
+mutant record's "Bench time" section. In whole sign-off runs, with the other
+checks beside it, the command read 46.6 s (R41), 49.3 s (R42) and 51.8 s
+(R43), and noted that over 40 s makes gate-level runs and mutants slow; it
+fails no check for it.
+
+The per-run table below was taken by the same command while other jobs ran
+(``--only design,bench,coverage``), before and after the change.
 
 .. list-table::
    :header-rows: 1
@@ -211,18 +219,19 @@ the sum lay over the 40 s limit before the change as well.
      -
      -
 
-The new cases add 346 us to the ``masks`` run, most of it in six ring
-shifts of 52 us, and 10 us to the ``latency`` run. The runs that did not
-change moved by up to 0.8 s between the two measurements. At the earlier
-machine's speed the change would add about 1 s (an estimate from the ratio
-above). Coverage stays at 100% of lines and 96.9% of branches.
+The new cases add 346 us of simulated time to the ``masks`` run, most of it
+in six ring shifts of 52 us, and 10 us to the ``latency`` run. Coverage stays
+at 100% of lines and 96.9% of branches.
 
 Not checked
 -----------
 
-* The mutant check was not run, so the drawn ``enable_copy`` and
-  ``trig_ready`` mutants are caught here only as hand-made faults.
-* The four-state and gate-level runs were not repeated.
-* The 40 s limit is not met on this machine, before or after the change.
-* ``README.md``, ``signoff/pending`` and the mutant record still name the
-  column enable bench.
+* The four-state simulator's runs of the bench were not repeated. The
+  gate-level runs passed in the sign-off runs R41 to R43 (24 of 24 each).
+* The 40 s is not met on this machine, before or after the change (43.7 s).
+* The mutant check ran in R41 to R43 and caught the drawn ``enable_copy``
+  (``masks``) and ``trig_ready`` (``latency``) mutants there
+  ("Surviving mutants", section "Release 1.3.1").
+* ``make bench-faults`` was run again on the corrected column end (commit
+  ``9060afd``'s RTL): the RTL passes all twelve runs and all fourteen copies
+  fail, with the same first lines as above.

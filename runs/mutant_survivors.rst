@@ -224,6 +224,78 @@ run R38 caught 25 of 30 (19 of 20 in control logic) with the same five
 survivors, and run R39 (``--release``) caught 24; R39's proof of the
 clock-pin mutant (``proof6.log``) again read a network without registers.
 
+Release 1.3.1
+-------------
+
+The bench of ``design.json`` now holds the column enable bench's checks and
+more (``runs/bench_masks_enables.rst``), and the sign-off configuration no
+longer names an extra bench, so the ordinary and the release runs count the
+same bench. The corrected column end moves the draw only inside
+``dcol_end``. Every survivor of both levels' draws is read below.
+
+Partition, run R41: 29 of 30 (one more proved equivalent) and 19 of 20 in
+control logic (two proved equivalent), both above their bars.
+
+* ``bx_count_copy`` never reset (``dcol_group.sv:84``, all). The reason
+  recorded for release 1.3 above still holds, since ``dcol_group`` did not
+  change: the stale copy lasts one cycle after the release, in which no cell
+  can take a hit.
+* ``match_copy`` never reset (``dcol_group.sv:100``, control). The copy
+  loads ``match_strobe`` through the group's control gate, which opens at
+  every edge where the two differ. The column end holds ``match_strobe`` at 0
+  in the same reset, so without its own reset the copy keeps a stale 1 only
+  up to the first clock edge of the reset, and the core reset lasts several
+  edges with the clock running. Until then every slot of the group is held
+  empty by the reset, and a match needs a valid, closed slot. If the clock
+  stood still through a whole reset, the stale copy would meet only empty
+  slots at the first edge after the release. From a start of zeros both
+  copies follow ``match_strobe`` alike. The mutant changes no output; the
+  command's proof did not decide it within its limit, and no own proof was
+  written for it.
+
+Top, run R42: 25 of 30 against a bar of 26, and 20 of 20 in control logic
+(one proved equivalent, one set aside by the command's rule for clock gate
+enables). The five survivors are the ones read above:
+
+* the third status entry (``dcol_end.sv:261``, the expression that
+  release 1.3 drew at ``:256``), ``full`` in the queue
+  bypass (``dcol_queue.sv:73``), ``bx_count`` never reset
+  (``bx_track.sv:44``) and an open slot counted as closed
+  (``dcol_cell.sv:124``), release 1.1's unobservable survivors, whose
+  reasons stand because those lines did not change;
+* the clock inverted at the pin of group 4's stamp gate in column 2
+  (``cg_cell.sv:9``). The command's proof again read a network without
+  registers. ``make stamp-clock-proof`` now stands in for it
+  (``runs/stamp_clock_proof.rst``): the group with that gate's clock
+  inverted equals the unchanged group at every output, by k-induction from
+  reset (7 s) and from all registers at zero (8 to 11 s), and the proof fails
+  with an output difference at step 7 on a reader that takes a stamp while
+  its slot is open.
+
+The drawn ``enable_copy`` stuck at 1 in group 4 of column 2 is caught by the
+``masks`` run, which the column enable bench had caught before only in
+ordinary runs.
+
+Release 1.3's control survivor at ``dcol_end.sv:46`` inverted the constant
+in ``trig_ready <= 1'b0`` of the branch that takes a trigger (not the reset
+value), so that a column stays ready while it drains. ``trig_ctrl`` pops the
+next trigger when all four columns show ready, and such a column takes it
+in mid-drain, mixing two events' hits. No run had a column still draining
+when the other three had ended with a trigger queued. The ``latency`` run now
+sends a 32-hit event in each column in turn with three triggers queued
+behind it, and R42 catches the same mutant (now ``dcol_end.sv:51``) there;
+``make bench-faults`` shows the fault failing ``latency`` in every column.
+The question that it raised, what a trigger offered at the partition's
+boundary does in each cycle of a core reset and in the first cycle after
+it, is answered by ``make partition-reset`` (``runs/partition_reset.rst``):
+it found ``trig_ready_o`` high in reset, which release 1.3.1 corrects.
+
+The release run R43 (``--release`` on the same build) drew the same thirty
+mutants and the same five survivors, 25 of 30, and 20 of 20 in control logic
+(two proved equivalent). With nothing allowed to be open it ends
+``SIGNOFF FAIL dcb (not signed off): 30 passed; failed: mutants``, with the
+record check passing against R42 (18 of 18).
+
 Figures
 -------
 
