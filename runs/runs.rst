@@ -1012,3 +1012,25 @@ record says so.
      - 382,570
      - ``9060afd``
      - ``release_1_3_1.rst``
+   * - R42
+     - dcb
+     - whole sign-off --record on L5: SIGNOFF OPEN (29 passed; open: mutants, a tool row), 25 of 30 and 20 of 20 by the bench of design.json alone, 52.298 mW, 0.497 nJ per hit
+     - +0.391
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 357,312
+     - ``9060afd``
+     - ``release_1_3_1.rst``
+   * - R43
+     - dcb
+     - --release on the L5 build: SIGNOFF FAIL (30 passed; failed: mutants, 25 of 30); record 18 of 18
+     - +0.391
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 357,312
+     - ``bbf80bb``
+     - ``release_1_3_1.rst``
