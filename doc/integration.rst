@@ -103,7 +103,7 @@ delay", level ``dcb``). The Liberty view carries the same delays as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, as a
 function of the transition at the pin.
 
-.. list-table:: Insertion delay from release 1.3 (ns)
+.. list-table:: Insertion delay from release 1.3.1 (ns)
    :header-rows: 1
 
    * - pin
@@ -111,17 +111,17 @@ function of the transition at the pin.
      - typical
      - fast
    * - ``clk_core``
-     - 2.599 to 3.285
-     - 1.597 to 1.988
-     - 1.040 to 1.248
+     - 2.557 to 3.123
+     - 1.573 to 1.903
+     - 1.024 to 1.212
    * - ``clk_bx``
-     - 1.455 to 1.519
-     - 0.900 to 0.937
-     - 0.602 to 0.624
+     - 1.442 to 1.505
+     - 0.897 to 0.935
+     - 0.604 to 0.630
    * - ``clk_ring``
-     - 2.037 to 2.158
-     - 1.256 to 1.330
-     - 0.835 to 0.882
+     - 1.826 to 1.901
+     - 1.133 to 1.179
+     - 0.760 to 0.789
 
 Port budgets
 ------------
@@ -527,3 +527,31 @@ port behaviour are release 1.2's. For the chip:
   (shift), hold at fast +0.116 ns (run R38), and flat timing across both
   levels +0.324 ns (func) and +0.230 ns (shift) at slow, hold +0.095 ns at
   fast, with the ports timed from the top's own reference registers.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 corrects the partition's ``trig_ready_o`` in reset, which the
+block's ports never showed, and lays both levels out again; ``make
+handoff`` builds its views. Function and port behaviour at the block's pins
+are release 1.3's. For the chip:
+
+* Outline, pins, pin shapes, pin order, the pins' antenna figures,
+  keep-out and supply straps are release 1.1's (``make
+  dcb-abstract-check`` passes on all 617 pins). The LEF abstract's
+  obstructions are the new layout's.
+* GDS, netlist, Liberty, SPEF and the plain SDC are new files. ``make
+  handoff`` wrote 50 files on the reports of runs R41 and R42.
+* The clock insertion delays move by at most 0.26 ns (table above):
+  ``clk_core`` at slow from 2.599 to 3.285 ns to 2.557 to 3.123 ns,
+  ``clk_bx`` by less than 0.02 ns and ``clk_ring`` from 2.037 to 2.158 ns
+  to 1.826 to 1.901 ns.
+* Power on the workload at typical is 52.30 mW, 0.497 nJ per delivered hit
+  (run R42). The top's IR drop is 0.2956% (VDD) and 0.2860% (VSS), which
+  still leaves the chip 2.70% per rail.
+* The block's setup slack at slow is +0.391 ns (func) and +1.944 ns
+  (shift), hold at fast +0.077 ns (run R42), and flat timing across both
+  levels +0.234 ns (func) and +0.461 ns (shift) at slow, hold +0.076 ns at
+  fast. In shift the core reset's 7.0 ns bound from ``rst_core_n`` now
+  splits into 3.8 ns inside each partition and the rest in the top, and the
+  top's part measured 2.74 ns.
