@@ -108,3 +108,93 @@ partition's ECO stage a first round that repairs the enable trees with the
 case analysis lifted and sets it again afterwards; the partition's
 ``electrical`` check then passes (19 of 19 items), with setup +0.671 ns
 (``func``) and +0.454 ns (``shift``) at slow and hold +0.083 ns at fast.
+
+Sign-off
+--------
+
+All three runs are on L5's build, whose sources equal commit ``6513df8``'s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - last line
+     - mutants (all, control)
+   * - R41, ``--record``
+     - dcol
+     - ``SIGNOFF PASS dcol: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``
+     - 29 of 30 (1 equivalent), 19 of 20 (2 equivalent)
+   * - R42, ``--record``
+     - dcb
+     - ``SIGNOFF OPEN dcb (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record``
+     - 25 of 30 (bar 26), 20 of 20 (1 equivalent, 1 set aside)
+   * - R43, ``--release``
+     - dcb
+     - ``SIGNOFF FAIL dcb (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults``
+     - 25 of 30, 20 of 20 (2 equivalent)
+
+The first whole run of the partition on L5 was stopped after its lock check
+failed: the working build's copy of the locked files still held release
+1.3's bench, which the lock no longer holds. With a fresh copy the lock
+check passes.
+
+Figures against release 1.3 (R29 for the partition, R38 for the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.3.1
+   * - dcol setup at slow, ``func`` / ``shift``
+     - +0.688 / +4.365 ns
+     - +0.701 / +0.445 ns (the new 3.8 ns reset bound)
+   * - dcol hold at fast
+     - +0.100 ns
+     - +0.098 ns
+   * - dcol power, cell area
+     - 8.841 mW, 382,202 um2
+     - 8.773 mW, 382,570 um2
+   * - dcb setup at slow, ``func`` / ``shift``
+     - +0.377 / +2.175 ns
+     - +0.391 / +1.944 ns
+   * - dcb hold at fast
+     - +0.116 ns
+     - +0.077 ns
+   * - dcb power, energy per hit
+     - 53.007 mW, 0.504 nJ
+     - 52.298 mW, 0.497 nJ
+   * - dcb IR drop
+     - 0.297%
+     - 0.296%
+   * - utilization, block / partition
+     - 53.89% / 54.57%
+     - 53.84% / 54.61%
+   * - flat timing, setup at slow ``func`` / ``shift``, hold at fast
+     - +0.324 / +0.230 / +0.095 ns
+     - +0.234 / +0.461 / +0.076 ns
+
+The own checks (``make own-checks`` on L5's build) pass except the two
+utilization bands, which ``signoff/pending`` explains. The model check reads
+at most +0.000 ns (setup) and +0.007 ns (hold) against flat timing in both
+modes, and the abstract check finds all 617 pins equal to release 1.1's.
+
+Clean clone and CI
+------------------
+
+R44 is ``make signoff`` in a clean clone of commit ``6513df8`` (61 min 33 s,
+``THREADS=10``, exit 2). Both levels came out byte for byte as the working
+build (SHA-256: ``dcb`` DEF ``e22fb4b6...``, GDS ``de911fd7...``; ``dcol`` DEF
+``043592c1...``, GDS ``d7e52bca...``). The partition's run ended ``SIGNOFF
+PASS dcol: 30 passed; not applicable: frozen, rebuilt, levels, faults`` with
+the record check among the passed, and the top's ``SIGNOFF OPEN dcb (not
+signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt,
+faults``, with R41's and R42's figures and the same mutant counts. The own
+checks failed only on the two utilization bands, as ``signoff/pending``
+says; the abstract check, the stamp clock proof and its failing inputs, the
+partition reset test and its failing copy passed there too.
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of
+``6513df8`` in 16 min 53 s, while R44 ran on the same machine.
+

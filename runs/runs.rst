@@ -1034,3 +1034,25 @@ record says so.
      - 357,312
      - ``bbf80bb``
      - ``release_1_3_1.rst``
+   * - R44
+     - all
+     - clean-clone make signoff of 6513df8 (61 min 33 s, exit 2 on the utilization bands only): both levels byte for byte as the working build; dcol SIGNOFF PASS (30 passed); dcb SIGNOFF OPEN (30 passed; open: mutants, a tool row), record passes; own checks pass but the utilization bands
+     - +0.391
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 357,312
+     - ``6513df8``
+     - ``release_1_3_1.rst``
+   * - CI
+     - all
+     - .ci/run on a clean clone of 6513df8 with an empty HOME: passed in 1,013 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``6513df8``
+     - ``release_1_3_1.rst``

@@ -13,54 +13,60 @@ hardened once and placed four times.
 
 ![dcb layout](runs/dcb_layout.png)
 
-Release 1.3 (the partition's layout from commit `b78058c`, the top's from
-commit `e7684b3`, both rebuilt byte for byte from commit `f05968f` in a
-clean clone, run R40; section "Release 1.3" below) cuts the block's power on the bench's workload at typical from
-68.40 mW to 53.01 mW (22.5% lower; goal at most 58.0 mW), with release
-1.2's function, bench, clock, grade, outline and pins, and release 1.1's
-abstract pins with their antenna figures. The partition gates most
-of its registers, which the block holds four times; both levels were laid
-out again from the sources, in which release 1.2's patches are now folded.
-Its whole sign-off runs end in **SIGNOFF PASS** for `dcol` (run R29) and
-**SIGNOFF OPEN** for `dcb` (run R38), open only on its mutant row, which is
-a fault of the sign-off command (`tool:` in `signoff/pending`), both
-recorded. The block is therefore not signed off. With a second bench that
-checks the column enable in every group, the top catches 25 of 30 mutants
-against a bar of 26, and the one survivor below the bar changes no output
-but is not replaced, because the command's proof reads it as a network
-without registers. With `--release` (run R39), where an extra bench does not
-count, the top ends in **SIGNOFF FAIL** on the mutant check (24 of 30).
+Release 1.3.1 (commit `6513df8`; section "Release 1.3.1" below) keeps
+release 1.3's function, power, clock, grade, outline and abstract, and
+closes a verification gap: the bench that counts at a release now tests
+masks and column enables in every group. A new test at the partition's
+boundary found `trig_ready_o` high while the core reset held the column, so
+the column end was corrected and both levels were laid out again with
+release 1.1's abstract. The partition signs off (**SIGNOFF PASS**, run R41).
+The top's ordinary run ends in **SIGNOFF OPEN** (run R42), open only on its
+mutant row, a fault of the sign-off command (`tool:` in `signoff/pending`):
+25 of 30 mutants against a bar of 26, where the one survivor below the bar,
+the clock inverted at a stamp gate's pin, changes no output by the project's
+own proof but is not replaced, because the command's proof reads it as a
+network without registers. With `--release` (run R43), where nothing may be
+open, the top ends in **SIGNOFF FAIL** on that check with the same 25 of 30.
+The block is therefore not signed off.
 
-Release 1.1 (commit `caa2c77`) and release 1.2 (commit `55a32fd`) are
-described below; both rebuild from their own commits. Release 1.2's top was
-signed off with `--release` (run R24).
+Release 1.1 (commit `caa2c77`), release 1.2 (commit `55a32fd`) and release
+1.3 (commits `b78058c`, `e7684b3` and `f05968f`) are described below; each
+rebuilds from its own commits. Release 1.2's top was signed off with
+`--release` (run R24).
 
 **Closed:** both levels routed to GDS on release 1.1's outline at 137.5 MHz
 with the grade derate, both modes, slow and fast corners, with an ECO stage
 after routing; DRC and LVS clean at both levels with the partitions merged;
-the partition's power at 8.84 mW against its goal of 10.7 mW and the block's
-at 53.01 mW against 58.0 mW; the block's abstract with release 1.1's
+the partition's power at 8.77 mW against its goal of 10.7 mW and the block's
+at 52.30 mW against 58.0 mW; the block's abstract with release 1.1's
 outline, pins, pin shapes, pin order, pin antenna figures and keep-out;
 the project's own checks (scan flush through
 all 13 chains, 11 at the top and 2 in the partition, four-state reset check,
 flat timing in both modes at slow and fast, clock-tree slew at every corner
 and mode, trunk reports of both levels, TopMetal2 spacing, floorplan, pin,
 keep-out and macro checks but the utilization band, the mutant proof, the
-supply feed points, the partitions' timing models against flat timing in
-both modes, the latency window proof, the column enable bench), each seen to
-fail once on a bad input.
+stamp clock proof, the partition's trigger port in reset, the supply feed
+points, the partitions' timing models against flat timing in both modes,
+the latency window proof, the bench's fault copies), each seen to fail once
+on a bad input.
 
 **Open:**
 
 - The top's mutant bar (`signoff/pending`, row `dcb:mutants:all`, a fault
-  of the command): 25 of 30 caught against 26 with the column enable bench
-  (run R38). The clock inverted at a stamp gate's pin changes no output, but
-  the command's proof of it reads a network without registers and counts it
-  as a survivor. At a release the extra bench does not count and the top
-  catches 24 of 30 (run R39, SIGNOFF FAIL), so the block is not signed off.
-- The routed utilization on release 1.1's outline (53.89% for the block,
-  54.57% for the partition) lies over the half-point bands (row
-  `utilization`).
+  of the command): 25 of 30 caught against 26 by the bench of `design.json`
+  (runs R42 and R43). The survivors are the clock inverted at a stamp gate's
+  pin, which `make stamp-clock-proof` proves changes no output, and release
+  1.1's four unobservable survivors, whose proofs the command does not
+  finish. At a release nothing may be open, so R43 ends in SIGNOFF FAIL and
+  the block is not signed off.
+- The routed utilization on release 1.1's outline (53.84% for the block,
+  54.61% for the partition) lies over the half-point bands (row
+  `utilization`). `runs/area_budget.rst` measures what release 1.3 added.
+- The bench's twelve runs take 43.7 s as the command measures them on a
+  quiet machine, and 46.6 to 51.8 s in whole runs (R41 to R43), over the
+  40 s that the bench is meant to keep to. The `wrap` run is 31 s of it;
+  release 1.3's bench took 41.5 s on the same machine.
+- The top's own registers are still ungated.
 - The IR figures assume the chip's grid at the supply where it meets the
   block's TopMetal2 straps, at the block's west and east edges. The chip's own
   drop up to those points must fit in what is left of the 3% (2.70%).
@@ -70,37 +76,121 @@ fail once on a bad input.
 
 ## Targets and results
 
-| target | limit | measured (release 1.3) | run |
+| target | limit | measured (release 1.3.1) | run |
 | --- | --- | --- | --- |
-| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.688 ns, dcb +0.377 ns | R29, R38 |
-| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.100 ns, dcb +0.116 ns | R29, R38 |
-| scan shift at 25 MHz, setup at slow | >= 0 | dcol +4.365 ns, dcb +2.175 ns | R29, R38 |
-| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.324 ns (func slow), +0.230 ns (shift slow); hold +0.168 ns (slow), +0.095 ns (fast) | `make dcb-flat-timing` on the R38 build |
-| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (R38) |
-| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R38) |
-| power on the workload, typical | dcb <= 58.0 mW, dcol <= 10.7 mW | dcol 8.84 mW, dcb 53.01 mW (each partition at its own run's 8.84 mW); 0.504 nJ (0.651 nJ in release 1.2) per hit | R29, R38 |
-| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.307 ns (dcol), 0.239 ns (dcb) at slow | R29, R38, `make dcol-clock-slew dcb-clock-slew` |
-| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.037%, dcb 0.297% | R29, R38 |
-| DRC, LVS | clean, no waiver | clean at both levels | R29, R38 |
-| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R38 build |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | `make dcb-tm2-spacing` on the R38 build |
-| utilization after routing | 52% | block 53.89%, partition 54.57% (open, explained below) | `make dcb-check-floorplan dcol-check-floorplan-routed` on the R38 build |
-| block outline | about 1.2 by 1, die <= 5,340,000 um2 | release 1.1's: core 2,469.12 x 2,135.70 um, die 2,478.72 x 2,143.26 um (5,312,541 um2) | R38 |
-| block abstract | release 1.1's outline, pins, pin shapes, pin order, pin antenna figures and keep-out | equal (617 pins) | `make dcb-abstract-check` on the R38 build |
-| partition outline, channels | about 1 by 3, die <= 1,095,000 um2, channels <= 30 um | release 1.1's: core 600.48 x 1,753.92 um, die 610.08 x 1,761.48 um (1,074,644 um2), channels 9.6 um | R29 |
+| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.701 ns, dcb +0.391 ns | R41, R42 |
+| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.098 ns, dcb +0.077 ns | R41, R42 |
+| scan shift at 25 MHz, setup at slow | >= 0 | dcol +0.445 ns (the partition's 3.8 ns share of the reset bound), dcb +1.944 ns | R41, R42 |
+| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.234 ns (func slow), +0.461 ns (shift slow); hold +0.178 ns (slow), +0.076 ns (fast) | `make dcb-flat-timing` on the R42 build |
+| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (R42) |
+| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R42) |
+| power on the workload, typical | dcb <= 58.0 mW, dcol <= 10.7 mW | dcol 8.77 mW, dcb 52.30 mW (each partition at its own run's figure); 0.497 nJ (0.651 nJ in release 1.2) per hit | R41, R42 |
+| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.310 ns (dcol), 0.238 ns (dcb) at slow | R41, R42, `make dcol-clock-slew dcb-clock-slew` |
+| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.037%, dcb 0.296% | R41, R42 |
+| DRC, LVS | clean, no waiver | clean at both levels | R41, R42 |
+| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R42 build |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | `make dcb-tm2-spacing` on the R42 build |
+| utilization after routing | 52% | block 53.84%, partition 54.61% (open, explained below) | `make dcb-check-floorplan dcol-check-floorplan-routed` on the R42 build |
+| block outline | about 1.2 by 1, die <= 5,340,000 um2 | release 1.1's: core 2,469.12 x 2,135.70 um, die 2,478.72 x 2,143.26 um (5,312,541 um2) | R42 |
+| block abstract | release 1.1's outline, pins, pin shapes, pin order, pin antenna figures and keep-out | equal (617 pins) | `make dcb-abstract-check` on the R42 build |
+| partition outline, channels | about 1 by 3, die <= 1,095,000 um2, channels <= 30 um | release 1.1's: core 600.48 x 1,753.92 um, die 610.08 x 1,761.48 um (1,074,644 um2), channels 9.6 um | R41 |
 | keep-out (southeast, 1/8 x 1/10) | empty on every layer | empty, 310.08 x 215.46 um | `make dcb-check-floorplan` |
-| cells | about 84,000 placed, 18,000 per partition | dcol 17,950 synthesized, 16,915 logic cells placed; dcb own 12,566 synthesized | R29, R38 |
-| testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 29/30, 20/20; dcb 25/30 with the column enable bench, 24/30 at a release, 19/20 (open) | R29, R38, R39 |
-| coverage, lines and branches | 90% | dcol 100%, 95.9%; dcb 100%, 96.9% | R29, R38 |
+| cells | about 84,000 placed, 18,000 per partition | dcol 17,952 synthesized, 16,971 logic cells placed; dcb own 12,566 synthesized, 79,703 logic cells in all | R41, R42 |
+| testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 29/30, 19/20; dcb 25/30 (open, also at a release), 20/20 | R41, R42, R43 |
+| coverage, lines and branches | 90% | dcol 100%, 95.9%; dcb 100%, 96.9% | R41, R42 |
 
-Runs R29, R32, R35 (R32's layout and figures, with the column enable
-bench) and R38 (the top with release 1.1's pin wires) are recorded in
-`runs/release_1_3.rst`, release 1.2's
+Layouts L1 to L5 and runs R41 to R44 are recorded in
+`runs/release_1_3_1.rst`. Runs R29, R32, R35 (R32's layout and figures, with
+the column enable bench) and R38 (the top with release 1.1's pin wires) are
+recorded in `runs/release_1_3.rst`, release 1.2's
 figures in the sections below and in `runs/release_1_2.rst`. Earlier
 records: R3 in `runs/dcol_signoff_5.rst`, R4 in `runs/dcb_signoff_5.rst`,
 R10 and R11 in `runs/supply_feed.rst`, R12 and the timing models in
 `runs/partition_models.rst`, the closure from the first pass's outline in
 `runs/outline_closure.rst`.
+
+## Release 1.3.1
+
+Release 1.3.1 is commit `6513df8`, whose sources are those of layout L5 and
+runs R41 to R43. In a clean clone of that commit (run R44, `make signoff`,
+61 min 33 s) both levels came out byte for byte as in the working build,
+`dcol` passed (30 passed, the record check among them) and `dcb` ended
+`SIGNOFF OPEN` (30 passed; open: mutants) with the same figures; the own
+checks failed only on the two utilization bands. CI passed on a clean clone
+in 16 min 53 s. The figures are in the table above.
+
+The bench. The bench of `design.json` keeps every run and check of release
+1.3's and adds to them (`runs/bench_masks_enables.rst`). The `masks` run
+masks one pixel on each side of every group of every double column, with
+its pair and the neighbouring pairs hit in the same crossing, and disables
+each double column in turn with hits in every group before and after the
+disabling load and after the load that enables it again. The `latency` run
+sends a 32-hit event in each column in turn with three triggers queued
+behind it. Every planned event is checked for its header, each hit's
+address, ToT and order, no hit from a masked pixel or a disabled column,
+every other hit exactly once, and the trailer. The column enable bench is
+folded in and removed, with the sign-off configuration's extra bench. The
+interface states first what a masked pixel leaves to its pair, when a loaded
+mask and column enable apply, and what a disabled column does with stored
+hits. `make bench-faults` builds the bench on fourteen scratch copies of the
+RTL, each with one fault (a group's enable copy stuck at 1 in each of the
+eight groups, a masked pixel's mask ignored on either side, a column that
+stays ready while it drains in each column), and each fails the run meant
+for it while the RTL passes all twelve. The twelve runs take 43.7 s as the
+command measures them with nothing else running (release 1.3's bench 41.5 s
+on the same machine, where its `wrap` run alone takes 30 s), so the bench
+stays over the 40 s that it is meant to keep to.
+
+The fault. `make partition-reset` offers a trigger at the partition's
+boundary in each cycle of a core reset and in the first cycle after it
+(`tests/cases/trigger_in_reset.txt`). On release 1.3's RTL all 12 cases
+failed with `trig_ready_o` high in the reset, so a trigger offered then was
+taken and lost. `trig_ready_o` now resets low and rises at the first edge
+after the release (`runs/partition_reset.rst`, review case E2). Inside the
+block the top never offers a trigger in those cycles, so the block's ports
+behave as before.
+
+Layout. Both levels were laid out again with release 1.1's outline, pins
+and abstract (`make dcb-abstract-check` passes on all 617 pins). Three
+flow changes were needed on the way, each recorded with its failing run in
+`runs/release_1_3_1.rst`: the trunk mending passes route the nets being
+mended first (a clock trunk had stayed on Metal3 in the top's south strip),
+the partition's constraints hold its share of the top's 7.0 ns core reset
+bound in shift (flat timing had found -0.315 ns), and the partition's ECO
+stage repairs the scan and test enable trees, which its measure could not
+see (one net at 0.949 ns of slew against 0.9 ns).
+
+Mutants (`runs/mutant_survivors.rst`, section "Release 1.3.1"):
+
+| level | run | all | control |
+| --- | --- | --- | --- |
+| dcol | R41, --record | 29 of 30 (1 more equivalent) | 19 of 20 (2 equivalent) |
+| dcb | R42, --record | 25 of 30 (bar 26, open on the `tool:` row) | 20 of 20 (1 equivalent, 1 set aside) |
+| dcb | R43, --release | 25 of 30, SIGNOFF FAIL on this check | 20 of 20 (2 equivalent) |
+
+Every survivor of both levels' draws is answered there by a test or by a
+reason from the RTL. The partition's are `bx_count_copy` and `match_copy`
+never reset, each of which keeps a stale value only while no cell can use
+it. The top's are release 1.1's four unobservable survivors and the clock
+inverted at a stamp gate's pin. For the last, `make stamp-clock-proof`
+stands in for the command's proof, which reads the network as having no
+registers: a miter of `dcol_group` and a copy with that gate's clock
+inverted, with both clock edges modelled, proves every output equal from
+reset and from all registers at zero (7 s and 8 to 11 s), and
+`make stamp-clock-proof-fails` shows it failing at step 7 on a reader that
+takes a stamp while its slot is open (`runs/stamp_clock_proof.rst`).
+
+Area budget (`runs/area_budget.rst`, measured on release 1.3's and release
+1.2's routed layouts, nothing changed for it). Release 1.2 lay at 52.20%
+(block) and 52.79% (partition). Release 1.3 added 1.78 points to the
+partition (clock trees 0.63, the gates' enables 0.43, hold buffers 0.42,
+the gates 0.17, repair 0.12) and 1.69 to the block (the four partitions
+1.42, max_length repair buffers 0.11, the stronger scan enable trees 0.08,
+other top cells 0.08). Release 1.3.1's layouts measure 53.84% and 54.61%.
+
+Still open: the top's mutant bar at a release (above), the utilization
+bands, the bench's time in whole runs, the top's own registers ungated,
+and the chip-side IR budget.
 
 ## Release 1.3
 
@@ -222,7 +312,8 @@ say so.
 Still open at release 1.3:
 
 - `dcb:mutants:all` (`tool:`): 25 of 30 mutants caught against 26 with the
-  column enable bench (`tests/bench/dcb_column_tb.sv`), which catches the
+  column enable bench (`tests/bench/dcb_column_tb.sv`, folded into the
+  bench of `design.json` in release 1.3.1), which catches the
   column enable copy stuck at 1 that the locked bench misses. Four
   survivors are release 1.1's unobservable ones. The fifth, the clock
   inverted at a stamp gate's pin, changes no output, but the command's
@@ -364,7 +455,10 @@ every level. `build/` holds every generated file.
 | `make south-pins` | the lists of release 1.1's south pins, port buffer places, and port nets with their first cells and wires, that the top's floorplan, clock tree, route and ECO stages read (`flow/dcb/south_pins.tcl`, `port_cells.tcl`, `released_pin_wires.tcl`) |
 | `make window-check window-check-fails` | the latency cut's window form against the subtraction form, and a window one crossing off that must fail |
 | `make sim SEED=N` | the testbench in the four-state simulator |
-| `tests/bench/run_column.sh` | the column enable bench on the RTL and on three copies with one group's enable copy stuck at 1, each of which must fail (Verilator) |
+| `make bench-faults` | the bench on the RTL and on fourteen scratch copies with one fault each (enable copies stuck at 1, ignored masks, a column that stays ready while it drains), each of which must fail its run (Verilator) |
+| `make partition-reset partition-reset-fails` | a trigger offered at the partition's boundary in each cycle of a core reset and in the first cycle after it, and a column end with ready high in reset that must fail |
+| `make stamp-clock-proof stamp-clock-proof-fails` | the proof that stands in for the command's judgement of the clock inverted at a stamp gate's pin, and two bad inputs that must fail it |
+| `make area-budget` | cell area of both levels by kind and unit for release 1.2 (built from its commit) and the current build, with utilization as the floorplan check measures it |
 
 `SIGNOFF_FLAGS=--record` passes to both levels' sign-off runs.
 
@@ -375,6 +469,7 @@ Earlier releases are rebuilt from their own commits, in a clean clone
 | --- | --- | --- |
 | 1.1 | `caa2c77` | both levels and both sign-off runs |
 | 1.2 | `55a32fd` | release 1.1, then release 1.2's patched copy and ECO stage with its sign-off run (`make handoff-eco` for its views) |
+| 1.3 | `f05968f` | both levels and both sign-off runs (the partition's layout is release 1.3's from `b78058c` and the top's from `e7684b3`) |
 
 Release 1.2's patches are folded into `rtl/`, `tb/`, `model/` and `tests/`, so
 the sources are release 1.2's design and no make target patches them again.
