@@ -14,8 +14,9 @@ hardened once and placed four times.
 ![dcb layout](runs/dcb_layout.png)
 
 Release 1.3.1 (commit `6513df8`; section "Release 1.3.1" below) keeps
-release 1.3's function, power, clock, grade, outline and abstract, and
-closes a verification gap: the bench that counts at a release now tests
+release 1.3's function at the block's pins, clock, grade, outline and
+abstract, with the block's power on the workload at 52.30 mW (goal at most
+58.0 mW), and closes a verification gap: the bench that counts at a release now tests
 masks and column enables in every group. A new test at the partition's
 boundary found `trig_ready_o` high while the core reset held the column, so
 the column end was corrected and both levels were laid out again with
