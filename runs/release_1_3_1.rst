@@ -196,5 +196,7 @@ says; the abstract check, the stamp clock proof and its failing inputs, the
 partition reset test and its failing copy passed there too.
 
 CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of
-``6513df8`` in 16 min 53 s, while R44 ran on the same machine.
+``6513df8`` in 16 min 53 s, while R44 ran on the same machine, and on a
+clean clone of the records' commit ``e5d5e7e`` in 15 min 57 s with nothing
+else running.
 

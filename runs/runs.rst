@@ -1056,3 +1056,14 @@ record says so.
      - n/a
      - ``6513df8``
      - ``release_1_3_1.rst``
+   * - CI
+     - all
+     - .ci/run on a clean clone of e5d5e7e with an empty HOME, alone on the machine: passed in 957 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``e5d5e7e``
+     - ``release_1_3_1.rst``
