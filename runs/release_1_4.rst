@@ -1,0 +1,177 @@
+Release 1.4
+===========
+
+Release 1.4 takes back the area that the power release left behind, on
+release 1.1's outline, pins and abstract. Release 1.3.1's routed cells fill
+54.61% of the partition's core and 53.84% of the block's (runs R41 and R42,
+layouts L5), against bands of at most 53.5% and 52.5%. The partition needs
+11,276 um2 out of each instance and the block 73,351 um2 in all.
+
+Plan from the area budget
+-------------------------
+
+Each line of ``runs/area_budget.rst`` was read again in release 1.3.1's
+layouts (the build of R41 and R42) before any change. The causes, the fixes
+and what they should save and cost are below. The savings were then measured
+on trial layouts in scratch builds (X0 to X9, table further down), which
+decided what stays.
+
+Partition, clock trees (+0.63 points)
+  The latest entry of the balance set every other entry's chain. It was
+  the queue's capture gate: its 38 capture registers lie at both queue
+  banks, and with 150 um between buffers the tree builder gave them seven
+  levels and 2.6 ns of latency. Every tap then took a delay cell and four
+  or five buffers in front of it (``route_hold.rpt``: ``clk_core_delay5744``
+  to ``5749`` in front of ``clk_core_south0``). The upper levels of the
+  128-register gated trees took 70 ``sg13g2_buf_16`` where the eighth
+  strength serves. Fix: 300 um between buffers, buffers up to the eighth
+  strength. Expected: about 2,800 um2 of tree buffers and 600 um2 of chain
+  cells. Power: lower, the tree being 3.73 mW of the partition's 8.77 mW.
+
+Partition, hold buffers (+0.42 points)
+  Of the 556 hold cells in the routed partition, 244 sit in front of a scan
+  input, 91 in front of a data input, 78 in front of an SRAM input and 70 in
+  front of an output port. Most were placed for the slow corner, where the
+  grade's derates on the unshared part of 2.2 ns of clock latency exceed
+  the skew:
+
+  * the chains were stitched by place before the tree, so neighbours sit on
+    subtrees that part near the root;
+  * the SRAM inputs ask up to 0.84 ns of hold at slow, the macros were
+    clocked with the registers, and the flow kept 0.1 ns more hold into
+    them than the constraints ask. At the fast corner every SRAM input of
+    release 1.3.1 read +0.18 ns of hold slack or more, against +0.10 ns for
+    the worst path;
+  * the clock tree and global route stages repaired hold on estimates with
+    margins of 0.05 and 0.03 ns, and the ECO stage repaired it again on
+    extracted wires.
+
+  Fixes: order each chain by clock path after the tree is built, in
+  windows of 16 neighbouring flops; clock the SRAMs 0.4 ns ahead of the
+  registers (their writes had over 2.7 ns of setup to spare, and their
+  reads were the partition's worst setup paths); keep 0.03 ns more hold into
+  the SRAMs instead of 0.1; repair hold to zero before routing and keep the
+  ECO stage's 0.03 ns on extracted wires. Expected: about 3,500 um2. Power:
+  lower.
+
+Partition, enable logic (+0.43 points)
+  17 of the gates open on an eight-bit compare of a register's input with
+  its output: the groups' count and expiry copies and the column end's first
+  count stage. The top's crossing tracker and trigger control make strobes
+  that are high in exactly the cycles in which these inputs move. Fix: open
+  the gates on ``bx_tick``, ``exp_step`` or ``flush``, with a proof that
+  every register and output equals release 1.3.1's in every cycle
+  (``runs/enable_proof.rst``). Expected: 2,378 um2 in synthesis. Power:
+  none, the count gates open in the same cycles, the expiry gates in 29.7%
+  of cycles instead of 28.9%. The control copies and the column end's
+  second count stage keep their compares (reasons in the note).
+
+Partition, clock gates (+0.17 points)
+  ``runs/gate_ranking.rst`` ranks the 65 gates by power saved per um2 of
+  gate, enable and gated tree. The poorest are the copies of the crossing
+  count and timestamps (153 to 193 nW per um2). A gate goes only if the
+  changes above leave the band missed.
+
+Partition, repair (+0.12 points)
+  Power recovery on paths with slack (``repair_timing -recover_power 100``)
+  on release 1.3.1's clock-tree stage resized 135 cells down and saved 432
+  um2, 0.08% of the core, and cost 0.14 ns of setup at slow. It is not
+  taken.
+
+Top, ``max_length`` buffers (+0.11 points)
+  The clock tree stage repairs the scan enable and test mode trees once with
+  their case analysis lifted, with a length limit of 400 um. That call
+  repaired every net of the top, and 956 of its 959 ``max_length`` cells
+  went on other nets, most of them the long nets from the partitions'
+  outputs into the merge. Fix: every other net is held for that call.
+  Expected: 8,600 um2. Power: lower.
+
+Top, scan enable and test mode trees (+0.08 points)
+  Release 1.3 raised every buffer and inverter of the scan enable trees to
+  the fourth strength (591 drivers), because no repair sees their slew.
+  Fix: with the case analysis lifted, a driver is raised one strength at a
+  time only while a pin that it drives reads over 0.45 ns, half the limit.
+  Expected: 2,000 um2. Power: none in either mode, the nets being constant.
+
+Top, hold buffers, clock trees and upsizing (+0.03, -0.01 and +0.02 points)
+  The same causes as in the partition, and the same fixes: chain order,
+  the output buffer's SRAMs 0.4 ns ahead (their writes had 1.6 ns to spare
+  and their reads were the top's worst setup paths), margins, 300 um
+  between buffers and buffers up to the eighth strength.
+
+Not changed: the outline, pins and abstract, two hit slots, the queues and
+memories, the scan chains (13, all flops), the grade's transition limits
+and trunk rule, the clock, and the floorplan checks that count utilization.
+
+Trial layouts
+-------------
+
+Each trial ran the whole flow of both levels (or of the partition alone)
+from release 1.3.1's synthesis in a scratch build, with 7 or 8 threads, and
+was measured with ``make dcol-check-floorplan-routed`` and ``make
+dcb-check-floorplan``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change against the row above
+     - ``dcol``
+     - ``dcb``
+     - hold cells ``dcol`` / ``dcb``
+   * - L5
+     - release 1.3.1 (R41, R42)
+     - 54.61%
+     - 53.84%
+     - 556 / 681
+   * - X0
+     - top: length limit held to the enable trees, scan enables sized by
+       slew
+     - 54.61%
+     - 53.69%
+     - 556 / 1,023
+   * - X1
+     - hold repaired to zero before routing, both levels
+     - 54.58%
+     - 53.53%
+     - 534 / 677
+   * - X2
+     - tree buffers up to the eighth strength, chains ordered by clock
+       arrival in windows of 8
+     - 54.35%
+     - 53.37%
+     - 479 / 717
+   * - X3
+     - chains ordered by clock path, 0.03 ns more hold into the SRAMs
+     - 54.30%
+     - not run
+     - 428 / -
+   * - X4
+     - windows of 16
+     - 54.17%
+     - not run
+     - 256 / -
+   * - X5
+     - 300 um between the partition's tree buffers
+     - 53.95%
+     - not run
+     - 171 / -
+   * - X6
+     - windows of 32
+     - 53.95%
+     - not run
+     - 169 / -
+   * - X7
+     - top: windows of 16
+     - 53.95%
+     - 52.97%
+     - 171 / 288
+   * - X8
+     - top: 300 um between tree buffers
+     - 53.95%
+     - 52.95%
+     - 171 / 284
+
+Windows of 32 saved nothing over 16 and were not kept. X0 shows what the
+margins cost: without the length-limit buffers the top's estimates padded
+over 300 more hold cells, which X1 took back.
