@@ -53,3 +53,18 @@ area-budget-fails:
 	  --out $(AREA)/broken/budget.json > $(AREA)/broken/budget.log 2>&1; test $$? -eq 1
 	grep -q "^area budget: broken dcol: .* [1-9][0-9]* unclassified: strayN" $(AREA)/broken/budget.log \
 	  || { echo "the renamed cells were not found unclassified"; exit 1; }
+
+# GATE RANKING
+# The partition's clock gates by power saved per um2 of gate, enable and
+# gated tree, from one build's routed partition and the power check of its
+# sign-off run. GATE_RANKING_BUILD points at another copy, laid out as
+# $(BUILD) is.
+GATE_RANKING_BUILD ?= $(BUILD)
+
+.PHONY: gate-ranking
+
+gate-ranking:
+	mkdir -p $(AREA)
+	python3 flow/gate_ranking.py --def $(GATE_RANKING_BUILD)/dcol/final.def \
+	  --netlist $(GATE_RANKING_BUILD)/synth/dcol/netlist.v --routed-netlist $(GATE_RANKING_BUILD)/dcol/final.v \
+	  --run $(GATE_RANKING_BUILD)/signoff/dcol --json $(AREA)/gate_ranking.json --out $(AREA)/gate_ranking.rst
