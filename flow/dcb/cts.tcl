@@ -708,10 +708,9 @@ puts "cts: release 1.1's first cells on [join $restored_nets {, }]: [llength $fi
 # repaired once with the case analysis lifted, and kept from later repairs,
 # which would take their buffers out again. Routing lengthens their long
 # nets past the estimate, so these are cut at 400 um and keep a wide margin.
-unset_case_analysis [get_ports {scan_en_i test_mode_i}]
-estimate_parasitics -placement
-repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 400
-
+# The length limit is meant for these trees alone: every other net is held
+# for the call, since the limit put over 900 buffers on the long nets from
+# the partitions, where slew and timing repairs decide.
 proc held_tree {net} {
   global held_nets held_cells
   lappend held_nets [$net getName]
@@ -724,11 +723,35 @@ proc held_tree {net} {
   }
 }
 
-set held_nets {}
-set held_cells {}
-foreach port {scan_en_i test_mode_i} {
-  held_tree [[$block findBTerm $port] getNet]
+proc find_held_trees {} {
+  global block held_nets held_cells
+  set held_nets {}
+  set held_cells {}
+  foreach port {scan_en_i test_mode_i} {
+    held_tree [[$block findBTerm $port] getNet]
+  }
 }
+
+unset_case_analysis [get_ports {scan_en_i test_mode_i}]
+find_held_trees
+set tree_nets [dict create]
+foreach name $held_nets {
+  dict set tree_nets $name 1
+}
+set others {}
+foreach net [$block getNets] {
+  if {![dict exists $tree_nets [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+    lappend others $net
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 400
+foreach net $others {
+  $net setDoNotTouch 0
+}
+find_held_trees
+source flow/dcb/scan_enables.tcl
 set_dont_touch [get_nets $held_nets]
 set_dont_touch [get_cells $held_cells]
 puts "cts: [llength $held_cells] cells of the scan enable and test mode trees kept"

@@ -1,47 +1,43 @@
-# SCAN ENABLES
-# The flops' scan enables are constant in both modes, so repair sees no slew
-# on their nets, while sign-off reads it. Every buffer and inverter of the
-# scan enable trees, back to the port, is raised to the fourth strength,
-# which meets the slew limit for the eight loads that a tree net reaches at
-# most, except the cell at the port, which drives one inverter. The caller
-# has the block in block.
-proc raise_driver {net seen_name} {
-  upvar $seen_name seen
-  if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-    return 0
-  }
-  dict set seen [$net getName] 1
-  set raised 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set driver [$iterm getInst]
+# SCAN ENABLE SIZES
+# The flops' scan enables are constant in both modes, so later repairs never
+# see their nets, while sign-off reads their slew after routing, up to a
+# third above this estimate and more on nets that routing lengthens. Each
+# buffer and inverter of the trees is raised, one strength at a time, while
+# a pin that it drives reads over half the limit with the case analysis
+# lifted. The first cells at the ports stay release 1.1's
+# (flow/dcb/pin_wires.tcl). The caller has the trees in held_cells.
+set enable_slew_limit 0.45
+set raised 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set raised_now 0
+  foreach name $held_cells {
+    set driver [$block findInst $name]
     if {![regexp {^(sg13g2_(inv|buf))_(\d+)$} [[$driver getMaster] getName] -> stem kind strength]} {
       continue
     }
-    # The port's own first cell stays release 1.1's (flow/dcb/pin_wires.tcl).
-    if {[llength [[[$driver findITerm A] getNet] getBTerms]] > 0} {
+    if {$strength >= 4 || [llength [[[$driver findITerm A] getNet] getBTerms]] > 0} {
       continue
     }
-    if {$strength < 4} {
+    set output [$driver findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+    set worst 0.0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $enable_slew_limit} {
       set kept [$driver isDoNotTouch]
       $driver setDoNotTouch 0
-      $driver swapMaster [[ord::get_db] findMaster ${stem}_4]
+      $driver swapMaster [[ord::get_db] findMaster ${stem}_[expr {$strength * 2}]]
       $driver setDoNotTouch $kept
-      incr raised
+      incr raised_now
     }
-    incr raised [raise_driver [[$driver findITerm A] getNet] seen]
   }
-  return $raised
-}
-
-set seen {}
-set raised 0
-foreach inst [$block getInsts] {
-  set enable [$inst findITerm SCE]
-  if {$enable ne "NULL" && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-    incr raised [raise_driver [$enable getNet] seen]
+  incr raised $raised_now
+  if {$raised_now == 0} {
+    break
   }
+  estimate_parasitics -placement
 }
-puts "scan enables: $raised drivers raised to the fourth strength"
+puts "scan enables: $raised raises of [llength $held_cells] tree cells, to keep every pin under $enable_slew_limit ns"
