@@ -26,7 +26,10 @@ foreach {mode sdc} $::env(MODE_SDCS) {
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # HOLD INTO THE MACROS
-# Hold into the SRAMs keeps 0.1 ns more than the constraints ask.
+# Hold into the SRAMs keeps 0.03 ns more than the constraints ask. With 0.1
+# ns more, every SRAM input of release 1.3.1's partition read +0.18 ns of
+# hold slack or more at the fast corner, against +0.10 ns for its worst
+# path.
 set macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -36,6 +39,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 foreach {mode sdc} $::env(MODE_SDCS) {
   foreach role {slow fast} {
     set_mode ${mode}_$role
-    set_clock_uncertainty -hold 0.15 $macro_clock_pins
+    set_clock_uncertainty -hold 0.08 $macro_clock_pins
   }
 }

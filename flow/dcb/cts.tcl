@@ -473,11 +473,14 @@ foreach set_index [array names gating] {
     lappend leaf_roots clk_core_gating$set_index
   }
 }
+# The leaf trees are built with buffers up to the eighth strength and 300 um
+# between them, as in the partition. At 150 um the taps' entries arrived
+# later and were balanced by longer chains (trial layouts X7 and X8).
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat $leaf_roots clk_bx clk_ring] \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_size 8 \
-  -distance_between_buffers 150 \
+  -distance_between_buffers 300 \
   -max_skew 0.1 \
   -no_tree_balance \
   -apply_ndr none
@@ -621,7 +624,9 @@ proc balance_round {target} {
   global block db entries
   set inserted 0
   set step 0.1
+  set aim $target
   dict for {entry pins} $entries {
+    set target [expr {$aim - [entry_lead $entry]}]
     set cell [$block findInst [file dirname $entry]]
     set location [list [expr {[[$cell getBBox] xMin] / 1000.0}] [expr {[[$cell getBBox] yMin] / 1000.0}]]
     set arrival [entry_arrival $entry]
@@ -647,6 +652,7 @@ proc balance_round {target} {
     if {$cell eq ""} {
       continue
     }
+    set target [expr {$aim - [entry_lead $entry]}]
     set best ""
     foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd3_1} {
       $cell swapMaster [$db findMaster $size]
@@ -665,9 +671,17 @@ proc balance_round {target} {
 set gating_nets [lmap set_index [lsort [array names gating]] {string cat clk_core_gating $set_index}]
 source flow/common/gate_balance.tcl
 
+# The output buffer's macros are clocked 0.4 ns ahead of the registers.
+# Their inputs ask up to 0.84 ns of hold at slow and had 1.6 ns of setup to
+# spare, while their read paths to the capture registers were the top's
+# worst setup paths.
+proc entry_lead {entry} {
+  return [expr {[string match clk_core_sram*/A $entry] ? 0.4 : 0.0}]
+}
+
 set target 0.0
 dict for {entry pins} $entries {
-  set target [expr {max($target, [entry_arrival $entry])}]
+  set target [expr {max($target, [entry_arrival $entry] + [entry_lead $entry])}]
 }
 set inserted 0
 for {set round 0} {$round < 3} {incr round} {
@@ -700,6 +714,13 @@ set first_cells [restore_first_cells $restored_nets]
 set_dont_touch [get_cells $first_cells]
 detailed_placement
 puts "cts: release 1.1's first cells on [join $restored_nets {, }]: [llength $first_cells] cells"
+
+# SCAN ORDER
+# The top's own chains, 8 to 10, are ordered by clock arrival as the
+# partition's are.
+source flow/common/scan_stitch.tcl
+reorder_chains {8 9 10} 16
+detailed_placement
 
 # CONSTANT PORTS
 # scan_en_i and test_mode_i are held by case analysis in every mode, so the
@@ -764,14 +785,15 @@ puts "cts: [llength $held_cells] cells of the scan enable and test mode trees ke
 set ::clock_tree_built 1
 source flow/common/scenes.tcl
 
-# Setup, slew and load keep a margin for the wires to come, and hold for the
-# spread of extraction between the flow and sign-off.
+# Setup, slew and load keep a margin for the wires to come. Hold is repaired
+# to zero on these estimates, and the ECO stage keeps its margin on
+# extracted wires: with 0.05 ns here and at global route the top took about
+# 350 more hold cells (trial layout X0 against X1).
 estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 15
 source flow/common/gate_enables.tcl
-source flow/dcb/scan_enables.tcl
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -setup_margin 0.1 -hold_margin 0.05
+repair_timing -hold -setup_margin 0.1 -hold_margin 0.0
 place_released_ports
 detailed_placement
 check_placement -verbose

@@ -170,7 +170,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -setup_margin 0.05 -hold_margin 0.05
+repair_timing -hold -setup_margin 0.05 -hold_margin 0.0
 detailed_placement
 global_route -end_incremental
 

@@ -126,6 +126,8 @@ set south(1) [trunk_buffer clk_core_south1 clk_core_channel1 sg13g2_buf_8 $spine
   [expr {($south_middle + $bands_bottom) / 2}] $spine]
 set gating(8) [trunk_buffer clk_core_gates8 clk_core_gating8 sg13g2_buf_8 $spine_x \
   [expr {$south_middle}] $spine]
+set sram_clock [trunk_buffer clk_core_sram clk_core_macros sg13g2_buf_4 $spine_x \
+  [expr {$south_middle + 5000}] $spine]
 for {set pair 0} {$pair < 4} {incr pair} {
   set branch($pair) [trunk_buffer clk_core_branch$pair clk_core_pair$pair sg13g2_buf_16 $spine_x \
     [expr {[$core yMax] - (2 * $pair + 1) * $band_height}] $spine]
@@ -137,8 +139,8 @@ for {set pair 0} {$pair < 4} {incr pair} {
   }
 }
 
-# Ungated registers and the macros hang on the tap of the band that they
-# stand in. A clock gate hangs on the gating buffer of the band that holds
+# Ungated registers hang on the tap of the band that they stand in, and the
+# queue macros on a buffer of their own. A clock gate hangs on the gating buffer of the band that holds
 # most of its registers, wherever the gate itself was placed, and the gates
 # of the column end and the queue on a ninth one in the channel. A
 # gating buffer drives a band's seven gates itself, so that the gated trees
@@ -162,6 +164,10 @@ foreach iterm $sinks {
     $iterm connect $gating($group)
     continue
   }
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    $iterm connect $sram_clock
+    continue
+  }
   set group [band_of [centre_y $inst]]
   if {$group >= 0} {
     $iterm connect $tap($group)
@@ -176,7 +182,12 @@ detailed_placement
 # LEAF TREES
 # The tree builder reads the fanout limit from the constraints only, so the
 # kit's limit of 8 is repeated here. The gated nets are listed, because the
-# builder leaves a net behind a gate as it stands otherwise.
+# builder leaves a net behind a gate as it stands otherwise. At 150 um
+# between buffers the queue's capture gate took seven levels for its 38
+# registers, and every other entry was delayed to its 2.6 ns. At 300 um the
+# latest entry lies 0.45 ns earlier and the balance chains are half as
+# long. The strongest buffer is left out: the upper levels of the gated
+# trees took it where the eighth strength serves.
 set_max_fanout 8 [current_design]
 set leaf_roots {}
 foreach gate $gates {
@@ -193,9 +204,9 @@ foreach group [array names gating] {
 }
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $leaf_roots \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_size 8 \
-  -distance_between_buffers 150 \
+  -distance_between_buffers 300 \
   -max_skew 0.1 \
   -apply_ndr none
 detailed_placement
@@ -236,7 +247,7 @@ proc mean_arrival {pins} {
 # buffer, with their registers as the entry's. A chain behind each gate
 # would take several hundred buffers, each a trunk net.
 set entries {}
-foreach net [concat clk_core_channel0 clk_core_channel1 [lmap group {0 1 2 3 4 5 6 7} {string cat clk_core_group $group}] \
+foreach net [concat clk_core_channel0 clk_core_channel1 clk_core_macros [lmap group {0 1 2 3 4 5 6 7} {string cat clk_core_group $group}] \
   [lmap group {0 1 2 3 4 5 6 7 8} {string cat clk_core_gating $group}]] {
   set driver [lindex [[$block findNet $net] getITerms] 0]
   foreach iterm [[$block findNet $net] getITerms] {
@@ -269,7 +280,9 @@ proc balance_round {target} {
   global block db entries
   set inserted 0
   set step 0.1
+  set aim $target
   dict for {entry pins} $entries {
+    set target [expr {$aim - [entry_lead $entry]}]
     set cell [$block findInst [file dirname $entry]]
     set location [list [expr {[[$cell getBBox] xMin] / 1000.0}] [expr {[[$cell getBBox] yMin] / 1000.0}]]
     set arrival [mean_arrival $pins]
@@ -295,6 +308,7 @@ proc balance_round {target} {
     if {$cell eq ""} {
       continue
     }
+    set target [expr {$aim - [entry_lead $entry]}]
     set best ""
     foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd3_1} {
       $cell swapMaster [$db findMaster $size]
@@ -313,9 +327,18 @@ proc balance_round {target} {
 set gating_nets [lmap group [lsort [array names gating]] {string cat clk_core_gating $group}]
 source flow/common/gate_balance.tcl
 
+# The queue macros are clocked 0.4 ns ahead of the registers. Their inputs
+# ask up to 0.84 ns of hold at slow, and had over 2.7 ns of setup to spare,
+# while their read paths to the capture registers were the partition's
+# worst setup paths. The lead stays inside the 0.5 ns that registers on port
+# paths may lie from the mean arrival.
+proc entry_lead {entry} {
+  return [expr {$entry eq "clk_core_sram/A" ? 0.4 : 0.0}]
+}
+
 set target 0.0
 dict for {entry pins} $entries {
-  set target [expr {max($target, [mean_arrival $pins])}]
+  set target [expr {max($target, [mean_arrival $pins] + [entry_lead $entry])}]
 }
 set inserted 0
 for {set round 0} {$round < 3} {incr round} {
@@ -329,8 +352,13 @@ dict for {entry pins} $entries {
 puts "balance: $inserted delay buffers, entries from [format %.3f [tcl::mathfunc::min {*}$arrivals]] to [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns"
 detailed_placement
 
-set trunk_cells [get_cells {clk_core_root clk_core_south* clk_core_branch* clk_core_tap* clk_core_gates* clk_core_delay*}]
+set trunk_cells [get_cells {clk_core_root clk_core_south* clk_core_branch* clk_core_tap* clk_core_gates* clk_core_sram clk_core_delay*}]
 set_dont_touch $trunk_cells
+
+# SCAN ORDER
+source flow/common/scan_stitch.tcl
+reorder_chains {0 1} 16
+detailed_placement
 
 # REPAIR
 # The constraints are read again once the tree stands, so that the port
@@ -340,11 +368,11 @@ set_dont_touch $trunk_cells
 set ::clock_tree_built 1
 source flow/common/scenes.tcl
 
-# Setup keeps a margin for the wires to come, and hold for the spread of
-# extraction between the flow and sign-off. The scan and test enables are
-# held constant in both modes, so later repairs never see their nets, and
-# they are repaired here with a fifth of each limit kept for the wires to
-# come. Without it one scan enable net (718 um, an inv_1) reached 0.949 ns
+# Setup keeps a margin for the wires to come. Hold is repaired to zero on
+# these estimates, and the ECO stage keeps its margin on extracted wires.
+# The scan and test enables are held constant in both modes, so later
+# repairs never see their nets, and they are repaired here with a fifth of
+# each limit kept for the wires to come. Without it one scan enable net (718 um, an inv_1) reached 0.949 ns
 # of slew after routing, against 0.9 ns.
 if {![info exists ::case_port_repair]} {
   set ::case_port_repair {}
@@ -353,7 +381,7 @@ estimate_parasitics -placement
 repair_design {*}$::case_port_repair -slew_margin 20 -cap_margin 20
 source flow/common/gate_enables.tcl
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -setup_margin 0.1 -hold_margin 0.05
+repair_timing -hold -setup_margin 0.1 -hold_margin 0.0
 detailed_placement
 check_placement -verbose
 

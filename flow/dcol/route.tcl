@@ -93,7 +93,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -setup_margin 0.05 -hold_margin 0.03
+repair_timing -hold -setup_margin 0.05 -hold_margin 0.0
 detailed_placement
 global_route -end_incremental
 
