@@ -332,9 +332,11 @@ first set match bit over its 16 slots and holds a ``cg_cell`` that clocks its
 slots only in cycles in which a slot can change. From release 1.3 six more
 gates clock the group's slot timestamps (when a cell takes a hit), edge
 flip-flops (when a synchronised discriminator differs from its edge
-flip-flop), count copy, expiry copy, trigger and control copies (when an
-input differs from its copy) and drain data (when the any flag is set). Every
-gate's test enable is ``test_mode_i``.
+flip-flop), count copy, expiry copy, trigger and control copies and drain
+data (when the any flag is set). From release 1.4 the count copy's gate opens
+on ``bx_tick_i`` and the expiry copy's on ``exp_step_i`` or ``flush_i``, and
+the trigger and control copies' gate still opens when an input differs from
+its copy. Every gate's test enable is ``test_mode_i``.
 
 The group's any flag is a register kept equal to the OR of its match bits, so
 the grant-and-clear loop starts at a flop. ``dcol_arb`` grants the first group
@@ -1040,8 +1042,16 @@ exists, the enable compares the register's input with its output.
   group's synchronised discriminators differs from its edge flip-flop. The
   synchronisers' two stages stay ungated, because a discriminator can change
   in any cycle.
-* Each group's broadcast copies are behind a gate that opens when an input
-  differs from its copy.
+* Each group's broadcast copies are behind three gates. The count copy's
+  opens on ``bx_tick_i`` and the expiry copy's on ``exp_step_i`` or
+  ``flush_i``. The trigger and control copies' gate opens when an input
+  differs from its copy, because a skipped trigger moves the trigger
+  timestamp with no strobe that the group sees, and a configuration load
+  reaches the partition with none either.
+* The column end's count delay for the overflow stamp has two stages behind
+  gates of their own. The first opens on ``bx_tick_i``. The second opens
+  when its input differs from it, because the column end holds the tick for
+  no cycle.
 * The top's own registers stay ungated. Gates for each entry of its register
   FIFOs and of the trigger FIFO and for the output buffer's, merge's and
   formatter's wide registers were built and laid out, but the registers
@@ -1049,6 +1059,24 @@ exists, the enable compares the register's input with its output.
   trunk nets could not be routed under the grade's rule with them. The top's
   budget lines were therefore not met, and the partition's gating carries
   the block's goal alone.
+
+From release 1.4 the group's count and expiry gates and the column end's
+first count stage open on the top's strobes instead of a compare, which
+takes 17 eight-bit compares (two in each group, one in the column end) out
+of each partition. The strobes must keep two rules at the partition's pins,
+which the top's count tracker and trigger control keep and which the enable
+proof checks at every group and column end of the top:
+
+* ``bx_tick_i`` is high in every cycle in which ``bx_count_i`` differs from
+  its value in the cycle before.
+* ``exp_step_i`` or ``flush_i`` is high in every cycle in which
+  ``exp_ts_i`` differs from its value in the cycle before. A step moves the
+  expiry timestamp, and the end of a restart sets it while ``flush_i`` is
+  still high.
+
+The rules hold from the release of the column's reset, which the top
+releases at the same edge as its own logic, with the count and the expiry
+timestamp at zero as the copies are.
 
 The SRAM macros are a small line in the command's figures, because the
 activity it uses gives each pin a duty and takes the macro's access
@@ -1272,7 +1300,7 @@ Clock structure
 * Clock gates (``sg13g2_slgcp_1`` behind ``cg_cell``, with test enable) gate
   each group's slots and the active configuration registers, and from
   release 1.3 most other registers (65 gates in each partition, 43 in the
-  top, section "Power").
+  top, section "Power", which gives what each gate opens on).
 * In the partition each band's seven gates hang on a gating buffer of the
   band, beside its tap, and the column end's and queue's gates on a ninth in
   the channel. In the top the active configuration's gate hangs on the
