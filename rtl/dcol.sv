@@ -98,6 +98,7 @@ module dcol #(
     .group_data     (group_data),
     .group_overflow (group_overflow),
     .bx_count       (bx_count_i),
+    .bx_tick        (bx_tick_i),
     .exp_ts         (exp_ts_i),
     .exp_step       (exp_step_i),
     .word_valid     (word_valid),

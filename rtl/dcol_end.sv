@@ -14,6 +14,7 @@ module dcol_end (
   input  logic [7:0][7:0] group_data,
   input  logic [7:0]      group_overflow,
   input  logic [7:0]      bx_count,
+  input  logic            bx_tick,
   input  logic [7:0]      exp_ts,
   input  logic            exp_step,
   output logic            word_valid,
@@ -190,10 +191,11 @@ module dcol_end (
     end
   end
 
-  // Each stage of the count delay loads only when its input differs from it.
+  // The first stage loads on the tick, which marks every change of the count. Nothing here
+  // holds the tick for a cycle, so the second stage loads when its input differs from it.
   cg_cell u_delay_gate (
     .clk         (clk),
-    .enable      (bx_count != bx_delay),
+    .enable      (bx_tick),
     .test_enable (test_mode),
     .gclk        (delay_clk)
   );

@@ -55,21 +55,24 @@ module dcol_group #(
 
   // COPY CLOCK GATES
 
-  // Each gate opens when an input differs from its copy. The count and the expiry timestamp
-  // change in different cycles of a crossing, so they have a gate each.
+  // The count and the expiry timestamp change in different cycles of a crossing, so they have a
+  // gate each. A skipped trigger and a configuration load reach the group with no strobe, so the
+  // control copies load on a compare.
   assign control_change = (trig_ts != trig_ts_copy) | (match_strobe != match_copy)
                         | (flush != flush_copy) | (enable != enable_copy);
 
+  // The top raises the tick in exactly the cycles in which the count differs from the last.
   cg_cell u_count_gate (
     .clk         (clk),
-    .enable      (bx_count != bx_count_copy),
+    .enable      (bx_tick),
     .test_enable (test_mode),
     .gclk        (count_clk)
   );
 
+  // The expiry timestamp moves with a step, or at the end of a restart while flush is high.
   cg_cell u_expiry_gate (
     .clk         (clk),
-    .enable      (exp_ts != exp_ts_copy),
+    .enable      (exp_step | flush),
     .test_enable (test_mode),
     .gclk        (expiry_clk)
   );
