@@ -135,6 +135,60 @@ stamp-clock-proof-fails: $(FORMAL_SOURCES)
 	test -s $(FORMAL)/stamp_free_mask/engine_0/trace.vcd
 	grep -h "failed assertion\|DONE" $(FORMAL)/stamp_open_match/logfile.txt $(FORMAL)/stamp_free_mask/logfile.txt
 
+# ENABLE PROOF
+# The group's count and expiry gates and the column end's first count stage open on the top's
+# strobes. Each unit of release 1.3.1, read from its commit, is proved equal to the current one
+# at every output and register, once after a reset edge and once from a start of zeros, with the
+# count and expiry taken to move only with their strobes. The drive tasks prove those relations
+# at the pins of every group and column end of the top.
+.PHONY: enable-proof enable-proof-fails
+
+ENABLE_RELEASE := 6513df8
+ENABLE_RELEASED := $(FORMAL)/enable_released
+ENABLE_SOURCES := $(FORMAL_SOURCES) rtl/dcol_end.sv rtl/dcb.sv rtl/dcol.sv rtl/dcol_arb.sv rtl/rst_sync.sv \
+  rtl/bx_track.sv rtl/trig_ctrl.sv
+ENABLE_PROOFS := group_proof group_zero end_proof end_zero drive_proof drive_zero
+
+# Each bad input with the assertion that it must fail: a strobe a cycle late, a term dropped,
+# the second count stage on the tick, flush lowered as the restart sets the expiry, and the
+# units' inputs left free.
+ENABLE_FAULTS := group_count_late:bx_count_copy_equal group_expiry_flush:exp_ts_copy_equal \
+  end_delay_late:bx_delay_equal end_stamp_tick:bx_stamp_equal \
+  drive_flush_early:expiry_moves_on_step_or_flush drive_tick_late:count_moves_on_tick \
+  group_free:bx_count_copy_equal,exp_ts_copy_equal end_free:bx_delay_equal
+
+enable_released = mkdir -p $(ENABLE_RELEASED) && \
+  python3 tests/formal/enable_copy.py released $(ENABLE_RELEASE) rtl/dcol_group.sv dcol_group dcol_group_released \
+    $(ENABLE_RELEASED)/dcol_group_released.sv && \
+  python3 tests/formal/enable_copy.py released $(ENABLE_RELEASE) rtl/dcol_end.sv dcol_end dcol_end_released \
+    $(ENABLE_RELEASED)/dcol_end_released.sv
+
+# $(1) task
+enable_run = mkdir -p $(FORMAL) && ENABLE_RELEASED=$(abspath $(ENABLE_RELEASED)) \
+  timeout -k 10 600 sby -f -j 2 -d $(FORMAL)/enable_$(1) tests/formal/enable_proof.sby $(1) > $(FORMAL)/enable_$(1).log 2>&1
+
+enable-proof: $(ENABLE_SOURCES)
+	$(enable_released)
+	for task in $(ENABLE_PROOFS); do \
+	  $(call enable_run,$$task) || { tail -n 20 $(FORMAL)/enable_$$task.log; exit 1; }; \
+	  grep -q "successful proof by k-induction" $(FORMAL)/enable_$$task/logfile.txt \
+	    || { echo "$$task: no proof by k-induction"; exit 1; }; \
+	done
+	grep -h "Elapsed clock time\|DONE" $(foreach task,$(ENABLE_PROOFS),$(FORMAL)/enable_$(task)/logfile.txt)
+
+# Each bad input must end in a counterexample with a trace, on its own assertion.
+enable-proof-fails: $(ENABLE_SOURCES)
+	$(enable_released)
+	for fault in $(ENABLE_FAULTS); do \
+	  task=$${fault%%:*}; names=$${fault#*:}; \
+	  $(call enable_run,$$task); status=$$?; \
+	  [ $$status -eq 2 ] || { echo "$$task: sby returned $$status, not a counterexample"; exit 1; }; \
+	  grep -Eq "failed assertion enable_[a-z_]+\.([^ ]*\.)?($${names//,/|}) at " $(FORMAL)/enable_$$task/logfile.txt \
+	    || { echo "$$task: no failure of $$names"; exit 1; }; \
+	  test -s $(FORMAL)/enable_$$task/engine_0/trace.vcd || { echo "$$task: no trace"; exit 1; }; \
+	  grep -m 1 "failed assertion" $(FORMAL)/enable_$$task/logfile.txt; \
+	done
+
 # LATENCY WINDOW
 # trig_ctrl's window form of the latency cut equals the subtraction form in
 # every state where the lag is exact, and a lower bound one crossing off must
