@@ -296,6 +296,36 @@ mutants and the same five survivors, 25 of 30, and 20 of 20 in control logic
 ``SIGNOFF FAIL dcb (not signed off): 30 passed; failed: mutants``, with the
 record check passing against R42 (18 of 18).
 
+Release 1.4
+-----------
+
+The groups' count and expiry copies and the column end's first count stage
+now load on the top's strobes (Clock gate enables from the strobes). The
+partition's run (``signoff run signoff/dcol.toml --only mutants,coverage``
+on the working build) draws the same mutants as release 1.3.1's, none of
+them in a changed line, and catches 29 of 30 (one more proved equivalent)
+and 19 of 20 in control logic (two proved equivalent), both above their
+bars. The survivors are release 1.3.1's two, and the first is read again
+because its gate changed.
+
+* ``bx_count_copy`` never reset (``dcol_group.sv:86``, all). The copy now
+  loads only when ``bx_tick_i`` is high, so without its reset it keeps its
+  old value through the core reset and after the release until the first
+  tick, not for one cycle as before. ``bx_track`` is cleared by the same
+  reset release as the partition, so ``bx_count_i`` is 0 after it and
+  ticks when the synchronised Gray count arrives three cycles later, or at
+  the next crossing if that count is 0. With ``clk_bx`` running, the copy
+  has loaded by the eighth edge after the release. A cell takes a hit only
+  while the group's flush copy is low, and ``trig_ctrl`` holds ``flush_i``
+  high through its 8-cycle restart, so the first timestamp is written at the
+  eleventh edge at the earliest. If the crossing domain is in reset as well,
+  the flush lasts until the count has restarted and ticked. No timestamp is
+  written from the stale copy, and the mutant changes no output while
+  ``clk_bx`` runs. The command's proof cannot see the tick's relation to the
+  count, which the top makes, and counts the mutant as a survivor.
+* ``match_copy`` never reset (``dcol_group.sv:102``, control). The control
+  gate did not change, and release 1.3.1's reason holds.
+
 Figures
 -------
 
