@@ -224,6 +224,10 @@ Everything below ran on the RTL of this release, on this machine, with
   lines and 95.9% of branches. The two survivors are release 1.3.1's. The reason for
   ``bx_count_copy`` never reset changes with its gate and is read again in
   Surviving mutants, section "Release 1.4".
+* The top's mutants (``signoff run signoff/dcb.toml --only
+  lock,design,mutants``): 25 of 30 and 20 of 20 in control logic, with
+  release 1.3.1's five survivors, open on the row ``dcb:mutants:all`` as
+  before.
 
 Area
 ----
@@ -252,7 +256,8 @@ settings and file order:
      - 486,394.6
      - 3,089
 
-The groups keep their hierarchy. Against the same-settings run they lose 5 to
+``make equiv-dcol`` finds the new netlist equal to the RTL. The groups keep
+their hierarchy. Against the same-settings run they lose 5 to
 30 cells and 110 to 441 um2 each, 165 cells and 2,185 um2 together, and the
 flattened rest (column end, queue and arbiter) 12 cells and 192 um2. Each
 unit synthesized alone, with a 7.272 ns clock on its own pins:

@@ -326,6 +326,13 @@ because its gate changed.
 * ``match_copy`` never reset (``dcol_group.sv:102``, control). The control
   gate did not change, and release 1.3.1's reason holds.
 
+The top's run (``--only lock,design,mutants`` on the same sources) catches
+25 of 30 and 20 of 20 in control logic, with run R42's five survivors (the
+third status entry now at ``dcol_end.sv:263``), so the row
+``dcb:mutants:all`` stands as it is. Its draw lost one control mutant, the
+count gate's enable stuck at 1, which R42 had proved equivalent: the enable
+is now the bare ``bx_tick`` input.
+
 Figures
 -------
 
