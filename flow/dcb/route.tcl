@@ -168,6 +168,10 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
+# Cells that repair made larger than their paths need are sized down on
+# the global routes' wires, keeping 0.1 ns of setup, before setup and hold
+# are repaired once more.
+repair_timing -recover_power 100 -setup_margin 0.1
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -setup_margin 0.05 -hold_margin 0.0
