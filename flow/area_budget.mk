@@ -41,6 +41,32 @@ $(RELEASE_1_2_TREE)/build/eco/dcb/final.def:
 	  build/eco/dcb/final.def build/eco/synth/dcb/netlist.v build/dcol/final.def build/dcol/views/dcol.lef \
 	  > $(BUILD)/release_1_2/build.log 2>&1 || { tail -n 20 $(BUILD)/release_1_2/build.log; exit 1; }
 
+# RELEASE 1.4 AGAINST 1.3.1
+# The same budget for release 1.3.1 and the current build. Release 1.3.1 is
+# built from its commit in a tree of its own unless AREA_BUILD_1_3_1 points
+# at a copy of its build.
+RELEASE_1_3_1 := 6513df8
+RELEASE_1_3_1_TREE := $(BUILD)/release_1_3_1/tree
+AREA_BUILD_1_3_1 ?= $(RELEASE_1_3_1_TREE)/build
+
+.PHONY: area-budget-1-4 release-1-3-1-layouts
+
+area-budget-1-4: $(AREA_BUILD_1_3_1)/dcb/final.def
+	mkdir -p $(AREA)
+	$(call area_measure,1.3.1,$(AREA_BUILD_1_3_1),$(AREA_BUILD_1_3_1)/dcb/final.def,)
+	$(call area_measure,1.4,$(BUILD),$(BUILD)/dcb/final.def,)
+	python3 flow/area_budget.py report --budget $(AREA)/budget_1_3_1.json $(AREA)/budget_1_4.json --out $(AREA)/area_budget_1_4.rst
+
+release-1-3-1-layouts: $(RELEASE_1_3_1_TREE)/build/dcb/final.def
+
+$(RELEASE_1_3_1_TREE)/build/dcb/final.def:
+	rm -rf $(RELEASE_1_3_1_TREE)
+	mkdir -p $(RELEASE_1_3_1_TREE)/build
+	git archive $(RELEASE_1_3_1) | tar -x -C $(RELEASE_1_3_1_TREE)
+	$(MAKE) -C $(RELEASE_1_3_1_TREE) THREADS=$(THREADS) \
+	  build/dcb/final.def build/dcol/final.def build/dcol/views/dcol.lef \
+	  > $(BUILD)/release_1_3_1/build.log 2>&1 || { tail -n 20 $(BUILD)/release_1_3_1/build.log; exit 1; }
+
 # A copy of the partition's layout with its hold buffers renamed out of
 # every stage's names must fail as unclassified.
 area-budget-fails:
