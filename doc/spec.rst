@@ -335,8 +335,8 @@ flip-flops (when a synchronised discriminator differs from its edge
 flip-flop), count copy, expiry copy, trigger and control copies and drain
 data (when the any flag is set). From release 1.4 the count copy's gate opens
 on ``bx_tick_i`` and the expiry copy's on ``exp_step_i`` or ``flush_i``, and
-the trigger and control copies' gate still opens when an input differs from
-its copy. Every gate's test enable is ``test_mode_i``.
+the trigger and control copies lose their gate and load at every edge. Every
+gate's test enable is ``test_mode_i``.
 
 The group's any flag is a register kept equal to the OR of its match bits, so
 the grant-and-clear loop starts at a flop. ``dcol_arb`` grants the first group
@@ -1042,16 +1042,13 @@ exists, the enable compares the register's input with its output.
   group's synchronised discriminators differs from its edge flip-flop. The
   synchronisers' two stages stay ungated, because a discriminator can change
   in any cycle.
-* Each group's broadcast copies are behind three gates. The count copy's
-  opens on ``bx_tick_i`` and the expiry copy's on ``exp_step_i`` or
-  ``flush_i``. The trigger and control copies' gate opens when an input
-  differs from its copy, because a skipped trigger moves the trigger
-  timestamp with no strobe that the group sees, and a configuration load
-  reaches the partition with none either.
-* The column end's count delay for the overflow stamp has two stages behind
-  gates of their own. The first opens on ``bx_tick_i``. The second opens
-  when its input differs from it, because the column end holds the tick for
-  no cycle.
+* Each group's count and expiry copies are behind a gate each. The count
+  copy's opens on ``bx_tick_i`` and the expiry copy's on ``exp_step_i`` or
+  ``flush_i``. The trigger and control copies are ungated from release 1.4
+  (below).
+* The column end's count delay for the overflow stamp has two stages. The
+  first is behind a gate that opens on ``bx_tick_i``. The second is ungated
+  from release 1.4.
 * The top's own registers stay ungated. Gates for each entry of its register
   FIFOs and of the trigger FIFO and for the output buffer's, merge's and
   formatter's wide registers were built and laid out, but the registers
@@ -1077,6 +1074,40 @@ proof checks at every group and column end of the top:
 The rules hold from the release of the column's reset, which the top
 releases at the same edge as its own logic, with the count and the expiry
 timestamp at zero as the copies are.
+
+Release 1.4 also takes out the nine gates of each partition that save the
+least power for their area, because the partition still lies over its
+utilization band after every change that costs no power. The clock gate
+ranking note ranks all 65 gates of release 1.3.1's layout by the power that
+each saves on the workload per um2 of gate, enable and gated tree. Once the
+count, expiry and first delay gates open on strobes, the poorest are the
+ones that still compare 8 to 11 bits to open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - gate and enable um2
+     - saving on the workload
+   * - column end ``u_stamp_gate`` (``bx_delay != bx_stamp``)
+     - ``bx_stamp``
+     - 176.0
+     - 36.0 uW
+   * - ``u_control_gate`` of each group (four compares)
+     - ``trig_ts_copy``, ``match_copy``, ``flush_copy``, ``enable_copy``
+     - 1,879.8 for all eight
+     - 805.3 uW for all eight (96.0 to 105.6 uW each)
+
+Their registers load at every edge of the unit's plain clock, with their
+names, reset values and scan chains unchanged. A copy whose gate opens
+whenever its input differs from it already holds its input of the cycle
+before in every cycle, so no register takes another value in any cycle and
+no port sees a change. The ranking's figures are taken from release 1.3.1's
+routed layout. In each partition the change frees about 2,056 um2 of gates
+and enables and costs about 0.84 mW on the workload, so the partition is
+expected near 9.61 mW (goal 10.7 mW) and the block near 55.7 mW (goal
+58.0 mW). The registers keep their clock tree, whose area stays.
 
 The SRAM macros are a small line in the command's figures, because the
 activity it uses gives each pin a duty and takes the macro's access
@@ -1299,11 +1330,12 @@ Clock structure
   meet it at the slow corner.
 * Clock gates (``sg13g2_slgcp_1`` behind ``cg_cell``, with test enable) gate
   each group's slots and the active configuration registers, and from
-  release 1.3 most other registers (65 gates in each partition, 43 in the
-  top, section "Power", which gives what each gate opens on).
-* In the partition each band's seven gates hang on a gating buffer of the
-  band, beside its tap, and the column end's and queue's gates on a ninth in
-  the channel. In the top the active configuration's gate hangs on the
+  release 1.3 most other registers (65 gates in each partition up to
+  release 1.3.1, 56 from release 1.4, and 43 in the top; section "Power"
+  gives what each gate opens on).
+* In the partition each band's gates (six from release 1.4) hang on a
+  gating buffer of the band, beside its tap, and the column end's and
+  queue's gates on a ninth in the channel. In the top the active configuration's gate hangs on the
   spine, and the other gates on four gating buffers, one for each quarter of
   them from west to east. A gate of the top drives a tree one level deep,
   with leaf buffers beside it for runs of eight registers, so that the only
