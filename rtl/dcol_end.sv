@@ -176,7 +176,6 @@ module dcol_end (
   logic       lost;
   logic       dropped;
   logic       delay_clk;
-  logic       stamp_clk;
   logic       lost_clk;
 
   assign dropped = |group_overflow;
@@ -191,20 +190,13 @@ module dcol_end (
     end
   end
 
-  // The first stage loads on the tick, which marks every change of the count. Nothing here
-  // holds the tick for a cycle, so the second stage loads when its input differs from it.
+  // The first stage loads on the tick, which marks every change of the count. The second stage
+  // loads at every edge, since a gate for it would need the tick a cycle late or a compare.
   cg_cell u_delay_gate (
     .clk         (clk),
     .enable      (bx_tick),
     .test_enable (test_mode),
     .gclk        (delay_clk)
-  );
-
-  cg_cell u_stamp_gate (
-    .clk         (clk),
-    .enable      (bx_delay != bx_stamp),
-    .test_enable (test_mode),
-    .gclk        (stamp_clk)
   );
 
   cg_cell u_lost_gate (
@@ -222,7 +214,7 @@ module dcol_end (
     end
   end
 
-  always_ff @(posedge stamp_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bx_stamp <= '0;
     end else begin

@@ -36,8 +36,6 @@ module dcol_group #(
   logic       match_copy;
   logic       count_clk;
   logic       expiry_clk;
-  logic       control_clk;
-  logic       control_change;
 
   // The tick and step copies change in most cycles, so they stay on the ungated clock. The
   // block copy stays with them, because the group's mutant proof edits its lines as written.
@@ -56,10 +54,7 @@ module dcol_group #(
   // COPY CLOCK GATES
 
   // The count and the expiry timestamp change in different cycles of a crossing, so they have a
-  // gate each. A skipped trigger and a configuration load reach the group with no strobe, so the
-  // control copies load on a compare.
-  assign control_change = (trig_ts != trig_ts_copy) | (match_strobe != match_copy)
-                        | (flush != flush_copy) | (enable != enable_copy);
+  // gate each.
 
   // The top raises the tick in exactly the cycles in which the count differs from the last.
   cg_cell u_count_gate (
@@ -75,13 +70,6 @@ module dcol_group #(
     .enable      (exp_step | flush),
     .test_enable (test_mode),
     .gclk        (expiry_clk)
-  );
-
-  cg_cell u_control_gate (
-    .clk         (clk),
-    .enable      (control_change),
-    .test_enable (test_mode),
-    .gclk        (control_clk)
   );
 
   always_ff @(posedge count_clk or negedge rst_n) begin
@@ -100,7 +88,9 @@ module dcol_group #(
     end
   end
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  // A skipped trigger and a configuration load reach the group with no strobe, and a gate on a
+  // compare of these eleven bits cost more area than it saved power, so they load at every edge.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trig_ts_copy <= '0;
       match_copy   <= 1'b0;
