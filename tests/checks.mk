@@ -137,7 +137,7 @@ stamp-clock-proof-fails: $(FORMAL_SOURCES)
 
 # ENABLE PROOF
 # The group's count and expiry gates and the column end's first count stage open on the top's
-# strobes. Each unit of release 1.3.1, read from its commit, is proved equal to the current one
+# strobes, and the trigger and control copies and the second count stage have no gate. Each unit of release 1.3.1, read from its commit, is proved equal to the current one
 # at every output and register, once after a reset edge and once from a start of zeros, with the
 # count and expiry taken to move only with their strobes. The drive tasks prove those relations
 # at the pins of every group and column end of the top.
@@ -150,10 +150,11 @@ ENABLE_SOURCES := $(FORMAL_SOURCES) rtl/dcol_end.sv rtl/dcb.sv rtl/dcol.sv rtl/d
 ENABLE_PROOFS := group_proof group_zero end_proof end_zero drive_proof drive_zero
 
 # Each bad input with the assertion that it must fail: a strobe a cycle late, a term dropped,
-# the second count stage on the tick, flush lowered as the restart sets the expiry, and the
-# units' inputs left free.
+# an ungated copy that loads only at every other edge, flush lowered as the restart sets the
+# expiry, and the units' inputs left free.
 ENABLE_FAULTS := group_count_late:bx_count_copy_equal group_expiry_flush:exp_ts_copy_equal \
-  end_delay_late:bx_delay_equal end_stamp_tick:bx_stamp_equal \
+  group_trigger_alternate:trig_ts_copy_equal \
+  end_delay_late:bx_delay_equal end_stamp_alternate:bx_stamp_equal \
   drive_flush_early:expiry_moves_on_step_or_flush drive_tick_late:count_moves_on_tick \
   group_free:bx_count_copy_equal,exp_ts_copy_equal end_free:bx_delay_equal
 

@@ -1,14 +1,22 @@
 import argparse
+import re
 import subprocess
 import sys
 
 COUNT_GATE = "    .enable      (bx_tick),\n    .test_enable (test_mode),\n    .gclk        (count_clk)\n"
 EXPIRY_GATE = "    .enable      (exp_step | flush),\n"
 DELAY_GATE = "  cg_cell u_delay_gate (\n    .clk         (clk),\n    .enable      (bx_tick),\n"
-STAMP_ENABLE = "    .enable      (bx_delay != bx_stamp),\n"
 RESTART_FLUSH = "flush <= (mode == MODE_RESTART) || "
 TRACKER_STATE = "  logic       bx_running;\n"
 TRACKER_TICK = "      bx_tick <= (binary != bx_count);\n"
+ALTERNATE = ("  logic alternate;\n\n"
+             "  always_ff @(posedge clk or negedge rst_n) begin\n"
+             "    if (!rst_n) begin\n"
+             "      alternate <= 1'b0;\n"
+             "    end else begin\n"
+             "      alternate <= ~alternate;\n"
+             "    end\n"
+             "  end\n\n")
 
 
 def replace_once(text, old, new):
@@ -37,9 +45,29 @@ def delay_late(text):
     return replace_once(text, DELAY_GATE, late + DELAY_GATE.replace("(bx_tick)", "(tick_late)"))
 
 
-# The column end's second count stage loads on the tick, as the first does.
-def stamp_on_tick(text):
-    return replace_once(text, STAMP_ENABLE, STAMP_ENABLE.replace("bx_delay != bx_stamp", "bx_tick"))
+# A register of the plain clock loads only at every other edge, from a flop that toggles at each.
+def every_other_edge(text, register, source):
+    pattern = re.compile(r"^      " + re.escape(register) + r" +<= " + re.escape(source) + r";\n", re.MULTILINE)
+    found = pattern.findall(text)
+    if len(found) != 1:
+        sys.exit(f"enable_copy: the load of {register} from {source} found {len(found)} times, expected once")
+    load = found[0]
+    start = text.index(load)
+    block = text.rfind("  always_ff @(posedge clk or negedge rst_n) begin\n", 0, start)
+    if block < 0:
+        sys.exit(f"enable_copy: the load of {register} is not in a block of the plain clock")
+    skipping = "      if (alternate) begin\n  " + load + "      end\n"
+    return text[:block] + ALTERNATE + text[block:start] + skipping + text[start + len(load):]
+
+
+# The group's trigger timestamp copy skips every other edge.
+def trigger_alternate(text):
+    return every_other_edge(text, "trig_ts_copy", "trig_ts")
+
+
+# The column end's second count stage skips every other edge.
+def stamp_alternate(text):
+    return every_other_edge(text, "bx_stamp", "bx_delay")
 
 
 # Trigger control lowers flush in the cycle that sets the expiry timestamp at the restart's end.
@@ -59,7 +87,8 @@ FAULTS = {
     "count-late": count_late,
     "expiry-without-flush": expiry_without_flush,
     "delay-late": delay_late,
-    "stamp-on-tick": stamp_on_tick,
+    "trigger-alternate": trigger_alternate,
+    "stamp-alternate": stamp_alternate,
     "flush-early": flush_early,
     "tick-late": tick_late,
 }
