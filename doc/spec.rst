@@ -761,8 +761,11 @@ SRAM read. The 2P macro's clock to output is 5.25 ns at the slow corner, and
 and with 0.2 ns of clock skew 0.95 ns is left for the output wire and the
 capture flop's setup, so the capture register sits at the macro's output pins.
 The 1P macro's 5.15 ns becomes 5.79 ns and leaves 1.26 ns. The macros' input
-hold time is 0.85 to 1.03 ns at the slow corner. Hold on their address, data
-and control inputs is repaired with delay cells and a margin of 0.1 ns.
+hold time is 0.85 to 1.03 ns at the slow corner. From release 1.4 the macros
+are clocked 0.4 ns ahead of the registers at slow (section "Clock
+structure"), which gives the read 0.4 ns more and takes it from the writes,
+which had 1.6 ns or more to spare. Hold on their address, data and control
+inputs is repaired with delay cells to the constraints' own margin.
 
 Trigger broadcast. The column's trigger register drives eight group copies,
 and each copy drives 16 slots, so no net has more than 16 loads and none
@@ -1341,9 +1344,20 @@ Clock structure
   with leaf buffers beside it for runs of eight registers, so that the only
   net above the leaf level behind it stays a few rows long under the trunk
   rule.
+* The leaf trees are built with buffers up to the eighth strength and up to
+  300 um between buffers (from release 1.4; 150 um before, which gave the
+  queue's capture gate seven levels and set the latency of every other
+  entry).
 * The trees are balanced by chains of delay cells (about 0.6 ns each at
   slow) and buffers, in front of the taps and gating buffers and, within a
   set of gates, behind the earlier gates.
+* The SRAMs are clocked ahead of the registers: their entries are balanced
+  to 0.4 ns before the others at slow, by their own buffer in ``dcol`` and by
+  their two buffers in ``dcb`` (from release 1.4). Their inputs ask up to
+  0.84 ns of hold at slow and had 1.6 ns or more of setup to spare, while
+  their read paths were the worst setup paths of both levels. The lead stays
+  inside the 0.5 ns that registers on port paths may lie from the mean
+  arrival.
 
 Grade
 -----
@@ -1369,7 +1383,11 @@ Scan
 
 Scan is mux-D, with ``sg13g2_sdfrbpq_1``. Flops are swapped after the
 floorplan, and chains are stitched by location after a first global
-placement, one clock domain per chain. A synchroniser's first stage feeds only
+placement, one clock domain per chain. Once the clock tree stands, each
+chain is cut into windows of 16 neighbouring flops, and the flops of a
+window are ordered by their clock path, so that a link mostly joins flops
+of one leaf (from release 1.4; links between subtrees that part near the
+root took a hold buffer each). A synchroniser's first stage feeds only
 its second stage, in the chain as in function, so no chain ends on a first
 stage and the scan path adds no load to a node that may be metastable.
 
