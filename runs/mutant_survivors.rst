@@ -333,6 +333,27 @@ third status entry now at ``dcol_end.sv:263``), so the row
 count gate's enable stuck at 1, which R42 had proved equivalent: the enable
 is now the bare ``bx_tick`` input.
 
+Without the groups' control gates and the column end's stamp gate (Clock
+gates taken out of the partition, section "Control and stamp gates") the
+partition's run catches 29 of 30 (one more proved equivalent) and 18 of 20
+in control logic (two proved equivalent), both above their bars. The draw
+moved with the changed lines. The survivors are:
+
+* ``bx_count_copy`` never reset (``dcol_group.sv:75``, group 3, all). Its
+  gate is unchanged and the reason above holds.
+* ``match_copy`` never reset in groups 0 and 1 (``dcol_group.sv:93``,
+  control), the second one new. The copy now loads ``match_strobe`` at every
+  edge, and without its reset it does so through the core reset as well. The
+  column end clears ``match_strobe`` in the same reset, so the copy holds 0
+  from the first edge of the reset on, as the unchanged copy does. Before
+  that edge a stale 1 meets only slots that the reset holds empty, and if
+  the clock stood still through the whole reset, it meets them once more at
+  the first edge after the release, where no slot is valid yet. A match
+  needs a valid, closed slot, so no match bit is set and the slot gate's
+  extra opening loads nothing. From a start of zeros both copies follow
+  ``match_strobe`` alike. The mutant changes no output, and the command's
+  proof did not decide it within its limit.
+
 Figures
 -------
 
