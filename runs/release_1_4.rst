@@ -172,6 +172,48 @@ dcb-check-floorplan``.
      - 52.95%
      - 171 / 284
 
+   * - X9
+     - the SRAMs clocked 0.4 ns ahead
+     - 53.95%
+     - 52.91%
+     - 153 / 338
+   * - X10
+     - the strobe enables (RTL, commit ``c11db7c``), synthesized again
+     - 53.66%
+     - 52.68%
+     - 175 / 168
+   * - X11
+     - power recovery on global routes
+     - 53.59%
+     - 52.59%
+     - 174 / 207
+   * - X12
+     - X10 with the control and column-end stamp gates taken out (RTL,
+       commit ``577684c``)
+     - 53.40%
+     - 52.48%
+     - 148 / 148
+   * - X13
+     - X12 with power recovery and hold into the SRAMs at the constraints'
+       own margin
+     - 53.36%
+     - 52.43%
+     - 99 / 245
+
 Windows of 32 saved nothing over 16 and were not kept. X0 shows what the
 margins cost: without the length-limit buffers the top's estimates padded
-over 300 more hold cells, which X1 took back.
+over 300 more hold cells, which X1 took back. The SRAMs' lead (X9) saved
+little area in the partition, where repair took the time it freed, but
+raised its setup at slow from +0.590 to +0.857 ns (func), and the top's
+from +0.479 to +0.947 ns. Power recovery (X11) saved 728 um2 in each
+partition and 1,804 um2 at the top when setup had room, and cost 0.41 ns
+of the partition's setup in func and 0.39 ns in shift.
+
+After the strobe enables (X10) the partition still lay 0.16 points over its
+band and the block 0.18 points, with every change that costs no power taken.
+Gates then went in the order of ``runs/gate_ranking.rst``, counting only
+the gate, its enable and its gated tree that would go: the column end's
+stamp gate (36.0 uW on about 226 um2) and the eight groups' control gates
+(96.0 to 105.6 uW each on about 324 um2). The count, expiry and delay
+gates, whose compares had gone, stayed. The ranking's figures give the
+power cost as 0.84 mW for each partition.
