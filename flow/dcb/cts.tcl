@@ -729,9 +729,9 @@ detailed_placement
 # repaired once with the case analysis lifted, and kept from later repairs,
 # which would take their buffers out again. Routing lengthens their long
 # nets past the estimate, so these are cut at 400 um and keep a wide margin.
-# The 400 um limit is meant for these trees alone: every other net is held
-# for the call, since it put over 900 buffers on the long nets from the
-# partitions, which the general repair below cuts at 800 um.
+# The length limit is meant for these trees alone: every other net is held
+# for the call, since the limit put over 900 buffers on the long nets from
+# the partitions, where slew and timing repairs decide.
 proc held_tree {net} {
   global held_nets held_cells
   lappend held_nets [$net getName]
@@ -788,12 +788,9 @@ source flow/common/scenes.tcl
 # Setup, slew and load keep a margin for the wires to come. Hold is repaired
 # to zero on these estimates, and the ECO stage keeps its margin on
 # extracted wires: with 0.05 ns here and at global route the top took about
-# 350 more hold cells (trial layout X0 against X1). Nets are cut at 800 um:
-# one net of 1,674 um from a partition's output into the merge, behind an
-# sg13g2_buf_8, read 0.451 ns of slew in the ECO stage and 0.954 ns at
-# sign-off (run R46), against 0.9 ns.
+# 350 more hold cells (trial layout X0 against X1).
 estimate_parasitics -placement
-repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 800
+repair_design -slew_margin 15 -cap_margin 15
 source flow/common/gate_enables.tcl
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -setup_margin 0.1 -hold_margin 0.0
