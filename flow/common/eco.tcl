@@ -479,12 +479,17 @@ proc eco_antennas {report} {
 }
 
 # The database is written before the next extraction, which can drop the
-# router's patches.
+# router's patches. Nets whose wires a round took out itself are listed in
+# eco_unrouted_nets, and are routed again with the touched ones.
 proc eco_end_round {reports} {
   eco_legalize $::eco_round_cells
   eco_release_clock_network
   global_connect
   set nets [eco_touched_nets $::eco_round_cells $::eco_round_pins]
+  if {[info exists ::eco_unrouted_nets]} {
+    set nets [lsort -unique [concat $nets $::eco_unrouted_nets]]
+    set ::eco_unrouted_nets {}
+  }
   puts "eco: round [dict get $::eco_round number], [llength $nets] nets to route again"
   eco_reroute $nets $reports/eco_route_drc.rpt
   set trunks [eco_mend_trunks $reports]

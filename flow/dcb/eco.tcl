@@ -122,11 +122,39 @@ set eco_limit_margin 35
 
 # BEFORE
 set before [eco_before $reports {clk_core clk_bx clk_ring} $trunk_net_names]
+set now $before
+
+# LONG NETS
+# Sign-off read 0.954 ns of slew on a 1,674 um net from a partition's output
+# into the merge, behind an sg13g2_buf_8, where this stage read 0.451 ns
+# (run R46). Every signal net with over 1,000 um of routed wire loses its
+# wires for a round of its own, so that design repair cuts it at 800 um as
+# it cuts a net that is not routed yet, and is routed again.
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [$net getWire] ne "NULL"
+      && [[$net getWire] getLength] > 1000 * [$block getDbUnitsPerMicron]} {
+    lappend long_nets $net
+  }
+}
+puts "eco: [llength $long_nets] nets over 1,000 um of wire"
+if {[llength $long_nets] > 0} {
+  eco_begin_round
+  foreach net $long_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set ::eco_unrouted_nets [lmap net $long_nets {$net getName}]
+  repair_design -max_wire_length 800 -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+  eco_step design
+  set diodes [partition_diodes [eco_touched_nets $eco_round_cells $eco_round_pins]]
+  dict set eco_round partition_diodes $diodes
+  puts "eco: $diodes diodes on the partitions' nets"
+  set now [eco_end_round $reports]
+}
 
 # REPAIR
 # A round repairs what the last measure found, routes the touched nets again
 # and measures anew, three rounds at most.
-set now $before
 for {set round 1} {$round <= 3} {incr round} {
   set need_design [expr {[eco_limit_count [dict get $now limits] free $eco_limit_margin] > 0}]
   set need_setup [expr {[eco_worst $now setup] < $setup_margin}]
