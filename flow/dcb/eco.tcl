@@ -127,25 +127,43 @@ set now $before
 # LONG NETS
 # Sign-off read 0.954 ns of slew on a 1,674 um net from a partition's output
 # into the merge, behind an sg13g2_buf_8, where this stage read 0.451 ns
-# (run R46). Every signal net with over 1,000 um of routed wire loses its
-# wires for a round of its own, so that design repair cuts it at 800 um as
-# it cuts a net that is not routed yet, and is routed again.
+# (run R46); that net had 1,895 um of routed wire, and no shorter net read
+# over the limit. Every signal net with over 1,600 um of routed wire loses
+# its wires for a round of its own, so that design repair cuts it at 800 um
+# as it cuts a net that is not routed yet, and setup is repaired on the new
+# buffers before the nets are routed again. Every other net is held for the
+# round. With 1,000 um and the whole design open to the repair, the round
+# rerouted 564 nets and the trunk mending that followed diverged (layout
+# L8), and at 1,600 um it rerouted 555 nets and left 0.051 ns of setup
+# (layout L9).
 set long_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [$net getWire] ne "NULL"
-      && [[$net getWire] getLength] > 1000 * [$block getDbUnitsPerMicron]} {
+      && [[$net getWire] getLength] > 1600 * [$block getDbUnitsPerMicron]} {
     lappend long_nets $net
   }
 }
-puts "eco: [llength $long_nets] nets over 1,000 um of wire"
+puts "eco: [llength $long_nets] nets over 1,600 um of wire"
 if {[llength $long_nets] > 0} {
   eco_begin_round
   foreach net $long_nets {
     odb::dbWire_destroy [$net getWire]
   }
   set ::eco_unrouted_nets [lmap net $long_nets {$net getName}]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && $net ni $long_nets} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
   repair_design -max_wire_length 800 -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
   eco_step design
+  repair_timing -setup -setup_margin 0.15 -skip_cell_moves -skip_placing_again
+  eco_step setup
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   set diodes [partition_diodes [eco_touched_nets $eco_round_cells $eco_round_pins]]
   dict set eco_round partition_diodes $diodes
   puts "eco: $diodes diodes on the partitions' nets"
