@@ -140,11 +140,12 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # Ungated registers hang on the tap of the band that they stand in, and the
-# queue macros on a buffer of their own. A clock gate hangs on the gating buffer of the band that holds
-# most of its registers, wherever the gate itself was placed, and the gates
-# of the column end and the queue on a ninth one in the channel. A
-# gating buffer drives a band's seven gates itself, so that the gated trees
-# start one level up; the tree builder spreads only a larger set.
+# queue macros on a buffer of their own. A clock gate hangs on the gating
+# buffer of the band that holds most of its registers, wherever the gate
+# itself was placed, and the gates of the column end and the queue on a
+# ninth one in the channel. A gating buffer drives a band's gates itself
+# (six from release 1.4), so that the gated trees start one level up; the
+# tree builder spreads only a larger set.
 set gates {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
