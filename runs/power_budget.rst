@@ -1154,3 +1154,647 @@ Bursts and idle time: the same run's power in a window of the workload (mW):
      - 9.95
      - 0.19
      - 35.37
+
+Release 1.4
+-----------
+
+The partition's figures come from run R45 and the top's from run R47
+(release 1.4's layouts L6 and L11), and the window runs are ``--only
+power`` runs of the same build (``make power-budget``). Against release
+1.3.1 (runs R41 and R42, whose sign-off figures are in the first columns;
+their lines were not drawn again), by the sign-off command's figures (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release
+     - power
+     - clock
+     - sequential
+     - combinational
+     - macro
+   * - ``dcol``
+     - 1.3.1
+     - 8.773
+     - 3.891
+     - 4.021
+     - 0.713
+     - 0.148
+   * - ``dcol``
+     - 1.4
+     - 8.588
+     - 3.332
+     - 4.479
+     - 0.628
+     - 0.148
+   * - ``dcb``
+     - 1.3.1
+     - 52.298
+     - 6.240
+     - 9.689
+     - 1.071
+     - 35.298
+   * - ``dcb``
+     - 1.4
+     - 50.520
+     - 5.269
+     - 9.697
+     - 0.998
+     - 34.556
+
+Each partition's clock fell by 0.56 mW: its tree has 749 cells (3.15 mW)
+where release 1.3's budget counted 910 (3.73 mW), with no sixteenth-strength
+buffer and shorter balance chains. Its
+sequential power rose by 0.46 mW, because the control copies and the
+column end's second count stage now load at every edge (the ranking's
+figure for those nine gates was 0.84 mW, of which the tree's share now
+falls in the clock line); 477 of the 3,089 flip-flops are behind no gate
+(380 before). In a burst a partition uses 9.80 mW (10.07 in release 1.3)
+and between bursts 6.40 mW (6.42). The top's own cells fell by about 1 mW,
+mostly in the clock trees and the repair buffers that the length limit no
+longer puts on its long nets.
+
+dcol, release 1.4
+~~~~~~~~~~~~~~~~~
+
+The sign-off command's figures (mW unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - power
+     - internal
+     - switching
+     - leakage
+     - clock
+     - sequential
+     - combinational
+     - macro
+     - workload ns
+     - energy nJ
+   * - 8.59
+     - 6.58
+     - 2.00
+     - 0.005
+     - 3.33
+     - 4.48
+     - 0.63
+     - 0.15
+     - 19479
+     - 167.3
+
+Lines by unit, from the run's instance table (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - cells
+     - internal
+     - switching
+     - leakage
+     - total
+     - share
+   * - cells: synchronisers
+     - 256
+     - 1.517
+     - 0.002
+     - 0.0002
+     - 1.518
+     - 17.7%
+   * - cells: edge flops
+     - 128
+     - 0.023
+     - 0.001
+     - 0.0001
+     - 0.024
+     - 0.3%
+   * - cells: slot timestamps
+     - 1024
+     - 0.078
+     - 0.002
+     - 0.0007
+     - 0.080
+     - 0.9%
+   * - cells: slot state and ToT
+     - 1024
+     - 0.984
+     - 0.005
+     - 0.0007
+     - 0.990
+     - 11.5%
+   * - groups: clock gates
+     - 48
+     - 0.152
+     - 0.008
+     - 0.0000
+     - 0.160
+     - 1.9%
+   * - groups: broadcast copies
+     - 240
+     - 0.877
+     - 0.046
+     - 0.0002
+     - 0.924
+     - 10.8%
+   * - groups: cell and drain logic
+     - 13191
+     - 0.269
+     - 0.118
+     - 0.0016
+     - 0.388
+     - 4.5%
+   * - column end
+     - 121
+     - 0.207
+     - 0.005
+     - 0.0001
+     - 0.212
+     - 2.5%
+   * - queue macros
+     - 2
+     - 0.147
+     - 0.001
+     - 0.0003
+     - 0.148
+     - 1.7%
+   * - queue
+     - 750
+     - 0.554
+     - 0.017
+     - 0.0002
+     - 0.570
+     - 6.6%
+   * - clock tree
+     - 749
+     - 1.700
+     - 1.446
+     - 0.0003
+     - 3.147
+     - 36.6%
+   * - repair buffers
+     - 2751
+     - 0.054
+     - 0.301
+     - 0.0003
+     - 0.355
+     - 4.1%
+   * - partition logic
+     - 1148
+     - 0.024
+     - 0.048
+     - 0.0001
+     - 0.072
+     - 0.8%
+   * - other
+     - 1
+     - 0.000
+     - 0.000
+     - 0.0000
+     - 0.000
+     - 0.0%
+
+Instances in the line "other": rebufferN_N (1).
+
+Clock trees by domain (buffers and their power, mW), and flip-flops behind no clock gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - tree cells
+     - tree mW
+     - flip-flops
+     - behind no gate
+   * - clk_core
+     - 749
+     - 3.147
+     - 3089
+     - 477 (15.4%)
+
+Clock gates (open share: gated clock edges over clock edges on the workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - count
+     - flip-flops behind
+     - open share, mean
+     - min
+     - max
+   * - ``g_group[*].u_group.u_count_gate.u_gate``
+     - 8
+     - 64
+     - 28.1%
+     - 28.1%
+     - 28.1%
+   * - ``g_group[*].u_group.u_data_gate.u_gate``
+     - 8
+     - 64
+     - 10.8%
+     - 2.4%
+     - 19.1%
+   * - ``g_group[*].u_group.u_edge_gate.u_gate``
+     - 8
+     - 128
+     - 2.3%
+     - 2.3%
+     - 2.5%
+   * - ``g_group[*].u_group.u_expiry_gate.u_gate``
+     - 8
+     - 64
+     - 32.0%
+     - 32.0%
+     - 32.0%
+   * - ``g_group[*].u_group.u_slot_gate.u_gate``
+     - 8
+     - 1024
+     - 16.7%
+     - 8.2%
+     - 25.3%
+   * - ``g_group[*].u_group.u_stamp_gate.u_gate``
+     - 8
+     - 1024
+     - 1.2%
+     - 1.2%
+     - 1.2%
+   * - ``u_end.u_count_gate.u_gate``
+     - 1
+     - 9
+     - 20.3%
+     - 20.3%
+     - 20.3%
+   * - ``u_end.u_delay_gate.u_gate``
+     - 1
+     - 8
+     - 28.1%
+     - 28.1%
+     - 28.1%
+   * - ``u_end.u_lost_gate.u_gate``
+     - 1
+     - 8
+     - 0.0%
+     - 0.0%
+     - 0.0%
+   * - ``u_end.u_status_gate.u_gate``
+     - 1
+     - 40
+     - 2.4%
+     - 2.4%
+     - 2.4%
+   * - ``u_end.u_trigger_gate.u_gate``
+     - 1
+     - 8
+     - 1.2%
+     - 1.2%
+     - 1.2%
+   * - ``u_end.u_word_gate.u_gate``
+     - 1
+     - 19
+     - 19.1%
+     - 19.1%
+     - 19.1%
+   * - ``u_queue.u_buffer_gate.u_gate``
+     - 1
+     - 114
+     - 28.5%
+     - 28.5%
+     - 28.5%
+   * - ``u_queue.u_capture_gate.u_gate``
+     - 1
+     - 38
+     - 12.0%
+     - 12.0%
+     - 12.0%
+
+SRAM macros: accesses per cycle on the workload by port and kind, from the duty of the port's
+enables (the wrappers raise write and read enables only with the macro enable, never both), the
+cycles enabled with neither, the typical Liberty energy of each access, the power that those
+accesses give at the signed-off period, and the macro's power in the command's instance table
+(both ports, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - port
+     - writes per cycle
+     - reads per cycle
+     - enabled idle
+     - pJ write / read
+     - from Liberty
+     - in the run
+   * - ``u_queue.u_bank0.u_macro``
+     - A
+     - 0.0803
+     - 0.0000
+     - 0.0000
+     - 33.4 / 26.0
+     - 0.369
+     - 0.074
+   * - ``u_queue.u_bank0.u_macro``
+     - B
+     - 0.0000
+     - 0.0803
+     - 0.0000
+     - 33.4 / 26.0
+     - 0.287
+     -
+   * - ``u_queue.u_bank1.u_macro``
+     - A
+     - 0.0803
+     - 0.0000
+     - 0.0000
+     - 33.4 / 26.0
+     - 0.369
+     - 0.074
+   * - ``u_queue.u_bank1.u_macro``
+     - B
+     - 0.0000
+     - 0.0803
+     - 0.0000
+     - 33.4 / 26.0
+     - 0.287
+     -
+
+Bursts and idle time: the same run's power in a window of the workload (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - from ns
+     - to ns
+     - power
+     - clock
+     - sequential
+     - combinational
+     - macro
+   * - burst
+     - 3247
+     - 4900
+     - 9.80
+     - 3.58
+     - 5.22
+     - 0.73
+     - 0.28
+   * - idle
+     - 16000
+     - 18800
+     - 6.40
+     - 2.73
+     - 3.22
+     - 0.44
+     - 0.00
+
+dcb, release 1.4
+~~~~~~~~~~~~~~~~
+
+The sign-off command's figures (mW unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - power
+     - internal
+     - switching
+     - leakage
+     - clock
+     - sequential
+     - combinational
+     - macro
+     - workload ns
+     - energy nJ
+   * - 50.52
+     - 12.77
+     - 3.40
+     - 0.004
+     - 5.27
+     - 9.70
+     - 1.00
+     - 34.56
+     - 19479
+     - 984.1
+
+Lines by unit, from the run's instance table (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - cells
+     - internal
+     - switching
+     - leakage
+     - total
+     - share
+   * - partitions
+     - 4
+     - 34.350
+     - 0.000
+     - 0.0000
+     - 34.350
+     - 68.0%
+   * - output buffer macros
+     - 414
+     - 0.206
+     - 0.000
+     - 0.0004
+     - 0.206
+     - 0.4%
+   * - output buffer
+     - 1197
+     - 3.998
+     - 0.032
+     - 0.0005
+     - 4.030
+     - 8.0%
+   * - merge
+     - 528
+     - 1.952
+     - 0.026
+     - 0.0003
+     - 1.978
+     - 3.9%
+   * - formatter
+     - 467
+     - 1.662
+     - 0.015
+     - 0.0002
+     - 1.677
+     - 3.3%
+   * - trigger path
+     - 1195
+     - 1.434
+     - 0.006
+     - 0.0005
+     - 1.441
+     - 2.9%
+   * - crossing counter and tracking
+     - 43
+     - 0.166
+     - 0.006
+     - 0.0000
+     - 0.172
+     - 0.3%
+   * - configuration ring
+     - 1583
+     - 0.351
+     - 0.000
+     - 0.0007
+     - 0.352
+     - 0.7%
+   * - reset synchronisers
+     - 24
+     - 0.049
+     - 0.000
+     - 0.0000
+     - 0.049
+     - 0.1%
+   * - clock tree
+     - 669
+     - 2.717
+     - 2.549
+     - 0.0003
+     - 5.266
+     - 10.4%
+   * - repair buffers
+     - 3649
+     - 0.093
+     - 0.415
+     - 0.0005
+     - 0.509
+     - 1.0%
+   * - antenna diodes
+     - 1029
+     - -0.000
+     - 0.000
+     - 0.0000
+     - 0.000
+     - 0.0%
+   * - top logic
+     - 8272
+     - 0.139
+     - 0.349
+     - 0.0009
+     - 0.489
+     - 1.0%
+   * - other
+     - 3
+     - 0.000
+     - 0.000
+     - 0.0000
+     - 0.000
+     - 0.0%
+
+Instances in the line "other": scan_en_i_polarity (1), scan_en_i_released (1), test_mode_i_released (1).
+
+Clock trees by domain (buffers and their power, mW), and flip-flops behind no clock gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - tree cells
+     - tree mW
+     - flip-flops
+     - behind no gate
+   * - clk_core
+     - 467
+     - 4.776
+     - 1988
+     - 1464 (73.6%)
+   * - clk_bx
+     - 94
+     - 0.379
+     - 596
+     - 596 (100.0%)
+   * - clk_ring
+     - 108
+     - 0.111
+     - 535
+     - 535 (100.0%)
+
+Clock gates (open share: gated clock edges over clock edges on the workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - count
+     - flip-flops behind
+     - open share, mean
+     - min
+     - max
+   * - ``u_cfg_active.u_gate.u_gate``
+     - 1
+     - 524
+     - 3.3%
+     - 3.3%
+     - 3.3%
+
+SRAM macros: accesses per cycle on the workload by port and kind, from the duty of the port's
+enables (the wrappers raise write and read enables only with the macro enable, never both), the
+cycles enabled with neither, the typical Liberty energy of each access, the power that those
+accesses give at the signed-off period, and the macro's power in the command's instance table
+(both ports, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - port
+     - writes per cycle
+     - reads per cycle
+     - enabled idle
+     - pJ write / read
+     - from Liberty
+     - in the run
+   * - ``u_out_buf.g_bank[0].u_sram.u_macro``
+     - A
+     - 0.0000
+     - 0.0000
+     - 0.0000
+     - 63.4 / 49.6
+     - 0.000
+     - 0.103
+   * - ``u_out_buf.g_bank[1].u_sram.u_macro``
+     - A
+     - 0.0000
+     - 0.0000
+     - 0.0000
+     - 63.4 / 49.6
+     - 0.000
+     - 0.103
+
+Bursts and idle time: the same run's power in a window of the workload (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - from ns
+     - to ns
+     - power
+     - clock
+     - sequential
+     - combinational
+     - macro
+   * - burst
+     - 3247
+     - 4900
+     - 51.19
+     - 5.22
+     - 9.92
+     - 1.39
+     - 34.66
+   * - idle
+     - 16000
+     - 18800
+     - 49.70
+     - 5.22
+     - 9.93
+     - 0.20
+     - 34.35
