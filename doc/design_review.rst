@@ -6,7 +6,8 @@ plan worked concrete cases through it, and the plan was fixed for every fault
 they could show. Cases R1 to R12 come from that review, and C1 to C5 from a
 second review of the revised plan. Cases D1 to D10 are weaknesses found while
 closing the layout on the outline fixed at RTL freeze, E1 is the finding
-that release 1.2 fixes, P1 release 1.3's, and V1 and E2 release 1.3.1's. The specification carries every fix. The test names are runs of the top-level testbench, which
+that release 1.2 fixes, P1 release 1.3's, V1 and E2 release 1.3.1's, and A1
+release 1.4's. The specification carries every fix. The test names are runs of the top-level testbench, which
 checks every event against the reference model. All twelve runs pass in the
 sign-off bench check, in Verilator, and in the four-state simulator.
 
@@ -399,3 +400,30 @@ sign-off bench check, in Verilator, and in the four-state simulator.
        ``tests/cases/trigger_in_reset.txt``), ``make
        partition-reset-fails``, ``runs/partition_reset.rst``
      - fixed in release 1.3.1
+   * - A1
+     - Release 1.3's power work left the routed cells at 54.61% of the
+       partition's frozen core and 53.84% of the block's, over the bands of
+       53.5% and 52.5%. Its causes, read in release 1.3.1's layouts: the
+       tree builder's 150 um spacing gave one gated tree seven levels and
+       set every other entry's delay chain; chains stitched before the tree
+       crossed subtrees and each such link took a hold buffer at slow; hold
+       was padded on estimates and into the SRAMs with 0.1 ns more than the
+       constraints ask; 17 gates opened on eight-bit compares; the top's
+       length-limited repair of the constant enable trees cut every other
+       net at 400 um (956 cells), and every scan enable driver had been
+       raised to the fourth strength.
+     - medium
+     - Leaf trees at 300 um with buffers up to the eighth strength; chains
+       ordered by clock path after the tree; the SRAMs clocked 0.4 ns ahead;
+       hold repaired to zero before routing; strobe enables in place of 17
+       compares; the top's length limit held to the enable trees, and nets
+       over 1,000 um of routed wire cut at 800 um in the ECO stage; scan
+       enable drivers raised by measured slew;
+       power recovery on global routes; the column end's stamp gate and the
+       eight control gates taken out in the order of the gate ranking.
+     - trial layouts X0 to X13 and layouts L6 to L8
+       (``runs/release_1_4.rst``), ``make dcol-check-floorplan-routed dcb-check-floorplan``,
+       ``make enable-proof enable-proof-fails``, ``make area-budget-1-4``,
+       ``runs/gate_ranking.rst``, ``runs/gate_removal.rst``, the sign-off
+       runs of release 1.4
+     - fixed in release 1.4

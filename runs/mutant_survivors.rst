@@ -354,6 +354,20 @@ moved with the changed lines. The survivors are:
   ``match_strobe`` alike. The mutant changes no output, and the command's
   proof did not decide it within its limit.
 
+The top's whole runs of release 1.4 (R46 and after, on the sources without
+the control and stamp gates) draw anew, and catch 24 of 30 with six
+survivors: release 1.1's four unobservable ones, the clock inverted at a
+stamp gate's pin (``make stamp-clock-proof``), and ``block_copy`` never
+reset (``dcol_group.sv:42``, group 5 of column 3). The last is the mutant
+that ``make mutant-proof`` stands in for since release 1.2: the copy loads
+``block`` at every edge, also through the reset, and the proof shows the
+group with it never reset equal to the unchanged group at every output,
+from reset and from all registers at zero. Its lines did not change; the
+draw came to it because the changed lines moved every later site. The
+command's own proof did not decide it within its limit, as in releases 1.3
+and 1.3.1, so it counts as a survivor. The row ``dcb:mutants:all`` names it
+with the stamp gate's clock.
+
 Figures
 -------
 
