@@ -217,3 +217,148 @@ stamp gate (36.0 uW on about 226 um2) and the eight groups' control gates
 (96.0 to 105.6 uW each on about 324 um2). The count, expiry and delay
 gates, whose compares had gone, stayed. The ranking's figures give the
 power cost as 0.84 mW for each partition.
+
+Layouts
+-------
+
+Each layout ran ``make build/dcol/final.gds build/dcb/final.gds`` (or the
+top alone) in the working build with 8 threads.
+
+L6, commit ``cce3ef2`` (the sources of trial X13, to which both levels came
+out byte for byte equal): partition at 53.36%, block at 52.43%. The
+partition's ECO stage closed at once (setup +0.232 ns func and +0.711 ns
+shift at slow, hold +0.055 ns at fast). Run R45 signed the partition off.
+Run R46 on the top failed the electrical check on one net::
+
+  fail slew/func/slow_1p08V_125C: 6 pins over; worst _10026_/B 0.9543 ns (at most 0.9), _10686_/A 0.9542 ns (at most 0.9)
+
+The net runs 1,895 um (1,540 um of it on Metal5, 111 vias) from the output
+of ``u_dcol3`` through an ``sg13g2_buf_8`` to six gates of the merge. The
+ECO stage read 0.451 ns of slew at those pins, under its 35% margin, so it
+repaired nothing there. Release 1.3.1 had cut every net of the top at 400
+um, and so never met such a net. At the same pins 431 nets of over 600 um
+read up to 0.56 ns in the ECO stage without failing at sign-off, so the
+sign-off read this one net twice as slow as the flow did, and no longer
+net read over the limit.
+
+L7, commit ``c1b6308``: a cut at 800 um in the top's clock tree stage (210
+``max_length`` cells there). The placement moved, the route stage left
+``clk_core_east_trunk`` off its layers after 21 rounds, and the ECO stage's
+trunk mending diverged (198, then 603 up to 8,819 markers). The run was
+stopped and the change reverted (``3633ecb``).
+
+L8 to L10: the cut moved to a round of the ECO stage on L6's route, which
+takes the wires of every long net out so that design repair cuts it at 800
+um. With the whole design open to that repair, 1,000 um took 125 nets and
+rerouted 564, and the trunk mending diverged again (L8, stopped); 1,600 um
+took 14 nets but rerouted 555 and left +0.051 ns of setup (L9); a setup
+repair inside the round still rerouted 575 nets (L10, stopped).
+
+L11, commit ``3dd4d01``: the round holds every other net for its repair,
+and repairs setup on the new buffers before routing. It took 14 nets and
+rerouted 72, and the ECO stage closed in two more rounds: setup +0.349 ns
+at slow, hold +0.086 ns at fast, no marker, no trunk net off its rule,
+block at 52.43%. The partition's layout is L6's, byte for byte (DEF
+``b68087f5``, GDS ``9b1324a7``).
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - verdict
+     - figures
+   * - R45, ``dcol --record``
+     - L6
+     - SIGNOFF PASS dcol: 29 passed
+     - 8.588 mW; setup +0.581 ns (func) and +0.705 ns (shift) at slow; hold
+       +0.083 ns at fast; mutants 29 of 30 (1 equivalent), control 18 of
+       20 (2 equivalent); coverage 100% and 95.9%; IR 0.040%
+   * - R46, ``dcb --record``
+     - L6
+     - SIGNOFF FAIL dcb: 28 passed; failed: electrical; open: mutants
+     - 6 pins of one net at 0.954 ns of slew (above); 50.521 mW
+   * - R47, ``dcb --record``
+     - L11
+     - SIGNOFF OPEN dcb (not signed off): 29 passed; open: mutants
+     - 50.520 mW, 0.481 nJ per hit; setup +0.396 ns (func) and +1.041 ns
+       (shift) at slow; hold +0.094 ns at fast; mutants 24 of 30, control
+       20 of 20; coverage 100% and 96.9%; IR 0.275%
+   * - R48, ``dcb --release``
+     - L11
+     - SIGNOFF FAIL dcb (not signed off): 30 passed; failed: mutants
+     - mutants 24 of 30 against 26 (nothing may be open at a release),
+       control 20 of 20; inputs byte for byte R47's (DEF ``62178647``, GDS
+       ``27b7e304``)
+
+The partition's run R45 stands for L11 too: the partition's layout did not
+change after L6 (DEF ``b68087f5``, GDS ``9b1324a7``, rebuilt byte for byte
+in layout L8).
+
+Worst paths at slow, before (release 1.3.1) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - release 1.3.1
+     - release 1.4
+   * - ``dcol`` func
+     - +0.701 ns, ``u_bank0`` read data to ``capture_data0[13]``
+     - +0.581 ns, ``q_pop_i[1]`` to ``u_queue.stored[9]``
+   * - ``dcol`` shift
+     - +0.445 ns, ``rst_core_n`` to a slot flop of group 0 (the reset
+       bound's share)
+     - +0.705 ns, ``rst_core_n`` to a slot flop of group 7
+   * - ``dcb`` func
+     - +0.391 ns, ``u_out_buf`` bank 1 read data to ``capture[1][26]``
+     - +0.396 ns, ``u_evt_merge.q_pop[7]`` to ``u_dcol3/q_pop_i[1]``
+   * - ``dcb`` shift
+     - +1.944 ns, ``rst_core_n`` to ``u_cfg_active.mask[215]``
+     - +1.041 ns, ``rst_core_n`` to ``u_out_buf.evt_data_o[18]``
+   * - ``dcol`` hold, fast
+     - +0.098 ns, ``slot_tot[4]`` to ``bx_tick_copy`` (scan input)
+     - +0.083 ns, ``u_end.word[11]`` to ``u_end.bx_stamp[4]`` (scan input)
+   * - ``dcb`` hold, fast
+     - +0.077 ns, ``u_cfg_active.mask[14]`` to ``u_evt_merge.early_plus_one[4]``
+     - +0.094 ns, ``u_cfg_active.latency[1]`` to a header storage flop of
+       ``u_evt_format``
+
+The SRAMs' read paths, the worst of both levels in release 1.3.1, gained
+the 0.4 ns of their lead. The partition's worst path is now the queue's
+occupancy update from the ``q_pop_i`` port, which synthesis of the new RTL
+built deeper (its slack before layout repair fell from -0.39 to -1.25 ns).
+Flat timing (``make dcb-flat-timing`` on the R47 build): setup +0.247 ns
+(func) and +0.941 ns (shift) at slow, hold +0.055 ns at slow and +0.071 ns
+at fast (release 1.3.1: +0.234, +0.461, +0.178 and +0.076 ns). Every own
+check of ``make own-checks`` passed on the R47 build, the floorplan checks
+with both utilization bands among them.
+
+Clock skew
+----------
+
+The clock-slew check reports the spread of the clock arrival over the
+register and macro clock pins without derates. The partition reads 0.671
+ns at slow (1.267 to 1.938 ns), the SRAMs' lead included; release 1.3.1
+read 0.494 ns. The specification's line of at most 0.2 ns for ``clk_core``,
+measured flat, was not met in release 1.3.1 either, and no check holds it.
+The sign-off command's own skew figure is 0.304 ns for the partition (R45,
+0.32 ns in R41) and 0.154 ns for the top (R47, 0.127 ns in R42).
+
+Open
+----
+
+* The top's mutant bar: 24 of 30 against 26 (row ``dcb:mutants:all``), so
+  the block is not signed off at a release.
+* The skew line above.
+* The bench's 43 s over its 40 s, as in release 1.3.1.
+* The ECO stage's slew measure reads some long routed nets much faster than
+  sign-off does (0.451 against 0.954 ns on the net of R46). The long-net
+  round covers nets over 1,600 um; a shorter net with the same error would
+  show only at sign-off.
+* The count, expiry and delay gates were kept; taking them out as well
+  would free about 800 um2 more per partition by synthesis and cost about
+  0.67 mW per partition by the ranking's figures.

@@ -1067,3 +1067,102 @@ record says so.
      - n/a
      - ``e5d5e7e``
      - ``release_1_3_1.rst``
+   * - X0-X13
+     - all
+     - trial layouts in scratch builds from release 1.3.1's sources and the changes of release 1.4, one at a time (partition 54.61% to 53.36%, block 53.84% to 52.43%)
+     - see record
+     - 0
+     - see record
+     - 0
+     - 0
+     - n/a
+     - ``several``
+     - ``release_1_4.rst``
+   * - L6
+     - all
+     - layout of release 1.4's sources: partition 53.36%, block 52.43%; ECO stages closed, partition byte for byte as trial X13
+     - dcb +0.469 (ECO)
+     - 0
+     - dcb +0.086 (ECO)
+     - 0
+     - 0
+     - n/a
+     - ``cce3ef2``
+     - ``release_1_4.rst``
+   * - R45
+     - dcol
+     - whole sign-off --record on L6: SIGNOFF PASS (29 passed), 8.588 mW, mutants 29 of 30 and 18 of 20
+     - +0.581 (func), +0.705 (shift)
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 369,401
+     - ``e3af482``
+     - ``release_1_4.rst``
+   * - R46
+     - dcb
+     - whole sign-off --record on L6: SIGNOFF FAIL (28 passed; failed: electrical, 6 pins of one 1,895 um net at 0.954 ns; open: mutants), 50.521 mW
+     - +0.376
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 336,304
+     - ``d9dde16``
+     - ``release_1_4.rst``
+   * - L7
+     - dcb
+     - top cut at 800 um in the clock tree stage: ECO trunk mending diverged (8,819 markers), stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 8,819
+     - n/a
+     - ``c1b6308``
+     - ``release_1_4.rst``
+   * - L8-L10
+     - dcb
+     - long-net round in the ECO stage with the design open to its repair: diverged (L8), +0.051 ns (L9), stopped (L10)
+     - +0.051 (L9, ECO)
+     - 0
+     - +0.085 (L9, ECO)
+     - 0
+     - 0 (L9)
+     - n/a
+     - ``c0ae83a``
+     - ``release_1_4.rst``
+   * - L11
+     - dcb
+     - long-net round on 14 nets over 1,600 um alone: ECO closed in three rounds, block 52.43%
+     - +0.349 (ECO)
+     - 0
+     - +0.086 (ECO)
+     - 0
+     - 0
+     - n/a
+     - ``3dd4d01``
+     - ``release_1_4.rst``
+   * - R47
+     - dcb
+     - whole sign-off --record on L11: SIGNOFF OPEN (29 passed; open: mutants, a tool row), 24 of 30 and 20 of 20, 50.520 mW, 0.481 nJ per hit
+     - +0.396
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 336,453
+     - ``09ce241``
+     - ``release_1_4.rst``
+   * - R48
+     - dcb
+     - --release on the L11 build: SIGNOFF FAIL (30 passed; failed: mutants, 24 of 30); record passes
+     - +0.396
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 336,453
+     - ``b63d686``
+     - ``release_1_4.rst``
