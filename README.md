@@ -13,40 +13,47 @@ hardened once and placed four times.
 
 ![dcb layout](runs/dcb_layout.png)
 
-Release 1.3.1 (commit `6513df8`; section "Release 1.3.1" below) keeps
-release 1.3's function at the block's pins, clock, grade, outline and
-abstract, with the block's power on the workload at 52.30 mW (goal at most
-58.0 mW), and closes a verification gap: the bench that counts at a release now tests
-masks and column enables in every group. A new test at the partition's
-boundary found `trig_ready_o` high while the core reset held the column, so
-the column end was corrected and both levels were laid out again with
-release 1.1's abstract. The partition signs off (**SIGNOFF PASS**, run R41).
-The top's ordinary run ends in **SIGNOFF OPEN** (run R42), open only on its
-mutant row, a fault of the sign-off command (`tool:` in `signoff/pending`):
-25 of 30 mutants against a bar of 26, where the one survivor below the bar,
-the clock inverted at a stamp gate's pin, changes no output by the project's
-own proof but is not replaced, because the command's proof reads it as a
-network without registers. With `--release` (run R43), where nothing may be
-open, the top ends in **SIGNOFF FAIL** on that check with the same 25 of 30.
-The block is therefore not signed off.
+Release 1.4 (section "Release 1.4" below) takes back the area that the
+power release left behind, on release 1.1's outline, pins and abstract, with
+release 1.3.1's function at the block's pins, clock, grade and modes. Both
+levels now lie inside their utilization bands after routing: the partition
+at 53.36% (band at most 53.5%, release 1.3.1 54.61%) and the block at
+52.43% (at most 52.5%, release 1.3.1 53.84%). The block's power on the
+workload fell from 52.30 to 50.52 mW (goal at most 58.0 mW). The partition
+signs off (**SIGNOFF PASS**, run R45). The top's ordinary run ends in
+**SIGNOFF OPEN** (run R47), open only on its mutant row, a fault of the
+sign-off command (`tool:` in `signoff/pending`): 24 of 30 mutants against a
+bar of 26, where two survivors change no output by the project's own proofs
+(`make stamp-clock-proof`, `make mutant-proof`) but are not replaced because
+the command's proofs do not decide them, and four are release 1.1's
+unobservable ones. With `--release` (run R48), where nothing may be open,
+the top ends in **SIGNOFF FAIL** on that check. The block is therefore not
+signed off.
 
-Release 1.1 (commit `caa2c77`), release 1.2 (commit `55a32fd`) and release
-1.3 (commits `b78058c`, `e7684b3` and `f05968f`) are described below; each
-rebuilds from its own commits. Release 1.2's top was signed off with
+Release 1.3.1 (commit `6513df8`, section "Release 1.3.1") kept release
+1.3's function and closed a verification gap; its partition signed off and
+its top ended in SIGNOFF OPEN and, with `--release`, SIGNOFF FAIL on the
+same mutant row (runs R41 to R44).
+
+Release 1.1 (commit `caa2c77`), release 1.2 (commit `55a32fd`), release
+1.3 (commits `b78058c`, `e7684b3` and `f05968f`) and release 1.3.1 (commit
+`6513df8`) are described below; each rebuilds from its own commits. Release 1.2's top was signed off with
 `--release` (run R24).
 
 **Closed:** both levels routed to GDS on release 1.1's outline at 137.5 MHz
 with the grade derate, both modes, slow and fast corners, with an ECO stage
 after routing; DRC and LVS clean at both levels with the partitions merged;
-the partition's power at 8.77 mW against its goal of 10.7 mW and the block's
-at 52.30 mW against 58.0 mW; the block's abstract with release 1.1's
+both levels inside their utilization bands after routing (53.36% and
+52.43%); the partition's power at 8.59 mW against its goal of 10.7 mW and
+the block's at 50.52 mW against 58.0 mW; the block's abstract with release 1.1's
 outline, pins, pin shapes, pin order, pin antenna figures and keep-out;
 the project's own checks (scan flush through
 all 13 chains, 11 at the top and 2 in the partition, four-state reset check,
 flat timing in both modes at slow and fast, clock-tree slew at every corner
 and mode, trunk reports of both levels, TopMetal2 spacing, floorplan, pin,
-keep-out and macro checks but the utilization band, the mutant proof, the
-stamp clock proof, the partition's trigger port in reset, the supply feed
+keep-out and macro checks with the utilization bands, the mutant proof,
+the stamp clock proof, the enable proof, the partition's trigger port in
+reset, the supply feed
 points, the partitions' timing models against flat timing in both modes,
 the latency window proof, the bench's fault copies), each seen to fail once
 on a bad input.
@@ -54,18 +61,22 @@ on a bad input.
 **Open:**
 
 - The top's mutant bar (`signoff/pending`, row `dcb:mutants:all`, a fault
-  of the command): 25 of 30 caught against 26 by the bench of `design.json`
-  (runs R42 and R43). The survivors are the clock inverted at a stamp gate's
-  pin, which `make stamp-clock-proof` proves changes no output, and release
-  1.1's four unobservable survivors, whose proofs the command does not
-  finish. At a release nothing may be open, so R43 ends in SIGNOFF FAIL and
-  the block is not signed off.
-- The routed utilization on release 1.1's outline (53.84% for the block,
-  54.61% for the partition) lies over the half-point bands (row
-  `utilization`). `runs/area_budget.rst` measures what release 1.3 added.
+  of the command): 24 of 30 caught against 26 by the bench of `design.json`
+  (runs R47 and R48). The survivors are the clock inverted at a stamp gate's
+  pin and `block_copy` never reset, which `make stamp-clock-proof` and
+  `make mutant-proof` prove change no output, and release 1.1's four
+  unobservable survivors, whose proofs the command does not finish. At a
+  release nothing may be open, so R48 ends in SIGNOFF FAIL and the block is
+  not signed off.
+- The specification's clock skew line (at most 0.2 ns for `clk_core`,
+  measured flat) is reported by `make dcol-clock-slew dcb-clock-slew` and
+  held by no check. Over the register and macro clock pins the partition
+  reads 0.671 ns at slow, the SRAMs' 0.4 ns lead included (release 1.3.1:
+  0.494 ns without it); the sign-off command's own skew figure for the
+  partition is 0.304 ns (R45) and for the top 0.154 ns (R47).
 - The bench's twelve runs take 43.7 s as the command measures them on a
-  quiet machine, and 46.6 to 51.8 s in whole runs (R41 to R43), over the
-  40 s that the bench is meant to keep to. The `wrap` run is 31 s of it;
+  quiet machine, and 43 s in the whole runs of release 1.4 (R45, R47), over
+  the 40 s that the bench is meant to keep to. The `wrap` run is 31 s of it;
   release 1.3's bench took 41.5 s on the same machine.
 - The top's own registers are still ungated.
 - The IR figures assume the chip's grid at the supply where it meets the
@@ -77,30 +88,31 @@ on a bad input.
 
 ## Targets and results
 
-| target | limit | measured (release 1.3.1) | run |
+| target | limit | measured (release 1.4) | run |
 | --- | --- | --- | --- |
-| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.701 ns, dcb +0.391 ns | R41, R42 |
-| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.098 ns, dcb +0.077 ns | R41, R42 |
-| scan shift at 25 MHz, setup at slow | >= 0 | dcol +0.445 ns (the partition's 3.8 ns share of the reset bound), dcb +1.944 ns | R41, R42 |
-| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.234 ns (func slow), +0.461 ns (shift slow); hold +0.178 ns (slow), +0.076 ns (fast) | `make dcb-flat-timing` on the R42 build |
-| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (R42) |
-| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R42) |
-| power on the workload, typical | dcb <= 58.0 mW, dcol <= 10.7 mW | dcol 8.77 mW, dcb 52.30 mW (each partition at its own run's figure); 0.497 nJ (0.651 nJ in release 1.2) per hit | R41, R42 |
-| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.310 ns (dcol), 0.238 ns (dcb) at slow | R41, R42, `make dcol-clock-slew dcb-clock-slew` |
-| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.037%, dcb 0.296% | R41, R42 |
-| DRC, LVS | clean, no waiver | clean at both levels | R41, R42 |
-| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R42 build |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | `make dcb-tm2-spacing` on the R42 build |
-| utilization after routing | 52% | block 53.84%, partition 54.61% (open, explained below) | `make dcb-check-floorplan dcol-check-floorplan-routed` on the R42 build |
-| block outline | about 1.2 by 1, die <= 5,340,000 um2 | release 1.1's: core 2,469.12 x 2,135.70 um, die 2,478.72 x 2,143.26 um (5,312,541 um2) | R42 |
-| block abstract | release 1.1's outline, pins, pin shapes, pin order, pin antenna figures and keep-out | equal (617 pins) | `make dcb-abstract-check` on the R42 build |
-| partition outline, channels | about 1 by 3, die <= 1,095,000 um2, channels <= 30 um | release 1.1's: core 600.48 x 1,753.92 um, die 610.08 x 1,761.48 um (1,074,644 um2), channels 9.6 um | R41 |
+| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.581 ns, dcb +0.396 ns | R45, R47 |
+| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.083 ns, dcb +0.094 ns | R45, R47 |
+| scan shift at 25 MHz, setup at slow | >= 0 | dcol +0.705 ns (the partition's 3.8 ns share of the reset bound), dcb +1.041 ns | R45, R47 |
+| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.247 ns (func slow), +0.941 ns (shift slow); hold +0.055 ns (slow), +0.071 ns (fast) | `make dcb-flat-timing` on the R47 build |
+| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (R47) |
+| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R47) |
+| power on the workload, typical | dcb <= 58.0 mW, dcol <= 10.7 mW | dcol 8.59 mW, dcb 50.52 mW (each partition at its own run's figure; release 1.3.1 52.30 mW); 0.481 nJ (0.497 nJ in release 1.3.1) per hit | R45, R47 |
+| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.335 ns (dcol), 0.268 ns (dcb) at slow | R45, R47, `make dcol-clock-slew dcb-clock-slew` |
+| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.040%, dcb 0.275% | R45, R47 |
+| DRC, LVS | clean, no waiver | clean at both levels | R45, R47 |
+| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R47 build |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | `make dcb-tm2-spacing` on the R47 build |
+| utilization after routing | block 52%, partition 53%, within half a point | block 52.43%, partition 53.36% | `make dcb-check-floorplan dcol-check-floorplan-routed` on the R47 build |
+| block outline | about 1.2 by 1, die <= 5,340,000 um2 | release 1.1's: core 2,469.12 x 2,135.70 um, die 2,478.72 x 2,143.26 um (5,312,541 um2) | R47 |
+| block abstract | release 1.1's outline, pins, pin shapes, pin order, pin antenna figures and keep-out | equal (617 pins) | `make dcb-abstract-check` on the R47 build |
+| partition outline, channels | about 1 by 3, die <= 1,095,000 um2, channels <= 30 um | release 1.1's: core 600.48 x 1,753.92 um, die 610.08 x 1,761.48 um (1,074,644 um2), channels 9.6 um | R45 |
 | keep-out (southeast, 1/8 x 1/10) | empty on every layer | empty, 310.08 x 215.46 um | `make dcb-check-floorplan` |
-| cells | about 84,000 placed, 18,000 per partition | dcol 17,952 synthesized, 16,971 logic cells placed; dcb own 12,566 synthesized, 79,703 logic cells in all | R41, R42 |
-| testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 29/30, 19/20; dcb 25/30 (open, also at a release), 20/20 | R41, R42, R43 |
-| coverage, lines and branches | 90% | dcol 100%, 95.9%; dcb 100%, 96.9% | R41, R42 |
+| cells | about 84,000 placed, 18,000 per partition | dcol 17,700 synthesized, 16,762 logic cells placed; dcb own 12,566 synthesized, 78,867 logic cells in all | R45, R47 |
+| testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 29/30, 18/20; dcb 24/30 (open, also at a release), 20/20 | R45, R47, R48 |
+| coverage, lines and branches | 90% | dcol 100%, 95.9%; dcb 100%, 96.9% | R45, R47 |
 
-Layouts L1 to L5 and runs R41 to R44 are recorded in
+Layouts L6 to L11, trials X0 to X13 and runs R45 to R49 are recorded in
+`runs/release_1_4.rst`, layouts L1 to L5 and runs R41 to R44 in
 `runs/release_1_3_1.rst`. Runs R29, R32, R35 (R32's layout and figures, with
 the column enable bench) and R38 (the top with release 1.1's pin wires) are
 recorded in `runs/release_1_3.rst`, release 1.2's
@@ -109,6 +121,81 @@ records: R3 in `runs/dcol_signoff_5.rst`, R4 in `runs/dcb_signoff_5.rst`,
 R10 and R11 in `runs/supply_feed.rst`, R12 and the timing models in
 `runs/partition_models.rst`, the closure from the first pass's outline in
 `runs/outline_closure.rst`.
+
+## Release 1.4
+
+Release 1.4 (commit `b63d686`, whose sources are those of layouts L6 and L11 and runs R45, R47 and R48) takes back the area that the power release
+left behind, on release 1.1's outline, pins and abstract, with release
+1.3.1's function at the block's pins and its clock, grade and modes. Both
+levels lie inside their utilization bands after routing:
+
+| level | band | release 1.3.1 (R41, R42) | release 1.4 (L6 and L11, runs R45 and R47) |
+| --- | --- | --- | --- |
+| `dcol` | at most 53.5% | 54.61% | 53.36% |
+| `dcb` | at most 52.5% | 53.84% | 52.43% |
+
+Each line of the area budget was read again in release 1.3.1's layouts
+before any change, and each fix was measured on trial layouts X0 to X13
+(`runs/release_1_4.rst`):
+
+- Clock trees. The queue's capture gate had a seven-level tree at the tree
+  builder's 150 um spacing and set the delay chain of every other entry.
+  The leaf trees now use 300 um and buffers up to the eighth strength.
+- Hold. Chains stitched before the tree crossed subtrees, and the grade's
+  derates on the unshared clock paths made each such link miss hold at
+  slow. The chains are ordered by clock path once the tree stands, in
+  windows of 16 neighbouring flops. The SRAMs are clocked 0.4 ns ahead of
+  the registers (their inputs ask up to 0.84 ns of hold at slow, their
+  writes had 1.6 ns or more of setup to spare and their reads were the
+  worst setup paths of both levels), and hold is repaired to zero before
+  routing and to the constraints' own margin into the SRAMs. The
+  partition's hold cells went from 556 to 99.
+- Enables. 17 gates opened on eight-bit compares of a register's input
+  with its output; they now open on the top's own strobes (`bx_tick`,
+  `exp_step`, `flush`), with `make enable-proof` showing every register and
+  output of the group and the column end equal to release 1.3.1's in every
+  cycle (`runs/enable_proof.rst`).
+- Gates. With every change that costs no power taken, the partition still
+  lay 0.16 points over its band. The gates then went in the order of
+  `runs/gate_ranking.rst`, which ranks all 65 by power saved per um2: the
+  column end's stamp gate and the eight groups' control gates, whose
+  registers now load at every edge (56 gates remain;
+  `runs/gate_removal.rst`). The ranking puts their cost at 0.84 mW per
+  partition. The count, expiry and delay gates stayed.
+- The top. The repair of the constant scan enable and test mode trees with
+  a 400 um length limit had repaired every net of the top (956 of its 959
+  `max_length` cells were on other nets); it now touches the trees alone,
+  whose drivers are raised only where a pin reads over 0.45 ns with the
+  case analysis lifted (23 raises instead of all 591). The ECO stage cuts
+  nets with over 1,600 um of routed wire at 800 um, holding every other net for that repair (14 nets in layout L11), after run
+  R46 failed on one such net: 0.954 ns of slew at sign-off where the flow
+  read 0.451 ns.
+- Power recovery on global routes sizes cells down where setup has room.
+
+The layouts on the way are recorded in `runs/release_1_4.rst`: L6 (both
+levels, run R45 and the failed run R46), L7 (a cut at 800 um in the top's
+clock tree stage, whose trunk mending diverged, stopped), L8 to L10 (the
+long-net round with the design open to its repair, diverged or short of
+setup), L11 (the top with the long-net round on 14 nets alone). The area
+by level, kind and unit beside release 1.3.1's is in
+`runs/area_budget_1_4.rst` (`make area-budget-1-4`).
+
+Power, timing and the rest (release 1.3.1 against release 1.4):
+
+| figure | release 1.3.1 | release 1.4 |
+| --- | --- | --- |
+| `dcb` power on the workload, typical | 52.30 mW (R42) | 50.52 mW (R47), 0.481 nJ per hit (0.497) |
+| `dcol` power | 8.773 mW (R41) | 8.588 mW (R45) |
+| `dcol` setup at slow, func / shift | +0.701 / +0.445 ns | +0.581 / +0.705 ns (R45) |
+| `dcol` hold at fast | +0.098 ns | +0.083 ns |
+| `dcb` setup at slow, func / shift | +0.391 / +1.944 ns | +0.396 / +1.041 ns |
+| `dcb` hold at fast | +0.077 ns | +0.094 ns |
+| flat timing, setup func / shift at slow | +0.234 / +0.461 ns | +0.247 / +0.941 ns |
+| flat timing, hold at slow / fast | +0.178 / +0.076 ns | +0.055 / +0.071 ns |
+| `dcol` mutants, all / control | 29/30, 19/20 | 29/30, 18/20 |
+| `dcb` mutants, all / control | 25/30, 20/20 | 24/30 (open, also at a release), 20/20 |
+
+The worst setup paths before and after are in `runs/release_1_4.rst`.
 
 ## Release 1.3.1
 
@@ -460,6 +547,9 @@ every level. `build/` holds every generated file.
 | `make partition-reset partition-reset-fails` | a trigger offered at the partition's boundary in each cycle of a core reset and in the first cycle after it, and a column end with ready high in reset that must fail |
 | `make stamp-clock-proof stamp-clock-proof-fails` | the proof that stands in for the command's judgement of the clock inverted at a stamp gate's pin, and two bad inputs that must fail it |
 | `make area-budget` | cell area of both levels by kind and unit for release 1.2 (built from its commit) and the current build, with utilization as the floorplan check measures it |
+| `make area-budget-1-4` | the same for release 1.3.1 (built from its commit unless `AREA_BUILD_1_3_1` points at its build) and the current build |
+| `make gate-ranking` | the partition's clock gates ranked by power saved per um2 of gate, enable and gated tree, from a build and its sign-off run |
+| `make enable-proof enable-proof-fails` | release 1.3.1's group and column end against the current ones at every output and register, the strobe relations at the top, and bad inputs that must fail |
 
 `SIGNOFF_FLAGS=--record` passes to both levels' sign-off runs.
 
@@ -471,6 +561,7 @@ Earlier releases are rebuilt from their own commits, in a clean clone
 | 1.1 | `caa2c77` | both levels and both sign-off runs |
 | 1.2 | `55a32fd` | release 1.1, then release 1.2's patched copy and ECO stage with its sign-off run (`make handoff-eco` for its views) |
 | 1.3 | `f05968f` | both levels and both sign-off runs (the partition's layout is release 1.3's from `b78058c` and the top's from `e7684b3`) |
+| 1.3.1 | `6513df8` | both levels and both sign-off runs (run R44) |
 
 Release 1.2's patches are folded into `rtl/`, `tb/`, `model/` and `tests/`, so
 the sources are release 1.2's design and no make target patches them again.
