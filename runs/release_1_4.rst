@@ -218,6 +218,90 @@ stamp gate (36.0 uW on about 226 um2) and the eight groups' control gates
 gates, whose compares had gone, stayed. The ranking's figures give the
 power cost as 0.84 mW for each partition.
 
+Each change, area and power
+---------------------------
+
+The area of each change is the difference between the trial layouts that
+added it (table above, partition in um2 of one instance, top in um2 of its
+own cells). Power was measured only on the final layouts (runs R45 and R47
+against R41 and R42) and is given per line of the power budget where a line
+belongs to one change; the flow changes were not measured apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - trials
+     - partition um2
+     - top um2
+     - power
+   * - top: length limit held to the enable trees, scan enables sized by
+       slew
+     - L5 to X0
+     - 0
+     - -7,579 (-8,660 max_length, +3,250 hold on the original margins)
+     - not measured apart
+   * - hold repaired to zero before routing
+     - X0 to X1
+     - -247
+     - -7,441 (hold -2,048)
+     - not measured apart
+   * - tree buffers up to the eighth strength, chain order in windows of 8
+     - X1 to X2
+     - -2,444 (clock -2,012)
+     - +1,109
+     - the partition's clock line fell 0.56 mW over all tree changes
+   * - chain order by clock path, SRAM hold margin 0.03 ns
+     - X2 to X3
+     - -484
+     - not run
+     - as above
+   * - windows of 16
+     - X3 to X4
+     - -1,366 (hold -1,241)
+     - not run
+     - not measured apart
+   * - 300 um between tree buffers
+     - X4 to X5
+     - -2,406 (chains -619, tree -851, hold -827)
+     - -644 (X7 to X8)
+     - as the clock line above
+   * - SRAMs clocked 0.4 ns ahead
+     - X8 to X9
+     - +31
+     - -2,642
+     - not measured apart
+   * - strobe enables (RTL)
+     - X9 to X10
+     - -3,063 (logic -2,188)
+     - not drawn apart
+     - none by the open shares (``runs/enable_proof.rst``)
+   * - power recovery on global routes
+     - X10 to X11
+     - -728
+     - -1,804
+     - lower; not measured apart
+   * - control and stamp gates taken out (RTL)
+     - X10 to X12
+     - -2,756 (utilization 53.66% to 53.40%)
+     - not drawn apart
+     - +0.84 mW per partition by the gate ranking; the partition's
+       sequential line rose 0.46 mW
+   * - hold into the SRAMs at the constraints' margin
+     - X12 to X13
+     - -434 (hold -490)
+     - not drawn apart
+     - not measured apart
+   * - long nets cut at 800 um in the top's ECO stage
+     - L6 to L11
+     - 0
+     - +143 (counted area)
+     - not measured apart
+
+In all, each partition's power went from 8.773 to 8.588 mW and the block's
+from 52.30 to 50.52 mW: the partition's clock -0.56 mW, sequential +0.46
+mW, combinational -0.09 mW; the top's own cells about -1.04 mW.
+
 Layouts
 -------
 
