@@ -124,9 +124,11 @@ R10 and R11 in `runs/supply_feed.rst`, R12 and the timing models in
 
 ## Release 1.4
 
-Release 1.4 (commit `b63d686`, whose sources are those of layouts L6 and L11 and runs R45, R47 and R48) takes back the area that the power release
-left behind, on release 1.1's outline, pins and abstract, with release
-1.3.1's function at the block's pins and its clock, grade and modes. Both
+Release 1.4 is commit `b63d686`, whose sources are those of layouts L6
+and L11 and runs R45, R47 and R48. It takes back the area that the power
+release left behind, on release 1.1's outline, pins and abstract, with
+release 1.3.1's function at the block's pins and its clock, grade and
+modes. Both
 levels lie inside their utilization bands after routing:
 
 | level | band | release 1.3.1 (R41, R42) | release 1.4 (L6 and L11, runs R45 and R47) |
@@ -167,9 +169,9 @@ before any change, and each fix was measured on trial layouts X0 to X13
   `max_length` cells were on other nets); it now touches the trees alone,
   whose drivers are raised only where a pin reads over 0.45 ns with the
   case analysis lifted (23 raises instead of all 591). The ECO stage cuts
-  nets with over 1,600 um of routed wire at 800 um, holding every other net for that repair (14 nets in layout L11), after run
-  R46 failed on one such net: 0.954 ns of slew at sign-off where the flow
-  read 0.451 ns.
+  nets with over 1,600 um of routed wire at 800 um, holding every other
+  net for that repair (14 nets in layout L11), after run R46 failed on one
+  such net: 0.954 ns of slew at sign-off where the flow read 0.451 ns.
 - Power recovery on global routes sizes cells down where setup has room.
 
 The layouts on the way are recorded in `runs/release_1_4.rst`: L6 (both
@@ -205,7 +207,8 @@ runs R41 to R43. In a clean clone of that commit (run R44, `make signoff`,
 `dcol` passed (30 passed, the record check among them) and `dcb` ended
 `SIGNOFF OPEN` (30 passed; open: mutants) with the same figures; the own
 checks failed only on the two utilization bands. CI passed on a clean clone
-in 16 min 53 s. The figures are in the table above.
+in 16 min 53 s. Its figures are in `runs/release_1_3_1.rst` and beside
+release 1.4's in the section above.
 
 The bench. The bench of `design.json` keeps every run and check of release
 1.3's and adds to them (`runs/bench_masks_enables.rst`). The `masks` run
