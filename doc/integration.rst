@@ -103,7 +103,7 @@ delay", level ``dcb``). The Liberty view carries the same delays as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, as a
 function of the transition at the pin.
 
-.. list-table:: Insertion delay from release 1.3.1 (ns)
+.. list-table:: Insertion delay from release 1.4 (ns)
    :header-rows: 1
 
    * - pin
@@ -111,17 +111,21 @@ function of the transition at the pin.
      - typical
      - fast
    * - ``clk_core``
-     - 2.557 to 3.123
-     - 1.573 to 1.903
-     - 1.024 to 1.212
+     - 1.826 to 2.655
+     - 1.129 to 1.601
+     - 0.750 to 0.999
    * - ``clk_bx``
-     - 1.442 to 1.505
-     - 0.897 to 0.935
-     - 0.604 to 0.630
+     - 1.051 to 1.114
+     - 0.636 to 0.677
+     - 0.405 to 0.430
    * - ``clk_ring``
-     - 1.826 to 1.901
-     - 1.133 to 1.179
-     - 0.760 to 0.789
+     - 1.668 to 1.767
+     - 1.006 to 1.069
+     - 0.639 to 0.682
+
+The earliest ``clk_core`` sink is an output buffer SRAM, which the block
+clocks 0.4 ns ahead of its registers at slow (from release 1.4); the
+latest is a partition's clock pin with the partition's own tree.
 
 Port budgets
 ------------
@@ -555,3 +559,28 @@ are release 1.3's. For the chip:
   fast. In shift the core reset's 7.0 ns bound from ``rst_core_n`` now
   splits into 3.8 ns inside each partition and the rest in the top, and the
   top's part measured 2.74 ns.
+
+Release 1.4
+-----------
+
+Release 1.4 takes back area on the same outline and changes no port
+behaviour at the block's pins; ``make handoff`` builds its views. For the
+chip:
+
+* Outline, pins, pin shapes, pin order, the pins' antenna figures,
+  keep-out and supply straps are release 1.1's (``make
+  dcb-abstract-check`` passes on all 617 pins). The LEF abstract's
+  obstructions are the new layout's.
+* GDS, netlist, Liberty, SPEF and the plain SDC are new files. ``make
+  handoff`` wrote 50 files on the reports of runs R45 and R47.
+* The clock insertion delays fall (table above): ``clk_core`` at slow from
+  2.557 to 3.123 ns to 1.826 to 2.655 ns, ``clk_bx`` from 1.442 to 1.505
+  ns to 1.051 to 1.114 ns and ``clk_ring`` from 1.826 to 1.901 ns to
+  1.668 to 1.767 ns. The chip's tree must be balanced again to these.
+* Power on the workload at typical is 50.52 mW, 0.481 nJ per delivered hit
+  (run R47). The top's IR drop is 0.2688% (VDD) and 0.2752% (VSS), which
+  still leaves the chip 2.70% per rail.
+* The block's setup slack at slow is +0.396 ns (func) and +1.041 ns
+  (shift), hold at fast +0.094 ns (run R47), and flat timing across both
+  levels +0.247 ns (func) and +0.941 ns (shift) at slow, hold +0.055 ns at
+  slow and +0.071 ns at fast.
