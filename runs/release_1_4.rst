@@ -343,7 +343,8 @@ and repairs setup on the new buffers before routing. It took 14 nets and
 rerouted 72, and the ECO stage closed in two more rounds: setup +0.349 ns
 at slow, hold +0.086 ns at fast, no marker, no trunk net off its rule,
 block at 52.43%. The partition's layout is L6's, byte for byte (DEF
-``b68087f5``, GDS ``9b1324a7``).
+``9074ce40``, GDS ``4702dddc``); the top's is DEF ``62178647``, GDS
+``27b7e304`` (SHA-256 prefixes).
 
 Sign-off
 --------
@@ -379,7 +380,7 @@ Sign-off
        ``27b7e304``)
 
 The partition's run R45 stands for L11 too: the partition's layout did not
-change after L6 (DEF ``b68087f5``, GDS ``9b1324a7``, rebuilt byte for byte
+change after L6 (DEF ``9074ce40``, GDS ``4702dddc``, rebuilt byte for byte
 in layout L8).
 
 Worst paths at slow, before (release 1.3.1) and after:
@@ -420,6 +421,20 @@ Flat timing (``make dcb-flat-timing`` on the R47 build): setup +0.247 ns
 at fast (release 1.3.1: +0.234, +0.461, +0.178 and +0.076 ns). Every own
 check of ``make own-checks`` passed on the R47 build, the floorplan checks
 with both utilization bands among them.
+
+Clean clone and CI
+------------------
+
+R49: ``make signoff`` in a clean clone of ``b63d686`` ran 70 min 24 s and
+exited 0. Both levels came out byte for byte as in the working build (dcol
+DEF ``9074ce40``, GDS ``4702dddc``; dcb DEF ``62178647``, GDS
+``27b7e304``). ``SIGNOFF PASS dcol: 30 passed``; ``SIGNOFF OPEN dcb (not
+signed off): 30 passed; open: mutants``, with the figures of R45 and R47.
+Every own check passed, both utilization bands and the abstract check
+(release 1.1 built from its commit) among them.
+
+CI: ``.ci/run`` with an empty HOME on a clean clone of ``7a08adc`` passed in
+846 s, with R49 running beside it.
 
 Clock skew
 ----------

@@ -1166,3 +1166,25 @@ record says so.
      - 336,453
      - ``b63d686``
      - ``release_1_4.rst``
+   * - R49
+     - all
+     - clean-clone make signoff of b63d686 (70 min 24 s, exit 0): both levels byte for byte as the working build (dcol DEF 9074ce40, GDS 4702dddc; dcb DEF 62178647, GDS 27b7e304); dcol SIGNOFF PASS (30 passed); dcb SIGNOFF OPEN (30 passed; open: mutants, a tool row), record passes; every own check passes, the utilization bands among them
+     - +0.396
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 336,453
+     - ``b63d686``
+     - ``release_1_4.rst``
+   * - CI
+     - all
+     - .ci/run on a clean clone of 7a08adc with an empty HOME, beside run R49: passed in 846 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``7a08adc``
+     - ``release_1_4.rst``

@@ -111,7 +111,7 @@ on a bad input.
 | testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 29/30, 18/20; dcb 24/30 (open, also at a release), 20/20 | R45, R47, R48 |
 | coverage, lines and branches | 90% | dcol 100%, 95.9%; dcb 100%, 96.9% | R45, R47 |
 
-Layouts L6 to L11, trials X0 to X13 and runs R45 to R49 are recorded in
+Layouts L6 to L11, trials X0 to X13, runs R45 to R49 and CI are recorded in
 `runs/release_1_4.rst`, layouts L1 to L5 and runs R41 to R44 in
 `runs/release_1_3_1.rst`. Runs R29, R32, R35 (R32's layout and figures, with
 the column enable bench) and R38 (the top with release 1.1's pin wires) are
@@ -198,6 +198,12 @@ Power, timing and the rest (release 1.3.1 against release 1.4):
 | `dcb` mutants, all / control | 25/30, 20/20 | 24/30 (open, also at a release), 20/20 |
 
 The worst setup paths before and after are in `runs/release_1_4.rst`.
+
+In a clean clone of `b63d686` (run R49, `make signoff`, 70 min 24 s, exit 0)
+both levels came out byte for byte as in the working build, `dcol` passed
+(30 passed, the record check among them) and `dcb` ended `SIGNOFF OPEN`
+(30 passed; open: mutants) with the same figures, and every own check
+passed. CI passed on a clean clone in 14 min 6 s.
 
 ## Release 1.3.1
 
