@@ -434,7 +434,8 @@ Every own check passed, both utilization bands and the abstract check
 (release 1.1 built from its commit) among them.
 
 CI: ``.ci/run`` with an empty HOME on a clean clone of ``7a08adc`` passed in
-846 s, with R49 running beside it.
+846 s, with R49 running beside it, and on a clean clone of ``317c926``
+(records only since) in 801 s with nothing else running.
 
 Clock skew
 ----------

@@ -1188,3 +1188,14 @@ record says so.
      - n/a
      - ``7a08adc``
      - ``release_1_4.rst``
+   * - CI
+     - all
+     - .ci/run on a clean clone of 317c926 with an empty HOME, alone on the machine: passed in 801 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``317c926``
+     - ``release_1_4.rst``

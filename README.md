@@ -203,7 +203,8 @@ In a clean clone of `b63d686` (run R49, `make signoff`, 70 min 24 s, exit 0)
 both levels came out byte for byte as in the working build, `dcol` passed
 (30 passed, the record check among them) and `dcb` ended `SIGNOFF OPEN`
 (30 passed; open: mutants) with the same figures, and every own check
-passed. CI passed on a clean clone in 14 min 6 s.
+passed. CI passed on clean clones in 14 min 6 s (beside R49) and 13 min
+21 s (`317c926`, alone).
 
 ## Release 1.3.1
 
