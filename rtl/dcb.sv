@@ -45,6 +45,7 @@ module dcb (
   logic             ring_rst_n;
   logic             bx_rst_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic             bx_count_rst_n;
   logic             bx_core_rst_n;
   logic             bx_core_run;
   logic             ring_core_run;
@@ -121,6 +122,7 @@ module dcb (
     .column_rst_n    (column_rst_n),
     .ring_rst_n      (ring_rst_n),
     .bx_rst_n        (bx_rst_n),
+    .bx_count_rst_n  (bx_count_rst_n),
     .bx_core_rst_n   (bx_core_rst_n),
     .bx_core_run     (bx_core_run),
     .ring_core_run   (ring_core_run)
@@ -129,7 +131,7 @@ module dcb (
   // CROSSING COUNT
   bx_counter u_bx_counter (
     .clk_bx     (clk_bx),
-    .rst_n      (bx_rst_n),
+    .rst_n      (bx_count_rst_n),
     .count      (bx_raw_count),
     .count_gray (bx_raw_gray)
   );

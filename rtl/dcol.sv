@@ -101,6 +101,7 @@ module dcol #(
     .bx_tick        (bx_tick_i),
     .exp_ts         (exp_ts_i),
     .exp_step       (exp_step_i),
+    .hit_block      (hit_block_i),
     .word_valid     (word_valid),
     .word           (word),
     .queue_full     (queue_full),

@@ -17,6 +17,7 @@ module dcol_end (
   input  logic            bx_tick,
   input  logic [7:0]      exp_ts,
   input  logic            exp_step,
+  input  logic            hit_block,
   output logic            word_valid,
   output logic [18:0]     word,
   input  logic            queue_full,
@@ -177,15 +178,32 @@ module dcol_end (
   logic       dropped;
   logic       delay_clk;
   logic       lost_clk;
+  logic [1:0] block_delay;
+  logic       blocked;
+  logic       stamped;
 
   assign dropped = |group_overflow;
+
+  // During an overrun the count can run a whole wrap ahead of expiry, so the stamp of a drop
+  // under the block may alias an older one. Such a drop keeps the stamp, and the record holds
+  // until the restart, whose own cover then takes every crossing up to the restart count.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_delay <= '0;
+    end else begin
+      block_delay <= {block_delay[0], hit_block};
+    end
+  end
+
+  assign blocked = block_delay[1];
+  assign stamped = dropped & ~blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost <= 1'b0;
     end else if (dropped) begin
       lost <= 1'b1;
-    end else if (exp_step & (exp_ts == lost_ts)) begin
+    end else if (exp_step & ~blocked & (exp_ts == lost_ts)) begin
       lost <= 1'b0;
     end
   end
@@ -201,7 +219,7 @@ module dcol_end (
 
   cg_cell u_lost_gate (
     .clk         (clk),
-    .enable      (dropped),
+    .enable      (stamped),
     .test_enable (test_mode),
     .gclk        (lost_clk)
   );
@@ -225,7 +243,7 @@ module dcol_end (
   always_ff @(posedge lost_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_ts <= '0;
-    end else if (dropped) begin
+    end else if (stamped) begin
       lost_ts <= bx_stamp;
     end
   end

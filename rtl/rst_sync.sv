@@ -11,6 +11,7 @@ module rst_sync (
   output logic [3:0] column_rst_n, // clk_core, one copy for each double column
   output logic ring_rst_n,       // clk_ring, both edges synchronised
   output logic bx_rst_n,         // clk_bx, both edges synchronised
+  output logic bx_count_rst_n,   // clk_bx, one edge behind bx_rst_n
   output logic bx_core_rst_n,    // core reset in clk_bx, both edges synchronised
   output logic bx_core_run,      // core out of reset, as data in clk_bx
   output logic ring_core_run     // core out of reset, as data in clk_ring
@@ -20,6 +21,7 @@ module rst_sync (
   logic core_copy;
   logic [3:0] column_copy;
   logic bx_state;
+  logic bx_count_state;
   logic bx_core_state;
   logic ring_state;
   logic ring_core_state;
@@ -64,6 +66,13 @@ module rst_sync (
     .q     (bx_state)
   );
 
+  // The crossing counter clears one edge after the state that the core reads
+  // has fallen, so the core is already flushing when the cleared count
+  // arrives through its own synchroniser.
+  always_ff @(posedge clk_bx) begin
+    bx_count_state <= bx_state;
+  end
+
   sync_2ff #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
@@ -99,6 +108,7 @@ module rst_sync (
   assign column_rst_n = test_mode_i ? {4{rst_core_n}} : column_copy;
   assign ring_rst_n = test_mode_i ? rst_ring_n : ring_state;
   assign bx_rst_n = test_mode_i ? rst_bx_n : bx_state;
+  assign bx_count_rst_n = test_mode_i ? rst_bx_n : bx_count_state;
   assign bx_core_rst_n = test_mode_i ? rst_core_n : bx_core_state;
 
   // CORE STATE AS DATA
