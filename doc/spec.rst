@@ -885,17 +885,22 @@ written.
      - merge item queue
      - ``evt_merge``
    * - 11
-     - formatter register
+     - formatter's hold register (a single hit waits for a second word or the
+       end of its event)
      - ``evt_format``
    * - 12
+     - formatter register
+     - ``evt_format``
+   * - 13
      - write buffer, bypass of the empty output buffer
      - ``out_buf``
-   * - 13
+   * - 14
      - skid register, first hit beat at ``evt_data_o``
      - ``out_buf``
 
-The path takes 13 edges, or 14 when the synchroniser misses edge 1, against a
-bound of 19. Since end-of-event entries do not pass through the merge, a
+The path takes 14 edges, or 15 when the synchroniser misses edge 1, and one
+edge more when the first beat pairs two hits of one column, against a bound
+of 19. Since end-of-event entries do not pass through the merge, a
 single hit arrives at the same edge whichever column holds it. The testbench
 prints ``FIGURE trigger_to_hit_cycles`` for uncontended triggers, port to port.
 

@@ -94,7 +94,7 @@ on a bad input.
 | hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.083 ns, dcb +0.094 ns | R45, R47 |
 | scan shift at 25 MHz, setup at slow | >= 0 | dcol +0.705 ns (the partition's 3.8 ns share of the reset bound), dcb +1.041 ns | R45, R47 |
 | flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.247 ns (func slow), +0.941 ns (shift slow); hold +0.055 ns (slow), +0.071 ns (fast) | `make dcb-flat-timing` on the R47 build |
-| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles | bench `latency` (R47) |
+| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles, the most over events with one hit in one double column or one hit in each of the four | bench `latency` (R47) |
 | sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R47) |
 | power on the workload, typical | dcb <= 58.0 mW, dcol <= 10.7 mW | dcol 8.59 mW, dcb 50.52 mW (each partition at its own run's figure; release 1.3.1 52.30 mW); 0.481 nJ (0.497 nJ in release 1.3.1) per hit | R45, R47 |
 | max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.335 ns (dcol), 0.268 ns (dcb) at slow | R45, R47, `make dcol-clock-slew dcb-clock-slew` |
