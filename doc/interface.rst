@@ -519,13 +519,27 @@ from the pins.
      - the top takes word 0 (``2'b01``) or both words (``2'b11``), only among valid words
    * - ``q_end_o[9:0]``
      - out
-     - end-of-event entry: ``[7:0]`` hit words written for the event, ``[8]`` queue overflow, ``[9]`` cell overflow
+     - end-of-event entry: ``[7:0]`` hit words written for the event, ``[8]`` queue overflow, ``[9]`` cell overflow, the record in the cycle in which the status queue takes the entry
    * - ``q_end_valid_o``, ``q_end_ready_i``
      - out, in
      - the end-of-event entry is taken at an edge where both are high
    * - ``scan_en_i``, ``test_mode_i``, ``scan_in_i[1:0]``, ``scan_out_o[1:0]``
      - in, in, in, out
      - scan, outputs tied low until stitching
+
+The cells act on ``bx_count_i``, ``bx_tick_i``, ``exp_ts_i``, ``exp_step_i``,
+``hit_block_i``, ``flush_i`` and ``cfg_enable_i`` one cycle after they are at
+the pins, through the groups' copies, and on ``cfg_mask_i`` and the drain's
+grants in the same cycle. The cycles in the rules of the pixel-pair cell
+(Ptarmigan-DCB specification, section "Pixel-pair cell") and of "Where
+requests meet" are the cells' cycles, so a rising edge writes the
+``bx_count_i`` of the cycle before its own. A drop in the cells' cycle ``t``
+is in the cell-overflow record from cycle ``t + 2``. ``exp_step_i`` with the
+record's stamp on ``exp_ts_i`` clears the record at the end of its own cycle,
+unless ``hit_block_i`` was high two cycles earlier or a drop enters the record
+in that cycle. A drop while the cells' block is up (``hit_block_i`` high in
+the cycle before the cells' cycle) sets the record and leaves its stamp
+unchanged.
 
 Hit word (19 bits): ``[18:13]`` row, ``[12]`` side, ``[11:8]`` ToT, ``[7:0]``
 timestamp. In the queue macros the word takes bits ``[18:0]`` and bits
