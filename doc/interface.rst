@@ -374,12 +374,16 @@ hit of the event is queued before the block reaches the event, as it is behind
 a full output buffer.
 
 Cell overflow rule. Each double column keeps the timestamp of the newest hit it
-dropped as a cell overflow. Every event that the column ends from the drop
-until the expiry timestamp passes that timestamp carries the column's cell
-overflow bit. An event whose trigger timestamp is a crossing in which the
-column dropped a hit therefore always carries it. The bit may also be set on
-events that lost nothing. From release 1.2 all four bits are also set on an
-event whose trigger timestamp has expired (latency cut, above).
+dropped as a cell overflow outside an overrun. Every event that the column
+ends from the drop until the expiry timestamp passes that timestamp carries
+the column's cell overflow bit. During an overrun the count can run more than
+256 crossings ahead of expiry, so a hit dropped then sets the bit but keeps
+the older timestamp, and the bit stays set at least until the overrun's
+restart. The restart's cover (section "Clocks and resets") takes every
+crossing up to the restart. An event whose trigger timestamp is a crossing in
+which the column dropped a hit therefore always carries it. The bit may also
+be set on events that lost nothing. From release 1.2 all four bits are also
+set on an event whose trigger timestamp has expired (latency cut, above).
 
 Queue overflow rule. A column's queue holds 512 hit words. A matched hit that
 finds the queue full is removed from its cell and dropped, and the current
@@ -498,7 +502,7 @@ from the pins.
      - expiry. ``exp_step_i`` for one cycle means that timestamp ``exp_ts_i`` has expired. Every closed slot with that timestamp and a clear match bit is freed
    * - ``hit_block_i``
      - in
-     - the cells take no new hits and count them as cell overflow (from the start of an overrun until its restart)
+     - the cells take no new hits and count them as cell overflow, which sets the column's record without changing its stamp, and the record does not clear (from the start of an overrun until its restart)
    * - ``flush_i``
      - in
      - every stored hit is dropped and the cells take no new hits, without cell overflow

@@ -374,9 +374,15 @@ an empty or skipped trigger at edge 6.
 
 ``dcol_end`` also keeps the cell-overflow record of the column, a stamp and a
 valid bit. The stamp is the crossing count that the cell held at the drop, and
-each drop overwrites it. While the record is valid, every end-of-event entry
-carries the cell-overflow bit. The expiry step of the stamp clears it, and a
-drop in the same cycle wins over the clear. A flush does not clear the
+each drop outside an overrun overwrites it. While the record is valid, every
+end-of-event entry carries the cell-overflow bit. The expiry step of the stamp
+clears it, and a drop in the same cycle wins over the clear. During an
+overrun the count can run more than 256 crossings ahead of expiry, so a stamp
+taken then could alias an older crossing. A drop while the cells' block is up
+therefore sets the valid bit and keeps the stamp, and the record does not
+clear while the block is up. The column end delays ``hit_block_i`` by two
+cycles for both, in step with the drop flags. The restart's record (section
+"Restart") covers every crossing up to the restart. A flush does not clear the
 record, but the core reset does. A restart can move the expiry timestamp past
 the stamp, and the bit then stays set until expiry comes round to the stamp
 again, up to one further wrap of the count, which the interface allows.
