@@ -148,9 +148,13 @@ and are timed as recovery and removal paths.
 
 The crossing counter must not jump while the core is still using its count,
 because a Gray count that jumps to zero changes several bits at once. The
-crossing-domain state flag therefore falls one ``clk_bx`` edge before the
-counter is cleared and rises one edge after the counter restarts, so the core
-is in its flush whenever the count it receives is invalid.
+crossing-domain state flag is the last stage of the ``rst_bx_n``
+synchroniser, and one more ``clk_bx`` flop behind it clears the counter, so
+the counter is cleared one ``clk_bx`` edge after the flag falls. At the
+release the flag rises at one edge and the counter leaves reset at the next,
+so the count that the core receives is zero while the flag already shows the
+crossing domain running, and then steps by one. The core is therefore in its
+flush whenever the count it receives can jump.
 
 ``test_mode_i`` high bypasses every reset synchroniser and drives the reset
 straight from its pin. Trigger capture and the ring's load logic read the
@@ -159,7 +163,7 @@ bypass. The minimum length of each reset and what a reset of
 one domain alone does are given in the Ptarmigan-DCB interface, section
 "Clocks and resets".
 
-The bypasses are eight two-input choices in ``rst_sync``, each one
+The bypasses are nine two-input choices in ``rst_sync``, each one
 ``sg13g2_mux2_1`` in the netlist:
 
 .. list-table::
@@ -177,8 +181,11 @@ The bypasses are eight two-input choices in ``rst_sync``, each one
      - the reset pin of each partition
    * - ``bx_rst_n``
      - ``u_bx`` last stage / ``rst_bx_n``
-     - crossing counter and trigger capture, and the first stage of the core's
-       crossing-domain state synchroniser
+     - trigger capture, and the first stage of the core's crossing-domain
+       state synchroniser
+   * - ``bx_count_rst_n``
+     - ``bx_count_state`` / ``rst_bx_n``
+     - crossing counter
    * - ``bx_core_rst_n``
      - ``u_bx_core`` last stage / ``rst_core_n``
      - FIFO write side and the overrun synchroniser
@@ -190,8 +197,9 @@ A choice in front of a clear or a synchroniser's first stage can pulse when
 its select and an arm change together, and synthesis warns about every such
 choice. They stay clean when ``test_mode_i`` changes only while both arms are
 at the asserted level: all three reset pins low, each for at least its
-minimum length, so that each synchroniser's last stage is low as well (three
-edges of its clock, while ``core_copy`` and ``column_copy`` are cleared by
+minimum length, so that each synchroniser's last stage and
+``bx_count_state`` are low as well (three edges of its clock, four for
+``bx_count_state``, while ``core_copy`` and ``column_copy`` are cleared by
 the pin itself). After a scan shift the synchroniser flops hold scan data,
 so the resets stay low for three more edges of each clock with ``scan_en_i``
 low before ``test_mode_i`` falls. In functional use ``test_mode_i`` is tied
