@@ -209,8 +209,10 @@ the edges of its domain's clock. At power-up the chip is expected to:
 3. release the three in any order. The block leaves the core reset at the
    third ``clk_core`` edge after ``rst_core_n`` rises, in the top and all four
    partitions at once,
-4. load the configuration through the ring once ``rst_core_n`` and
-   ``rst_ring_n`` are high, because a load during the core reset is ignored,
+4. load the configuration through the ring from the fourth ``clk_ring`` edge
+   after ``rst_core_n`` and ``rst_ring_n`` are both high, because the ring
+   drops shifts and ignores loads until both releases have passed its
+   synchronisers,
 5. send triggers once the load handshake has completed. After ``rst_bx_n``
    rises, the block refuses and counts triggers until its flush has ended.
 

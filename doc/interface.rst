@@ -63,7 +63,12 @@ and one register stage). Inside ``clk_bx`` and ``clk_ring`` every reset (the
 domain's own and the copy of the core reset) is synchronised on both edges, so
 that flops which survive one of them, such as the trigger FIFO's write side,
 the trigger number and the ring's shift chain, only see changes on a clock
-edge. ``test_mode_i`` high bypasses every reset synchroniser.
+edge. Inputs of ``clk_bx`` and ``clk_ring`` sampled at the first three edges
+of their clock after a reset pin falls or rises may still see the old state,
+and from the fourth edge they see the new one. The crossing counter follows
+one edge later: it reads zero from the fourth or fifth ``clk_bx`` edge after
+``rst_bx_n`` falls, and counts again from the fourth or fifth edge after it
+rises. ``test_mode_i`` high bypasses every reset synchroniser.
 
 What a reset of one domain alone does:
 
