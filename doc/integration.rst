@@ -247,6 +247,11 @@ Configuration ring
   It then waits 10 ring cycles before the next shift or load, and the
   handshake takes 7. Each block sees the load and the next shift delayed by
   the same number of cycles, so the wait holds in every block.
+* ``clk_ring`` may stop once 10 cycles have passed after the last
+  ``ring_load_i`` of the last block, 49 cycles after the controller raises
+  it for a row of 40. It must run again before the next shift, and while a
+  reset is asserted, so that the reset reaches the ring. The chain and the
+  active configuration hold their values while it is stopped.
 * The loaded latency is clamped to 17 to 200 crossings. The latency is changed
   only while triggers are stopped, and triggers resume no earlier than the new
   latency in crossings after the load.
