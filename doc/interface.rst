@@ -404,7 +404,9 @@ flagged ``OV`` with no hits. Triggers captured before that are served
 normally. Their timestamps lie within 240 crossings of the expiry, so they
 cannot alias a stored hit.
 When all those triggers have ended and the FIFO is empty, every stored hit is
-dropped, expiry restarts and the cells take hits again. Triggers captured in
+dropped, expiry restarts and the cells take hits again. A skipped trigger
+takes 8 ``clk_core`` cycles, so while triggers arrive faster than that the
+FIFO does not empty and the overrun goes on. Triggers captured in
 the few crossings before capture sees the end of the overrun are still flagged
 ``OV``.
 
