@@ -37,7 +37,7 @@ sign-off bench check, in Verilator, and in the four-state simulator.
        end words and reached the port 17 cycles after the pop, 20 from the
        trigger edge, against 19.
      - high
-     - As R1. The single hit now reaches the port 13 or 14 cycles after the
+     - As R1. The single hit now reaches the port 14 or 15 cycles after the
        trigger edge.
      - ``latency``, single-hit events in every ordered pair of columns, so the
        merge pointer stands in every position (``trigger_to_hit_cycles`` at
