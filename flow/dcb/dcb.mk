@@ -5,7 +5,7 @@ DCOL_VIEW_STAGE ?= final
 DCOL_VIEWS := $(BUILD)/dcol/views
 DCOL_VIEW_FILES := $(DCOL_VIEWS)/dcol.lef $(DCOL_VIEWS)/dcol_slow.lib $(DCOL_VIEWS)/dcol_area.tcl
 
-.PHONY: dcol-views dcb-picture dcb-cts dcb-route dcb-eco dcb-finish dcb-views dcb-tm2-spacing dcb-flat-timing \
+.PHONY: dcol-views dcb-picture dcb-cts dcb-route dcb-eco dcb-finish dcb-views dcb-tm2-spacing dcb-flat-timing stamp-window stamp-window-fails \
   dcb-clock-slew dcb-trunk-report dcb-checks-fail dcb-signoff power-sources dcb-power-sources dcb-model-check
 
 dcol-views: $(DCOL_VIEW_FILES)
@@ -177,6 +177,37 @@ dcb-model-check: $(MODEL_CHECK_PINS)
 	  $(call compare_model,setup slow $(mode),$(MODEL_CHECK)/model_$(mode)_slow.pins,$(MODEL_CHECK)/flat_$(mode)_slow.pins,max,0.020,$(mode)) || status=1; \
 	  $(call compare_model,hold fast $(mode),$(MODEL_CHECK)/model_$(mode)_fast.pins,$(MODEL_CHECK)/flat_$(mode)_fast.pins,min,0.020,$(mode)) || status=1;) \
 	exit $$status
+
+# Timestamp window of the interface ("Pixel inputs") on the routed layouts,
+# from every discriminator's first synchroniser stage and the Gray count's,
+# at both corners in functional mode.
+# $(1) corner, $(2) report
+STAMP_EARLY_NS := 6.5
+STAMP_LATE_NS := 17.5
+stamp_window = FLAT_CORNER=$(1) FLAT_TOP=dcb FLAT_PARTITION=dcol \
+  FLAT_LIBS="$(call corner_libs_dcol,$(1)) $(call sram_libs_dcb,$(1))" \
+  FLAT_TOP_NETLIST=$(BUILD)/dcb/final.v FLAT_PARTITION_NETLIST=$(DCOL_TIMING)/dcol.v \
+  FLAT_TOP_SPEF=$(DCB_VIEWS)/dcb_$(1).spef FLAT_PARTITION_SPEF=$(DCOL_TIMING)/dcol_$(1).spef \
+  FLAT_SDC=constraints/dcb_func.sdc STAMP_EARLY_NS=$(STAMP_EARLY_NS) STAMP_LATE_NS=$(STAMP_LATE_NS) STAMP_REPORT=$(2) \
+  sta -no_splash -exit flow/stamp_window.tcl
+
+stamp-window: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES) $(DCOL_TIMING)/dcol.v flow/stamp_window.tcl flow/flat_design.tcl
+	mkdir -p $(BUILD)/dcb/reports
+	status=0; \
+	$(foreach corner,$(DCB_CORNERS),\
+	  ( $(call stamp_window,$(corner),$(BUILD)/dcb/reports/stamp_window_$(corner).rpt) ) \
+	    | grep '^stamp window\|^PASS\|^FAIL' || status=1;) \
+	exit $$status
+
+# One discriminator arriving 2 ns later must break the window at slow.
+STAMP_BAD := $(BUILD)/dcb/reports/stamp_window_bad.rpt
+
+stamp-window-fails: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES) $(DCOL_TIMING)/dcol.v flow/stamp_window.tcl flow/flat_design.tcl
+	mkdir -p $(BUILD)/dcb/reports
+	( STAMP_LATE_PORT='disc_i[300]' STAMP_LATE_NS_EXTRA=2.0 $(call stamp_window,slow,$(STAMP_BAD)) ) > $(STAMP_BAD).log; test $$? -eq 1
+	grep -q "^FAIL stamp window slow: c(n-1) only below .*, under $(STAMP_EARLY_NS)" $(STAMP_BAD).log \
+	  || { echo "a discriminator 2 ns late did not fail the early side of the window"; cat $(STAMP_BAD).log; exit 1; }
+	grep '^stamp window\|^FAIL' $(STAMP_BAD).log
 
 # Clock slew at every pin of the top's trees, at each corner and mode
 # $(1) corner, $(2) mode, $(3) report
