@@ -1,6 +1,8 @@
 # DISCRIMINATORS
 # disc_i is asynchronous and enters two-flop synchronisers inside the partitions, so its hold check is dropped and
-# its delay to the first stage is bounded below one core period.
+# its delay to the first stage is bounded below one core period. The timestamp window depends on these paths, the
+# Gray count's path below and both clock trees together, which no bound here expresses, so the routed layout is
+# held to the interface's window by its own check.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports disc_i*]
 set_false_path -hold -from [get_ports disc_i*]
 
