@@ -565,6 +565,22 @@ package dcb_tb_pkg;
       return 0;
     endfunction
 
+    // First whole crossing from t0 on at which an overrun may have begun,
+    // given that it may have by t1. The bound only grows with t while no
+    // reset intervenes, so it is found by halves.
+    function real overrun_begin_min(int epoch, real t0, real t1);
+      int low = 0;
+      int high = $rtoi($ceil((t1 - t0) / CROSSING_NS));
+      while (low < high) begin
+        int middle = (low + high) / 2;
+        if (overrun_may(epoch, t0, t0 + middle * CROSSING_NS))
+          high = middle;
+        else
+          low = middle + 1;
+      end
+      return t0 + low * CROSSING_NS;
+    endfunction
+
     // first capture not flagged OV after an overrun that may cover time t
     function real overrun_restart_by(int epoch, real t);
       foreach (overrun_at[k]) begin
@@ -670,14 +686,20 @@ package dcb_tb_pkg;
             free_max = core_resets[i].fall + 1.0;
         end
 
-      // an overrun drops everything when it ends
+      // An overrun drops everything when it ends, so not before the first
+      // crossing at which it may have begun
       begin
         real restart = overrun_restart_by(p.epoch, p.rise);
+        real horizon;
         if (restart < free_max)
           free_max = restart;
-        if (overrun_may(p.epoch, p.rise, free_max < NEVER ? free_max : p.rise + 300.0 * CROSSING_NS)
-            && p.rise + CROSSING_NS < free_min)
-          free_min = p.rise + CROSSING_NS;
+        horizon = free_max < NEVER ? free_max : p.rise + 300.0 * CROSSING_NS;
+        if (horizon > free_min)
+          horizon = free_min;
+        if (p.rise + CROSSING_NS < free_min && overrun_may(p.epoch, p.rise, horizon)) begin
+          real begin_min = overrun_begin_min(p.epoch, p.rise, horizon);
+          free_min = begin_min > p.rise + CROSSING_NS ? begin_min : p.rise + CROSSING_NS;
+        end
       end
     endfunction
 
