@@ -739,6 +739,63 @@ module dcb_tb;
       chk.fail("backpressure: no event was flagged OV");
     if (chk.refused_peak != REFUSED_MAX)
       chk.fail($sformatf("backpressure: refused count peaked at %0d, not %0d", chk.refused_peak, REFUSED_MAX));
+
+    watchdog_ns = $realtime + 60000.0;
+    overrun_keeps_drop(255);
+  endtask
+
+  // Column 3 drops a hit in crossing s, and the trigger for s waits unmarked
+  // behind a full output while the overrun starts. A second drop under the
+  // block, late crossings after s, has an 8-bit stamp just below s, and the
+  // event of s must still carry the column's cell overflow bit.
+  task automatic overrun_keeps_drop(int late);
+    int c0 = bx_edges + 10;
+    int s = c0 + 200;
+    int kept = -1;
+    int marked = -1;
+    bit dropped = 1'b0;
+    ready_hold(1'b0);
+
+    // 22 events of 32 hits in each of columns 0 to 2, then six with none
+    for (int k = 0; k < 22; k++) begin
+      for (int column = 0; column < 3; column++)
+        for (int n = 0; n < 32; n++)
+          hit(pixel_of(column, 32 * (k % 2) + n, (k / 2) % 2), c0 + 9 * k, 1);
+      trigger_at(c0 + 9 * k + LATENCY_RESET + 1);
+    end
+    for (int j = 0; j < 6; j++)
+      trigger_at(c0 + 212 + j);
+
+    // a full pair drops its third hit beside a kept one
+    hit(pixel_of(3, 40, 0), s - 2, 1);
+    hit(pixel_of(3, 40, 1), s - 1, 1);
+    hit(pixel_of(3, 40, 0), s, 1);
+    hit(pixel_of(3, 50, 1), s, 1);
+    trigger_at(s + LATENCY_RESET + 1);
+
+    // a trigger marked OV, then the drop under the block
+    trigger_at(s + 243);
+    hit(pixel_of(3, 60, 0), s + late, 1);
+    wait_edge(s + late + 5);
+    ready_hold(1'b1);
+    drain(1000.0);
+
+    // The checker requires the bit once the drop is a sure cell overflow.
+    foreach (chk.pulses[i])
+      if (chk.pulses[i].pixel == pixel_of(3, 40, 0) && chk.pulses[i].rise == edge_at(s) + HIT_PHASE)
+        dropped = chk.pulses[i].cov_drop == YES;
+    foreach (chk.events[i]) begin
+      if (chk.trigs[chk.events[i].trig].edge_index == s + LATENCY_RESET + 1)
+        kept = i;
+      if (chk.trigs[chk.events[i].trig].edge_index == s + 243)
+        marked = i;
+    end
+    if (!dropped)
+      chk.fail($sformatf("bench: the third hit in crossing %0d is not a sure cell overflow", s));
+    if (kept < 0 || chk.events[kept].overrun || chk.events[kept].column_hits[3] != 1)
+      chk.fail($sformatf("bench: no unmarked event with the kept hit of crossing %0d", s));
+    if (marked < 0 || !chk.events[marked].overrun)
+      chk.fail($sformatf("bench: the trigger at edge %0d gave no OV event", s + 243));
   endtask
 
   // Masks, a mask loaded after the hit, column enable, the latency clamp,
