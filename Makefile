@@ -308,7 +308,7 @@ OWN_CHECKS := dcol-clock-slew dcol-trunk-report dcol-checks-fail scan-flush-dcol
   dcol-check-floorplan-routed dcb-check-floorplan dcb-tm2-spacing dcb-flat-timing dcb-clock-slew dcb-trunk-report dcb-checks-fail \
   dcb-power-sources dcb-model-check dcb-abstract-check scan-flush-dcb scan-flush-fails xcheck xcheck-fails check-floorplan-fails guards-fail \
   mutant-proof mutant-proof-fails stamp-clock-proof stamp-clock-proof-fails enable-proof enable-proof-fails \
-  partition-reset partition-reset-fails stamp-window stamp-window-fails
+  partition-reset partition-reset-fails bx-clear-order bx-clear-order-fails stamp-window stamp-window-fails
 
 .PHONY: signoff own-checks layout-picture
 

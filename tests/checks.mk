@@ -236,6 +236,38 @@ partition-reset-fails: $(PARTITION_RESET_SOURCES)
 	  || { echo "the copy with trig_ready reset to 1 did not fail the first check"; exit 1; }
 	grep -m 1 "partition reset: case " $(READY_IN_RESET)/sim.log
 
+# CROSSING COUNTER CLEAR
+# Crossing resets at random phases in traffic must clear the counter one
+# clk_bx edge after the crossing-domain state flag falls, and release it one
+# edge after the flag rises. In test mode both follow rst_bx_n.
+BX_CLEAR := $(CHECKS)/bx_clear
+BX_CLEAR_SOURCES := $(RTL_dcb) tests/resets/bx_clear_tb.sv tests/resets/files.f
+
+.PHONY: bx-clear-order bx-clear-order-fails
+
+bx-clear-order: $(BX_CLEAR_SOURCES)
+	mkdir -p $(BX_CLEAR)
+	$(call check_simulate,tests/resets/files.f,bx_clear_tb,$(SEED),$(CHECK_THREADS),$(BX_CLEAR)/sim.log)
+	tail -n 1 $(BX_CLEAR)/sim.log | grep -q "^BX CLEAR ORDER PASS: [1-9][0-9]* crossing resets in traffic ([1-9][0-9]* events, " \
+	  || { echo "the crossing clear test did not end with its pass line"; exit 1; }
+
+# A copy of the top clears the counter from the flag itself. The first
+# crossing reset must fail at the edge at which the flag falls.
+SHARED_CLEAR := $(BX_CLEAR)/shared_clear
+
+bx-clear-order-fails: $(BX_CLEAR_SOURCES)
+	mkdir -p $(SHARED_CLEAR)
+	test "$$(grep -cxF "    .rst_n      (bx_count_rst_n)," rtl/dcb.sv)" -eq 1 \
+	  || { echo "the top no longer clears the crossing counter from bx_count_rst_n exactly once"; exit 1; }
+	sed "s/^    \.rst_n      (bx_count_rst_n),$$/    .rst_n      (bx_rst_n),/" rtl/dcb.sv > $(SHARED_CLEAR)/dcb.sv
+	test "$$(grep -cxF "    .rst_n      (bx_rst_n)," $(SHARED_CLEAR)/dcb.sv)" -eq 1
+	sed 's|^rtl/dcb.sv$$|$(SHARED_CLEAR)/dcb.sv|' tests/resets/files.f > $(SHARED_CLEAR)/files.f
+	grep -qx "$(SHARED_CLEAR)/dcb.sv" $(SHARED_CLEAR)/files.f || { echo "the file list no longer names rtl/dcb.sv"; exit 1; }
+	$(call check_simulate,$(SHARED_CLEAR)/files.f,bx_clear_tb,$(SEED),$(CHECK_THREADS),$(SHARED_CLEAR)/sim.log); test $$? -eq 1
+	grep -m 1 "bx clear: " $(SHARED_CLEAR)/sim.log | grep -q "bx clear: reset 1, [0-9.]* ns: counter cleared at the clk_bx edge at which the flag fell " \
+	  || { echo "the copy that clears the counter with the flag did not fail at the first fall"; exit 1; }
+	grep -m 1 "bx clear: " $(SHARED_CLEAR)/sim.log
+
 # BENCH FAULTS
 # The bench on scratch copies of the RTL, one fault each: a group's enable copy stuck at 1, a
 # masked pixel whose mask is ignored, and a column end that keeps trig_ready high when it takes
