@@ -556,6 +556,7 @@ every level. `build/` holds every generated file.
 | `make bench-faults` | the bench on the RTL and on fourteen scratch copies with one fault each (enable copies stuck at 1, ignored masks, a column that stays ready while it drains), each of which must fail its run (Verilator) |
 | `make partition-reset partition-reset-fails` | a trigger offered at the partition's boundary in each cycle of a core reset and in the first cycle after it, and a column end with ready high in reset that must fail |
 | `make bx-clear-order bx-clear-order-fails` | crossing resets at random phases in traffic, where the counter must clear one clk_bx edge after the crossing-domain state flag falls and leave reset one edge after it rises, resets in test mode that the counter must follow directly, and a top that clears the counter with the flag that must fail |
+| `make stamp-window stamp-window-fails` | the timestamp window of the interface on the routed layouts at slow and fast, from every discriminator's and the Gray count's first synchroniser stage with their clock arrivals, setup and hold, and one discriminator 2 ns late that must break it |
 | `make stamp-clock-proof stamp-clock-proof-fails` | the proof that stands in for the command's judgement of the clock inverted at a stamp gate's pin, and two bad inputs that must fail it |
 | `make area-budget` | cell area of both levels by kind and unit for release 1.2 (built from its commit) and the current build, with utilization as the floorplan check measures it |
 | `make area-budget-1-4` | the same for release 1.3.1 (built from its commit unless `AREA_BUILD_1_3_1` points at its build) and the current build |
