@@ -6,8 +6,8 @@ plan worked concrete cases through it, and the plan was fixed for every fault
 they could show. Cases R1 to R12 come from that review, and C1 to C5 from a
 second review of the revised plan. Cases D1 to D10 are weaknesses found while
 closing the layout on the outline fixed at RTL freeze, E1 is the finding
-that release 1.2 fixes, P1 release 1.3's, V1 and E2 release 1.3.1's, and A1
-release 1.4's. The specification carries every fix. The test names are runs of the top-level testbench, which
+that release 1.2 fixes, P1 release 1.3's, V1 and E2 release 1.3.1's, A1
+release 1.4's, and F1 to F3 release 1.5's. The specification carries every fix. The test names are runs of the top-level testbench, which
 checks every event against the reference model. All twelve runs pass in the
 sign-off bench check, in Verilator, and in the four-state simulator.
 
@@ -427,3 +427,59 @@ sign-off bench check, in Verilator, and in the four-state simulator.
        ``runs/gate_ranking.rst``, ``runs/gate_removal.rst``, the sign-off
        runs of release 1.4
      - fixed in release 1.4
+   * - F1
+     - The cell-overflow record took the eight-bit stamp of every drop and
+       cleared when expiry stepped to it. During an overrun the count runs
+       more than 256 crossings ahead of expiry, so a drop under the block at
+       ``s + 255`` wrote the stamp ``s - 1``. Expiry stepped to that stamp
+       while the trigger of ``s``, accepted before the overrun, still
+       waited, and its event went out without the cell-overflow bit of the
+       column that had dropped a hit in crossing ``s``.
+     - medium
+     - A drop under the block, taken two edges late as the drop flags are,
+       sets the record and keeps its stamp, and the record does not clear
+       while the block is up. The restart's cover takes every crossing up
+       to the restart count. No other eight-bit stamp meets expiry across a
+       lag over 256: the cells take no hits under the block, and the
+       triggers served normally lie within 240 crossings of expiry.
+     - ``backpressure`` (the case above, with the drop judged a sure cell
+       overflow and the trigger during the overrun checked for ``OV``); on
+       the column end of release 1.4 the run fails with "cell overflow of
+       column 3 missing"
+     - fixed in release 1.5
+   * - F2
+     - The last stage of the ``clk_bx`` reset synchroniser cleared the
+       crossing counter and fed the core's crossing-state synchroniser at
+       the same edge. The Gray count jumped to zero in several bits while
+       the flag fell, and the two crossed through separate synchronisers, so
+       a core edge could take the cleared or a mixed count one edge before
+       the flag, with ``bx_tick`` high and trigger control running: a
+       trigger popped then took its latency cut from that count, and a hit
+       taken then was stamped with it.
+     - medium
+     - One ``clk_bx`` flop behind the flag clears the counter one edge
+       later, with its test-mode bypass. The count's clear then reaches the
+       core at least a crossing after the flag. No other multi-bit value is
+       cleared at the edge of the flag that guards it.
+     - ``make bx-clear-order`` (ten crossing resets at random phases in
+       traffic and four in test mode, checked at every ``clk_bx`` edge),
+       ``make bx-clear-order-fails`` (the counter cleared by the flag
+       itself fails at the first reset)
+     - fixed in release 1.5
+   * - F3
+     - The interface promised that a rising edge less than 6.5 ns after a
+       ``clk_bx`` edge takes the previous count and one 15.5 ns or more
+       after it the new one, and no constraint or check held either figure.
+       On release 1.4's layout the window was 6.81 to 17.02 ns at slow. At
+       slow both synchronisers' setup and hold (1.2 ns) and the early and
+       late spread of the count and clock arrivals add more than 2 ns to
+       the one period that the figures assumed, so no layout meets 15.5 ns
+       there.
+     - medium
+     - The interface states the measured late figure, 17.5 ns; the early
+       figure of 6.5 ns holds and stays. The routed layout is held to both
+       at slow and fast by an own check of ``make signoff``.
+     - ``make stamp-window`` (release 1.5: 6.96 to 17.30 ns at slow, 7.25
+       to 15.49 ns at fast), ``make stamp-window-fails`` (one discriminator
+       2 ns late fails the early figure)
+     - the late figure is stated as measured in release 1.5

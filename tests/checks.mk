@@ -139,7 +139,8 @@ stamp-clock-proof-fails: $(FORMAL_SOURCES)
 # The group's count and expiry gates and the column end's first count stage open on the top's
 # strobes, and the trigger and control copies and the second count stage have no gate. Each unit of release 1.3.1, read from its commit, is proved equal to the current one
 # at every output and register, once after a reset edge and once from a start of zeros, with the
-# count and expiry taken to move only with their strobes. The drive tasks prove those relations
+# count and expiry taken to move only with their strobes and, for the column end, the overrun
+# block held low, because its hold of the cell-overflow record came later. The drive tasks prove those relations
 # at the pins of every group and column end of the top.
 .PHONY: enable-proof enable-proof-fails
 

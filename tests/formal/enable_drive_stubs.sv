@@ -160,6 +160,7 @@ module dcol_end (
   input  logic            bx_tick,
   input  logic [7:0]      exp_ts,
   input  logic            exp_step,
+  input  logic            hit_block,
   output logic            word_valid,
   output logic [18:0]     word,
   input  logic            queue_full,

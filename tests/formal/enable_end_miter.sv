@@ -40,9 +40,11 @@ module enable_end_miter (
     .end_valid    (end_valid_released)
   );
 
+  // The record's hold through an overrun came after release 1.3.1, so the block stays low here.
   dcol_end u_current (
     .clk, .rst_n, .test_mode, .trig_valid, .trig_ts, .trig_skip, .column_any, .group_valid,
     .group_data, .group_overflow, .bx_count, .bx_tick, .exp_ts, .exp_step, .queue_full, .end_ready,
+    .hit_block    (1'b0),
     .trig_ready   (trig_ready_current),
     .match_ts     (match_ts_current),
     .match_strobe (match_strobe_current),
@@ -94,6 +96,11 @@ module enable_end_miter (
   end
 
   // LEMMAS
+
+  // The block is held low, so its delay stays clear.
+  always_comb begin
+    block_clear: assert (u_current.block_delay == '0);
+  end
 
   // The released delay stage loads at every change, so it holds the monitor's value.
 `ifndef FREE_INPUTS

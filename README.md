@@ -561,7 +561,7 @@ every level. `build/` holds every generated file.
 | `make area-budget` | cell area of both levels by kind and unit for release 1.2 (built from its commit) and the current build, with utilization as the floorplan check measures it |
 | `make area-budget-1-4` | the same for release 1.3.1 (built from its commit unless `AREA_BUILD_1_3_1` points at its build) and the current build |
 | `make gate-ranking` | the partition's clock gates ranked by power saved per um2 of gate, enable and gated tree, from a build and its sign-off run |
-| `make enable-proof enable-proof-fails` | release 1.3.1's group and column end against the current ones at every output and register, the strobe relations at the top, and bad inputs that must fail |
+| `make enable-proof enable-proof-fails` | release 1.3.1's group and column end against the current ones at every output and register (the column end with the overrun block low), the strobe relations at the top, and bad inputs that must fail |
 
 `SIGNOFF_FLAGS=--record` passes to both levels' sign-off runs.
 
