@@ -112,11 +112,15 @@ proc partition_diodes {names} {
 }
 
 # MARGINS
-# Timing margins as in the route stage. Sign-off's extraction reads up to a
-# third more slew than this stage's on routed nets (run R30 saw 0.98 ns
-# where this stage saw under 0.68), so slew and load are repaired wherever
-# they come within 35% of their limits.
-set setup_margin 0.05
+# Sign-off's extraction reads up to a third more slew than this stage's on
+# routed nets (run R30 saw 0.98 ns where this stage saw under 0.68), so slew
+# and load are repaired wherever they come within 35% of their limits. This
+# stage times nominal wires, while flat timing of the assembled block takes
+# the capacitance 1.12 times at slow, as the views do, and reads some paths
+# up to 0.25 ns later (release 1.5's first layout: -0.065 ns flat against
+# +0.158 ns here; after a repair to 0.25 ns, -0.002 ns on a path inside the
+# top), so setup is repaired to 0.35 ns.
+set setup_margin 0.35
 set hold_margin 0.05
 set eco_limit_margin 35
 

@@ -56,6 +56,45 @@ foreach {mode sdc} $::env(MODE_SDCS) {
 }
 set enabled [eco_end_round $reports]
 
+# LONG NETS
+# Sign-off read 0.924 ns of slew on the port net of cfg_mask_i[1], 1,682 um
+# from its south pin to a buf_1 in the northern group, where this stage read
+# under three quarters of 0.9 ns (run R50). As at the top, every signal net
+# with over 1,600 um of routed wire loses its wires for a round of its own,
+# design repair cuts it at 800 um with every other net held, and setup is
+# repaired on the new buffers before the nets are routed again.
+set block [ord::get_db_block]
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [$net getWire] ne "NULL"
+      && [[$net getWire] getLength] > 1600 * [$block getDbUnitsPerMicron]} {
+    lappend long_nets $net
+  }
+}
+puts "eco: [llength $long_nets] nets over 1,600 um of wire"
+if {[llength $long_nets] > 0} {
+  eco_begin_round
+  foreach net $long_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set ::eco_unrouted_nets [lmap net $long_nets {$net getName}]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && $net ni $long_nets} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design -max_wire_length 800 -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+  eco_step design
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
+  eco_step setup
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  set enabled [eco_end_round $reports]
+}
+
 # REPAIR
 # A round repairs what the last measure found, routes the touched nets again
 # and measures anew, three rounds at most.
