@@ -476,10 +476,11 @@ sign-off bench check, in Verilator, and in the four-state simulator.
        the one period that the figures assumed, so no layout meets 15.5 ns
        there.
      - medium
-     - The interface states the measured late figure, 17.5 ns; the early
-       figure of 6.5 ns holds and stays. The routed layout is held to both
-       at slow and fast by an own check of ``make signoff``.
-     - ``make stamp-window`` (release 1.5: 6.96 to 17.30 ns at slow, 7.25
-       to 15.49 ns at fast), ``make stamp-window-fails`` (one discriminator
+     - The interface states the measured late figure with 0.5 ns for the
+       layout, 18.0 ns. The early figure of 6.5 ns holds and stays. The
+       routed layout is held to both at slow and fast by an own check of
+       ``make signoff``.
+     - ``make stamp-window`` (release 1.5: 7.09 to 17.52 ns at slow, 7.30
+       to 15.57 ns at fast), ``make stamp-window-fails`` (one discriminator
        2 ns late fails the early figure)
      - the late figure is stated as measured in release 1.5

@@ -123,18 +123,19 @@ The count reaches the cells through a Gray-code synchroniser and two register
 stages, two ``clk_core`` cycles more than the discriminator takes through its
 own synchroniser. Let edge ``n`` of ``clk_bx`` set the counter to ``c(n)``. A
 rising edge that reaches ``disc_i`` less than 6.5 ns after edge ``n`` is stamped
-``c(n-1)``. One that arrives 17.5 ns or more after edge ``n`` (and before edge
-``n+1``) is stamped ``c(n)``. Between 6.5 and 17.5 ns it may be stamped with
+``c(n-1)``. One that arrives 18.0 ns or more after edge ``n`` (and before edge
+``n+1``) is stamped ``c(n)``. Between 6.5 and 18.0 ns it may be stamped with
 either, depending on the phase of ``clk_core``. Without delays the window is
 one ``clk_core`` period, 7.27 to 14.54 ns. In the layout it moves by the
 count's arrival at its first synchroniser stage (the ``clk_bx`` tree and the
-counter's clock to output, 1.4 to 1.9 ns at slow) less the discriminator's
+counter's clock to output, 1.7 to 2.2 ns at slow) less the discriminator's
 path to its own (0.2 to 0.6 ns), and by the difference of the ``clk_core``
 arrivals at the two stages. It widens by both stages' setup and hold (together
 1.2 ns at slow) and by the spread of early and late delays, so at slow it is
 wider than one period by more than 2 ns. On release 1.5's routed layout the
-window is 6.96 to 17.30 ns at the slow corner and 7.25 to 15.49 ns at the fast
-corner.
+window is 7.09 to 17.52 ns at the slow corner and 7.30 to 15.57 ns at the fast
+corner. The late figure keeps about 0.5 ns for the layout, which moves it by
+some tenths of a nanosecond from one clock tree to the next.
 
 Time over threshold (ToT). While the pixel stays high, the hit counts crossing
 ticks (changes of the core's count), saturating at 15. The falling edge, or a

@@ -124,7 +124,7 @@ flat_timing = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP=dcb FLAT_PARTITION=dcol \
   FLAT_SDC=constraints/dcb_$(2).sdc FLAT_PORT_REFERENCES=$(MODEL_CHECK)/model_$(2)_$(1).references FLAT_REPORT=$(4) \
   sta -no_splash -exit flow/flat_timing.tcl
 
-dcb-flat-timing: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES)
+dcb-flat-timing: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES) $(DCOL_TIMING)/dcol.v
 	status=0; \
 	$(foreach corner,$(DCB_CORNERS),$(foreach mode,$(DCB_MODES),\
 	  ( $(call flat_timing,$(corner),$(mode),$(DCB_VIEWS)/dcb_$(corner).spef,$(BUILD)/dcb/reports/flat_$(mode)_$(corner)) ) \
@@ -154,7 +154,7 @@ MODEL_CHECK := $(BUILD)/dcb/reports/model_check
 # Each mode is checked at both corners, with the mode's constraints on both sides.
 # $(1) mode, $(2) corner
 define model_check_rules
-$(MODEL_CHECK)/flat_$(1)_$(2).pins: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES) flow/flat_timing.tcl \
+$(MODEL_CHECK)/flat_$(1)_$(2).pins: $(DCB_SPEFS) $(BUILD)/dcb/final.v $(DCOL_TIMING_FILES) $(DCOL_TIMING)/dcol.v flow/flat_timing.tcl \
   $(MODEL_CHECK)/model_$(1)_$(2).pins
 	mkdir -p $$(@D)
 	FLAT_PIN_SLACKS=$$@ $$(call flat_timing,$(2),$(1),$(DCB_VIEWS)/dcb_$(2).spef,$(MODEL_CHECK)/flat_$(1)_$(2)) \
@@ -183,7 +183,7 @@ dcb-model-check: $(MODEL_CHECK_PINS)
 # at both corners in functional mode.
 # $(1) corner, $(2) report
 STAMP_EARLY_NS := 6.5
-STAMP_LATE_NS := 17.5
+STAMP_LATE_NS := 18.0
 stamp_window = FLAT_CORNER=$(1) FLAT_TOP=dcb FLAT_PARTITION=dcol \
   FLAT_LIBS="$(call corner_libs_dcol,$(1)) $(call sram_libs_dcb,$(1))" \
   FLAT_TOP_NETLIST=$(BUILD)/dcb/final.v FLAT_PARTITION_NETLIST=$(DCOL_TIMING)/dcol.v \
