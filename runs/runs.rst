@@ -1199,3 +1199,69 @@ record says so.
      - n/a
      - ``317c926``
      - ``release_1_4.rst``
+   * - L12
+     - all
+     - release 1.4 (``106507c``) rebuilt on this machine: both DEFs byte for byte R49's (dcol ``9074ce40``, dcb ``62178647``); timestamp window 6.806 to 17.016 ns at slow, 7.193 to 15.407 ns at fast
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - ``106507c``
+     - ``release_1_5.rst``
+   * - L13
+     - all
+     - release 1.5's RTL, flow of release 1.4: partition 53.25%, ECO +0.300 ns; top 52.36%, ECO +0.158 ns, sign-off slack +0.144 ns, flat timing -0.065 ns (func slow); window 6.955 to 17.298 ns at slow
+     - +0.158 (ECO)
+     - 0
+     - +0.085 (ECO)
+     - 0
+     - 0
+     - n/a
+     - ``5f028bd``
+     - ``release_1_5.rst``
+   * - R50
+     - dcol
+     - whole sign-off --record on L13: SIGNOFF FAIL (28 passed; failed: electrical, one pin at 0.924 ns on the 1,682 um port net of cfg_mask_i[1]), 8.482 mW, mutants 29 of 30 and 18 of 20
+     - +0.700 (func), +0.363 (shift)
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 368,340
+     - ``dd744cb``
+     - ``release_1_5.rst``
+   * - L14
+     - dcb
+     - L13's top with its ECO stage repairing setup to 0.25 ns (an edit that did not land as such; 0.35 ns landed): ECO +0.251 ns, flat timing -0.002 ns (func slow) on a path inside the top
+     - +0.251 (ECO)
+     - 0
+     - +0.085 (ECO)
+     - 0
+     - 0
+     - n/a
+     - ``98fbc89``
+     - ``release_1_5.rst``
+   * - L15
+     - all
+     - partition's ECO with the long-net round (7 nets), top from the clock tree with setup repaired to 0.35 ns: partition 53.27%, top 52.31%, ECO +0.301 and +0.373 ns, flat timing +0.198 ns (func slow); window 7.089 to 17.516 ns at slow
+     - +0.373 (ECO)
+     - 0
+     - +0.117 (ECO)
+     - 0
+     - 0
+     - n/a
+     - ``56037a3``
+     - ``release_1_5.rst``
+   * - R51
+     - dcol
+     - whole sign-off --record on L15: SIGNOFF PASS (29 passed), 8.483 mW, mutants 29 of 30 and 18 of 20, coverage 100% and 96.0%
+     - +0.415 (func), +0.364 (shift)
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 368,476
+     - ``f34cf3b``
+     - ``release_1_5.rst``
