@@ -103,7 +103,7 @@ delay", level ``dcb``). The Liberty view carries the same delays as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, as a
 function of the transition at the pin.
 
-.. list-table:: Insertion delay from release 1.4 (ns)
+.. list-table:: Insertion delay from release 1.5 (ns)
    :header-rows: 1
 
    * - pin
@@ -111,17 +111,17 @@ function of the transition at the pin.
      - typical
      - fast
    * - ``clk_core``
-     - 1.826 to 2.655
-     - 1.129 to 1.601
-     - 0.750 to 0.999
+     - 1.745 to 2.532
+     - 1.079 to 1.535
+     - 0.717 to 0.967
    * - ``clk_bx``
-     - 1.051 to 1.114
-     - 0.636 to 0.677
-     - 0.405 to 0.430
+     - 1.393 to 1.463
+     - 0.842 to 0.886
+     - 0.530 to 0.558
    * - ``clk_ring``
-     - 1.668 to 1.767
-     - 1.006 to 1.069
-     - 0.639 to 0.682
+     - 1.652 to 1.768
+     - 0.998 to 1.068
+     - 0.632 to 0.677
 
 The earliest ``clk_core`` sink is an output buffer SRAM, which the block
 clocks 0.4 ns ahead of its registers at slow (from release 1.4); the
@@ -591,3 +591,36 @@ chip:
   (shift), hold at fast +0.094 ns (run R47), and flat timing across both
   levels +0.247 ns (func) and +0.941 ns (shift) at slow, hold +0.055 ns at
   slow and +0.071 ns at fast.
+
+Release 1.5
+-----------
+
+Release 1.5 mends the cell-overflow record during a long overrun and the
+order in which a crossing reset clears the counter and its flag, and states
+the timestamp window as measured; ``make handoff`` builds its views. For the
+chip:
+
+* Outline, pins, pin shapes, pin order, the pins' antenna figures,
+  keep-out and supply straps are release 1.1's (``make
+  dcb-abstract-check`` passes on all 617 pins). The LEF abstract's
+  obstructions are the new layout's.
+* GDS, netlist, Liberty, SPEF and the plain SDC are new files. ``make
+  handoff`` wrote 50 files on the reports of runs R51 and R52.
+* The interface's timestamp window moves: a rising edge 18.0 ns or more after
+  a ``clk_bx`` edge (before the next) takes the new count, where release 1.4
+  promised 15.5 ns; below 6.5 ns it still takes the previous one. The
+  front end's timing must place hits outside 6.5 to 18.0 ns.
+* An event whose crossing lost a hit carries the column's cell-overflow bit
+  through an overrun of any length, and the crossing counter clears one
+  ``clk_bx`` edge after the state that the core reads.
+* The clock insertion delays (table above): ``clk_core`` at slow 1.745 to
+  2.532 ns (release 1.4: 1.826 to 2.655), ``clk_bx`` 1.393 to 1.463 ns
+  (1.051 to 1.114) and ``clk_ring`` 1.652 to 1.768 ns (1.668 to 1.767). The
+  chip's tree must be balanced again to these.
+* Power on the workload at typical is 49.58 mW, 0.472 nJ per delivered hit
+  (run R52). The top's IR drop is 0.2692% (VDD) and 0.2679% (VSS), which
+  still leaves the chip 2.69% per rail.
+* The block's setup slack at slow is +0.346 ns (func) and +2.183 ns
+  (shift), hold at fast +0.097 ns (run R52), and flat timing across both
+  levels +0.198 ns (func) and +1.669 ns (shift) at slow, hold +0.079 ns at
+  slow and +0.075 ns at fast.

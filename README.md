@@ -13,22 +13,30 @@ hardened once and placed four times.
 
 ![dcb layout](runs/dcb_layout.png)
 
-Release 1.4 (section "Release 1.4" below) takes back the area that the
-power release left behind, on release 1.1's outline, pins and abstract, with
-release 1.3.1's function at the block's pins, clock, grade and modes. Both
-levels now lie inside their utilization bands after routing: the partition
-at 53.36% (band at most 53.5%, release 1.3.1 54.61%) and the block at
-52.43% (at most 52.5%, release 1.3.1 53.84%). The block's power on the
-workload fell from 52.30 to 50.52 mW (goal at most 58.0 mW). The partition
-signs off (**SIGNOFF PASS**, run R45). The top's ordinary run ends in
-**SIGNOFF OPEN** (run R47), open only on its mutant row, a fault of the
-sign-off command (`tool:` in `signoff/pending`): 24 of 30 mutants against a
-bar of 26, where two survivors change no output by the project's own proofs
-(`make stamp-clock-proof`, `make mutant-proof`) but are not replaced because
-the command's proofs do not decide them, and four are release 1.1's
-unobservable ones. With `--release` (run R48), where nothing may be open,
+Release 1.5 (section "Release 1.5" below) mends two faults of the RTL and
+states the timestamp window as the routed layout gives it. An event whose
+crossing lost a hit now carries the column's cell-overflow bit through an
+overrun of any length, and a crossing reset clears the counter one `clk_bx`
+edge after the state that the core reads. The interface's late stamp figure
+moves from 15.5 to 18.0 ns (6.5 ns stays), and `make stamp-window` holds the
+layout to both. Both levels were laid out again on release 1.1's outline,
+pins and abstract (layout L15): the partition at 53.27% of its core (band at
+most 53.5%), the block at 52.31% (at most 52.5%), 49.58 mW on the workload
+(goal at most 58.0 mW). The partition signs off (**SIGNOFF PASS**, run
+R51). The top's ordinary run ends in **SIGNOFF OPEN** (run R52), open only
+on its mutant row, a fault of the sign-off command (`tool:` in
+`signoff/pending`): 24 of 30 mutants against a bar of 26, the same six
+survivors as in release 1.4, where two change no output by the project's own
+proofs (`make stamp-clock-proof`, `make mutant-proof`) but are not replaced
+because the command's proofs do not decide them, and four are release 1.1's
+unobservable ones. With `--release` (run R53), where nothing may be open,
 the top ends in **SIGNOFF FAIL** on that check. The block is therefore not
 signed off.
+
+Release 1.4 (commit `b63d686`, section "Release 1.4") took back the area
+that the power release left behind; its partition signed off and its top
+ended in SIGNOFF OPEN and, with `--release`, SIGNOFF FAIL on the same mutant
+row (runs R45 to R49).
 
 Release 1.3.1 (commit `6513df8`, section "Release 1.3.1") kept release
 1.3's function and closed a verification gap; its partition signed off and
@@ -37,15 +45,15 @@ same mutant row (runs R41 to R44).
 
 Release 1.1 (commit `caa2c77`), release 1.2 (commit `55a32fd`), release
 1.3 (commits `b78058c`, `e7684b3` and `f05968f`) and release 1.3.1 (commit
-`6513df8`) are described below; each rebuilds from its own commits. Release 1.2's top was signed off with
+`6513df8`) and release 1.4 (commit `b63d686`) are described below; each rebuilds from its own commits. Release 1.2's top was signed off with
 `--release` (run R24).
 
 **Closed:** both levels routed to GDS on release 1.1's outline at 137.5 MHz
 with the grade derate, both modes, slow and fast corners, with an ECO stage
 after routing; DRC and LVS clean at both levels with the partitions merged;
-both levels inside their utilization bands after routing (53.36% and
-52.43%); the partition's power at 8.59 mW against its goal of 10.7 mW and
-the block's at 50.52 mW against 58.0 mW; the block's abstract with release 1.1's
+both levels inside their utilization bands after routing (53.27% and
+52.31%); the partition's power at 8.48 mW against its goal of 10.7 mW and
+the block's at 49.58 mW against 58.0 mW; the block's abstract with release 1.1's
 outline, pins, pin shapes, pin order, pin antenna figures and keep-out;
 the project's own checks (scan flush through
 all 13 chains, 11 at the top and 2 in the partition, four-state reset check,
@@ -53,7 +61,8 @@ flat timing in both modes at slow and fast, clock-tree slew at every corner
 and mode, trunk reports of both levels, TopMetal2 spacing, floorplan, pin,
 keep-out and macro checks with the utilization bands, the mutant proof,
 the stamp clock proof, the enable proof, the partition's trigger port in
-reset, the supply feed
+reset, the crossing counter's clear order, the timestamp window on the
+routed layouts, the supply feed
 points, the partitions' timing models against flat timing in both modes,
 the latency window proof, the bench's fault copies), each seen to fail once
 on a bad input.
@@ -62,22 +71,33 @@ on a bad input.
 
 - The top's mutant bar (`signoff/pending`, row `dcb:mutants:all`, a fault
   of the command): 24 of 30 caught against 26 by the bench of `design.json`
-  (runs R47 and R48). The survivors are the clock inverted at a stamp gate's
-  pin and `block_copy` never reset, which `make stamp-clock-proof` and
-  `make mutant-proof` prove change no output, and release 1.1's four
-  unobservable survivors, whose proofs the command does not finish. At a
-  release nothing may be open, so R48 ends in SIGNOFF FAIL and the block is
-  not signed off.
+  (runs R52 and R53, as in R47 and R48). The survivors are the clock
+  inverted at a stamp gate's pin and `block_copy` never reset, which `make
+  stamp-clock-proof` and `make mutant-proof` prove change no output, and
+  release 1.1's four unobservable survivors, whose proofs the command does
+  not finish. At a release nothing may be open, so R53 ends in SIGNOFF FAIL
+  and the block is not signed off.
+- The interface's late stamp figure is stated as measured (18.0 ns, the
+  routed layout gives 17.52 ns at slow), not met by the layout: at slow the
+  window is over 10 ns wide against the 9.0 ns of release 1.4's figures, by
+  both synchronisers' setup and hold and the early and late spread of the
+  arrivals (`runs/release_1_5.rst`). No constraint keeps it; `make
+  stamp-window` fails a layout that moves it past the figures.
 - The specification's clock skew line (at most 0.2 ns for `clk_core`,
   measured flat) is reported by `make dcol-clock-slew dcb-clock-slew` and
   held by no check. Over the register and macro clock pins the partition
-  reads 0.671 ns at slow, the SRAMs' 0.4 ns lead included (release 1.3.1:
-  0.494 ns without it); the sign-off command's own skew figure for the
-  partition is 0.304 ns (R45) and for the top 0.154 ns (R47).
-- The bench's twelve runs take 43.7 s as the command measures them on a
-  quiet machine, and 43 s in the whole runs of release 1.4 (R45, R47), over
-  the 40 s that the bench is meant to keep to. The `wrap` run is 31 s of it;
-  release 1.3's bench took 41.5 s on the same machine.
+  reads 0.577 ns at slow, the SRAMs' 0.4 ns lead included (release 1.4:
+  0.671 ns); the sign-off command's own skew figure for the partition is
+  0.287 ns (R51) and for the top 0.122 ns (R52).
+- The bench's twelve runs took 60 to 63 s in the whole runs of release 1.5
+  (R51, R52), with other runs on the machine, and 43.7 s on a quiet machine
+  in release 1.4, over the 40 s that the bench is meant to keep to. The
+  `wrap` run is most of it; the overrun case of release 1.5 adds about
+  0.3 s to `backpressure`.
+- The ECO stages time nominal wires and read some long nets' slew far
+  lower than sign-off, so both levels keep margins (setup 0.35 ns at the
+  top) and cut nets over 1,600 um; a shorter net with the same error would
+  show only at sign-off.
 - The top's own registers are still ungated.
 - The IR figures assume the chip's grid at the supply where it meets the
   block's TopMetal2 straps, at the block's west and east edges. The chip's own
@@ -88,31 +108,33 @@ on a bad input.
 
 ## Targets and results
 
-| target | limit | measured (release 1.4) | run |
+| target | limit | measured (release 1.5) | run |
 | --- | --- | --- | --- |
-| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.581 ns, dcb +0.396 ns | R45, R47 |
-| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.083 ns, dcb +0.094 ns | R45, R47 |
-| scan shift at 25 MHz, setup at slow | >= 0 | dcol +0.705 ns (the partition's 3.8 ns share of the reset bound), dcb +1.041 ns | R45, R47 |
-| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.247 ns (func slow), +0.941 ns (shift slow); hold +0.055 ns (slow), +0.071 ns (fast) | `make dcb-flat-timing` on the R47 build |
-| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles, the most over events with one hit in one double column or one hit in each of the four | bench `latency` (R47) |
-| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R47) |
-| power on the workload, typical | dcb <= 58.0 mW, dcol <= 10.7 mW | dcol 8.59 mW, dcb 50.52 mW (each partition at its own run's figure; release 1.3.1 52.30 mW); 0.481 nJ (0.497 nJ in release 1.3.1) per hit | R45, R47 |
-| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.335 ns (dcol), 0.268 ns (dcb) at slow | R45, R47, `make dcol-clock-slew dcb-clock-slew` |
-| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.040%, dcb 0.275% | R45, R47 |
-| DRC, LVS | clean, no waiver | clean at both levels | R45, R47 |
-| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R47 build |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | `make dcb-tm2-spacing` on the R47 build |
-| utilization after routing | block 52%, partition 53%, within half a point | block 52.43%, partition 53.36% | `make dcb-check-floorplan dcol-check-floorplan-routed` on the R47 build |
-| block outline | about 1.2 by 1, die <= 5,340,000 um2 | release 1.1's: core 2,469.12 x 2,135.70 um, die 2,478.72 x 2,143.26 um (5,312,541 um2) | R47 |
-| block abstract | release 1.1's outline, pins, pin shapes, pin order, pin antenna figures and keep-out | equal (617 pins) | `make dcb-abstract-check` on the R47 build |
-| partition outline, channels | about 1 by 3, die <= 1,095,000 um2, channels <= 30 um | release 1.1's: core 600.48 x 1,753.92 um, die 610.08 x 1,761.48 um (1,074,644 um2), channels 9.6 um | R45 |
+| core clock, setup slack at slow (1.08 V, 125 C), func | 137.5 MHz, slack >= 0 | dcol +0.415 ns, dcb +0.346 ns | R51, R52 |
+| hold slack at fast, both modes (0.05 ns uncertainty) | >= 0 | dcol +0.088 ns, dcb +0.097 ns | R51, R52 |
+| scan shift at 25 MHz, setup at slow | >= 0 | dcol +0.364 ns (the partition's 3.8 ns share of the reset bound), dcb +2.183 ns | R51, R52 |
+| flat timing across both levels, func and shift, slow and fast | >= 0 | setup +0.198 ns (func slow), +1.669 ns (shift slow); hold +0.079 ns (slow), +0.075 ns (fast) | `make dcb-flat-timing` on the R52 build |
+| trigger to first hit beat, uncontended | <= 19 cycles | 14 cycles, the most over events with one hit in one double column or one hit in each of the four | bench `latency` (R52) |
+| sustained workload | >= 1,800 hits per 1,000 cycles | 1,896 | bench `workload` (R52) |
+| timestamp window (interface, "Pixel inputs") | previous count below 6.5 ns, new count from 18.0 ns after a `clk_bx` edge | 7.09 to 17.52 ns at slow, 7.30 to 15.57 ns at fast | `make stamp-window` on the R52 build |
+| power on the workload, typical | dcb <= 58.0 mW, dcol <= 10.7 mW | dcol 8.48 mW, dcb 49.58 mW (each partition at its own run's figure; release 1.4 50.52 mW); 0.472 nJ (0.481 nJ in release 1.4) per hit | R51, R52 |
+| max transition, data / clock | 0.9 / 0.4 ns | electrical clean at both levels; worst clock-tree pin 0.248 ns (dcol), 0.253 ns (dcb) at slow | R51, R52, `make dcol-clock-slew dcb-clock-slew` |
+| static IR drop per rail | 1.5% per level, 3% in all | dcol 0.037%, dcb 0.269% | R51, R52 |
+| DRC, LVS | clean, no waiver | clean at both levels | R51, R52 |
+| clock trunks on Metal5 and TopMetal1 at twice minimum width | every trunk wire | pass at both levels, all three clocks | `make dcol-trunk-report dcb-trunk-report` on the R52 build |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | `make dcb-tm2-spacing` on the R52 build |
+| utilization after routing | block 52%, partition 53%, within half a point | block 52.31%, partition 53.27% | `make dcb-check-floorplan dcol-check-floorplan-routed` on the R52 build |
+| block outline | about 1.2 by 1, die <= 5,340,000 um2 | release 1.1's: core 2,469.12 x 2,135.70 um, die 2,478.72 x 2,143.26 um (5,312,541 um2) | R52 |
+| block abstract | release 1.1's outline, pins, pin shapes, pin order, pin antenna figures and keep-out | equal (617 pins) | `make dcb-abstract-check` on the R52 build |
+| partition outline, channels | about 1 by 3, die <= 1,095,000 um2, channels <= 30 um | release 1.1's: core 600.48 x 1,753.92 um, die 610.08 x 1,761.48 um (1,074,644 um2), channels 9.6 um | R51 |
 | keep-out (southeast, 1/8 x 1/10) | empty on every layer | empty, 310.08 x 215.46 um | `make dcb-check-floorplan` |
-| cells | about 84,000 placed, 18,000 per partition | dcol 17,700 synthesized, 16,762 logic cells placed; dcb own 12,566 synthesized, 78,867 logic cells in all | R45, R47 |
-| testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 29/30, 18/20; dcb 24/30 (open, also at a release), 20/20 | R45, R47, R48 |
-| coverage, lines and branches | 90% | dcol 100%, 95.9%; dcb 100%, 96.9% | R45, R47 |
+| cells | about 84,000 placed, 18,000 per partition | dcol 17,641 synthesized, 16,712 logic cells placed; dcb own 12,585 synthesized, 78,604 logic cells in all | R51, R52 |
+| testbench mutants caught (all, control) | 85% (26 of 30), 70% | dcol 29/30, 18/20; dcb 24/30 (open, also at a release), 20/20 | R51, R52, R53 |
+| coverage, lines and branches | 90% | dcol 100%, 96.0%; dcb 100%, 96.6% | R51, R52 |
 
-Layouts L6 to L11, trials X0 to X13, runs R45 to R49 and CI are recorded in
-`runs/release_1_4.rst`, layouts L1 to L5 and runs R41 to R44 in
+Layouts L12 to L15, runs R50 to R54 and CI are recorded in
+`runs/release_1_5.rst`, layouts L6 to L11, trials X0 to X13, runs R45 to
+R49 and CI in `runs/release_1_4.rst`, layouts L1 to L5 and runs R41 to R44 in
 `runs/release_1_3_1.rst`. Runs R29, R32, R35 (R32's layout and figures, with
 the column enable bench) and R38 (the top with release 1.1's pin wires) are
 recorded in `runs/release_1_3.rst`, release 1.2's
@@ -121,6 +143,51 @@ records: R3 in `runs/dcol_signoff_5.rst`, R4 in `runs/dcb_signoff_5.rst`,
 R10 and R11 in `runs/supply_feed.rst`, R12 and the timing models in
 `runs/partition_models.rst`, the closure from the first pass's outline in
 `runs/outline_closure.rst`.
+
+## Release 1.5
+
+Release 1.5 changes the RTL in two places, adds tests of both, and states
+the timestamp window as measured. Its layout is L15 (runs R51 to R53).
+
+- Cell-overflow record (`rtl/dcol_end.sv`): during an overrun the count can
+  run more than 256 crossings ahead of expiry, and a drop under the block
+  wrote an eight-bit stamp that aliased an older crossing. Expiry then
+  cleared the record before the event of a crossing that had lost a hit
+  ended, and the event went out without its cell-overflow bit. A drop under
+  the block now sets the record and keeps its stamp, and the record holds
+  until the restart, whose cover takes every crossing up to the restart
+  count. The `backpressure` run ends with that case, which fails on release
+  1.4's column end.
+- Crossing reset (`rtl/rst_sync.sv`, `rtl/dcb.sv`): the counter was cleared
+  at the `clk_bx` edge at which the core's crossing-state flag fell, so the
+  core could take the cleared count one edge before the flag. One flop,
+  bypassed in test mode, now clears it an edge later. `make bx-clear-order`
+  checks the order at every edge of ten crossing resets in traffic, and
+  `make bx-clear-order-fails` fails on the old wiring.
+- Timestamp window: `make stamp-window` measures, on the routed layouts at
+  slow and fast, every discriminator's path and the Gray count's to their
+  first synchroniser stages with the clock arrivals, setup and hold, and
+  fails where the window passes the interface's figures. At slow it is over
+  10 ns wide, against the 9.0 ns between release 1.4's figures of 6.5 and
+  15.5 ns, so the late figure is stated as 18.0 ns (measured 17.52 ns); the
+  early one holds.
+- Flow: the partition's ECO stage cuts nets over 1,600 um of routed wire,
+  as the top's does (run R50 failed on one such port net's slew), and the
+  top's ECO stage repairs setup to 0.35 ns, because it times nominal wires
+  while flat timing takes the capacitance 1.12 times at slow.
+- Documents: the latency path is 14 edges (15 when the synchroniser misses
+  edge 1, one more for a pair of hits of one column), the partition's
+  inputs reach the cells a cycle late, the reset synchronisers' delay in
+  `clk_bx` and `clk_ring`, when `clk_ring` may stop, and why the overrun
+  goes on while triggers come faster than skipped ones are served.
+
+| level | figure | release 1.4 (R45, R47) | release 1.5 (R51, R52) |
+| --- | --- | --- | --- |
+| `dcol` | utilization | 53.36% | 53.27% |
+| `dcb` | utilization | 52.43% | 52.31% |
+| `dcol` | setup func / shift, hold | +0.581 / +0.705, +0.083 ns | +0.415 / +0.364, +0.088 ns |
+| `dcb` | setup func / shift, hold | +0.396 / +1.041, +0.094 ns | +0.346 / +2.183, +0.097 ns |
+| `dcb` | power, energy per hit | 50.52 mW, 0.481 nJ | 49.58 mW, 0.472 nJ |
 
 ## Release 1.4
 
@@ -574,6 +641,7 @@ Earlier releases are rebuilt from their own commits, in a clean clone
 | 1.2 | `55a32fd` | release 1.1, then release 1.2's patched copy and ECO stage with its sign-off run (`make handoff-eco` for its views) |
 | 1.3 | `f05968f` | both levels and both sign-off runs (the partition's layout is release 1.3's from `b78058c` and the top's from `e7684b3`) |
 | 1.3.1 | `6513df8` | both levels and both sign-off runs (run R44) |
+| 1.4 | `b63d686` | both levels and both sign-off runs (run R49) |
 
 Release 1.2's patches are folded into `rtl/`, `tb/`, `model/` and `tests/`, so
 the sources are release 1.2's design and no make target patches them again.
