@@ -216,6 +216,11 @@ Sign-off
      - 49.58 mW, 0.472 nJ per hit; setup +0.346 ns (func) and +2.183 ns
        (shift) at slow; hold +0.097 ns at fast; mutants 24 of 30, control
        20 of 20; coverage 100% and 96.6%; IR 0.269%
+   * - R53, ``dcb --release``
+     - L15
+     - SIGNOFF FAIL dcb (not signed off): 30 passed; failed: mutants
+     - mutants 24 of 30 against 26 (nothing may be open at a release),
+       control 20 of 20; record 18 of 18
 
 R52 drew the same six survivors as R47: the column end's third status entry,
 the queue's full flag in the bypass, ``bx_track``'s count never reset, an

@@ -1265,3 +1265,25 @@ record says so.
      - 368,476
      - ``f34cf3b``
      - ``release_1_5.rst``
+   * - R52
+     - dcb
+     - whole sign-off --record on L15: SIGNOFF OPEN (29 passed; open: mutants, a tool row), 24 of 30 and 20 of 20, 49.576 mW, 0.472 nJ per hit, coverage 100% and 96.6%
+     - +0.346 (func), +2.183 (shift)
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 333,866
+     - ``f34cf3b``
+     - ``release_1_5.rst``
+   * - R53
+     - dcb
+     - --release on the L15 build: SIGNOFF FAIL (30 passed; failed: mutants, 24 of 30); record 18 of 18
+     - +0.346
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 333,866
+     - ``f34cf3b``
+     - ``release_1_5.rst``
