@@ -241,6 +241,21 @@ input failing.
 The bench's twelve runs took 63.3 s in R51 and 60.5 s in R52, with other
 runs on the machine; the new case in ``backpressure`` adds about 0.3 s.
 
+Clean clone and CI
+------------------
+
+R54: ``make signoff`` in a clean clone of ``04336ea`` ran 91 min 25 s and
+exited 0, with CI running beside it for its first 17 minutes. Both levels
+came out byte for byte as in the working build (dcol DEF ``514716af``, GDS
+``a0559072``; dcb DEF ``a6d1b2b6``, GDS ``2da1f3d3``). ``SIGNOFF PASS dcol:
+30 passed``; ``SIGNOFF OPEN dcb (not signed off): 30 passed; open:
+mutants``, with the figures of R51 and R52. Every own check passed, the
+utilization bands, the abstract check (release 1.1 built from its commit),
+the stamp window and the crossing clear order among them.
+
+CI: ``.ci/run`` with an empty HOME on a clean clone of ``04336ea`` passed in
+1,021 s, beside R54.
+
 Open
 ----
 

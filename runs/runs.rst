@@ -1287,3 +1287,25 @@ record says so.
      - 333,866
      - ``f34cf3b``
      - ``release_1_5.rst``
+   * - R54
+     - all
+     - clean-clone make signoff of 04336ea (91 min 25 s, exit 0, CI running beside it for its first 17 min): both levels byte for byte as the working build (dcol DEF 514716af, GDS a0559072; dcb DEF a6d1b2b6, GDS 2da1f3d3); dcol SIGNOFF PASS (30 passed); dcb SIGNOFF OPEN (30 passed; open: mutants, a tool row), record passes; every own check passes, the utilization bands, the stamp window and the crossing clear order among them
+     - +0.346
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 333,866
+     - ``04336ea``
+     - ``release_1_5.rst``
+   * - CI
+     - all
+     - .ci/run on a clean clone of 04336ea with an empty HOME, beside run R54: passed in 1,021 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``04336ea``
+     - ``release_1_5.rst``

@@ -146,8 +146,10 @@ R10 and R11 in `runs/supply_feed.rst`, R12 and the timing models in
 
 ## Release 1.5
 
-Release 1.5 changes the RTL in two places, adds tests of both, and states
-the timestamp window as measured. Its layout is L15 (runs R51 to R53).
+Release 1.5 is commit `04336ea` (later commits hold records only). It
+changes the RTL in two places, adds tests of both, and states the timestamp
+window as measured. Its layout is L15 (runs R51 to R54); `make signoff` in a
+clean clone rebuilt both levels byte for byte and exited 0 (run R54).
 
 - Cell-overflow record (`rtl/dcol_end.sv`): during an overrun the count can
   run more than 256 crossings ahead of expiry, and a drop under the block
@@ -642,6 +644,7 @@ Earlier releases are rebuilt from their own commits, in a clean clone
 | 1.3 | `f05968f` | both levels and both sign-off runs (the partition's layout is release 1.3's from `b78058c` and the top's from `e7684b3`) |
 | 1.3.1 | `6513df8` | both levels and both sign-off runs (run R44) |
 | 1.4 | `b63d686` | both levels and both sign-off runs (run R49) |
+| 1.5 | `04336ea` | both levels and both sign-off runs (run R54) |
 
 Release 1.2's patches are folded into `rtl/`, `tb/`, `model/` and `tests/`, so
 the sources are release 1.2's design and no make target patches them again.
